@@ -1,0 +1,257 @@
+Euphorbia-DDC slice specification
+=================================
+
+Euphorbia-DDC is the die-to-database comparator slice of a mask inspection
+image computer. It compares the captured transmitted and reflected images of a
+mask with the rendered database image, eight pixels a cycle at 1.5 GHz, and
+flags every pixel whose difference exceeds a threshold chosen by the local
+shape of the pattern. The chip carries four such slices. Each slice is one flat
+macro, ``ddc_slice``, in ASAP7, with 16 SRAM macros, hardened in a 5:1 strip
+between the sensor front end (north) and the defect merge (south).
+
+The ports, formats, commands, error outcomes and reset behaviour are given in
+:doc:`interface`. This document gives the structure, timing, memories,
+clocking, floorplan and power plan that implement them.
+
+Targets
+-------
+
+=================================  ==========================================
+item                               target
+=================================  ==========================================
+clock                              1.5 GHz (666.7 ps), the only clock
+throughput                         8 pixels per cycle, 12 Gpixel/s
+latency L                          at most 14 cycles (this design: 12)
+setup                              SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty
+hold                               SS and FF, 5% OCV, 8 ps uncertainty
+scan shift                         200 MHz, 16 chains, full scan
+signal layers                      M1 to M7; M8 and M9 for power only
+Vt mix                             SLVT on at most 25% of cells
+static IR drop                     2% of the supply on each rail
+outline                            5:1 strip, starting utilization 61%
+window store read                  one cycle, registered shift to lane input
+=================================  ==========================================
+
+Sizing
+------
+
+The sizing parameter is ``LANES`` = 8. A 2,048-pixel row is therefore
+``BEATS`` = 256 beats. A line-buffer row stores one image row as 256 words of
+160 bits (8 pairs of 20 bits). The words are split over one ``fakeram_256x128``
+(bits 0 to 127) and one ``fakeram7_256x32`` (bits 128 to 159). At another lane
+count a row is ``2048/LANES`` words of ``20*LANES`` bits, and the macros must be
+picked again. At 4 lanes a row is 512 words of 80 bits, which fits two
+``fakeram_256x64`` (bits 0 to 63, one for each half of the row) and two
+``fakeram7_256x32`` used at 16 bits (bits 64 to 79), and the floorplan changes
+with them. The design is built and signed off at 8 lanes only.
+
+Units
+-----
+
+=========================  ===============================================================
+module                     function
+=========================  ===============================================================
+``ddc_slice``              top: input and transport registers, lane array, output register
+``ddc_reset_fanout``       ``rst_n`` registered at the east edge, then a registered fan-out
+``ddc_frame_control``      row and swath framing, slot generation, settings per row,
+                           valid pipeline, error bits 0 to 2
+``ddc_config_decoder``     configuration commands, pending shift, staging register, table
+                           swap and release, error bit 3
+``ddc_capture_buffer``     4 captured rows: one written and three read each beat
+``ddc_reference_buffer``   3 reference rows: one written and two read each beat
+``ddc_context_delay``      6 x 256 flip-flops that hold each beat's region context for
+                           one row
+``ddc_class_table``        two 64x256 tables, one active and one loading
+``ddc_window_store``       4 rows x 16 columns of captured pairs, 16 read ports of 40 bits
+``ddc_align_lane``         bilinear resampling of both captured images
+``ddc_filter_lane``        Sobel magnitude, exact Hessian determinant, classification
+``ddc_compare_lane``       differences, magnitudes, flags, output register
+``ddc_sram_*``             wrappers of the kit SRAMs; chip enable held low while
+                           ``scan_en`` is high
+``ddc_clock_gate``         wrapper of the kit clock gate, test enable on ``scan_en``
+=========================  ===============================================================
+
+Data flow
+---------
+
+The three inputs arrive in lockstep. The captured streams enter at the north
+centre, and each captured beat is written into the captured line buffer as
+eight pairs {reflected, transmitted}. The reference stream enters at the west
+edge and is written into the reference line buffer. Every beat also reads the
+history rows at its own beat address, so the slice sees three reference rows
+and four captured rows of the same beat in one cycle.
+
+The flags of reference row ``n-1`` are formed while row ``n`` arrives. The
+reference rows ``n-2``, ``n-1`` and ``n`` give each lane its 3x3 filter
+window. The captured rows ``n-3`` to ``n`` feed the window store, from which
+each lane reads the four samples of its bilinear kernel at the position given
+by the residual shift. The filter lane classifies the pixel with the thresholds
+of the beat's region context, and the compare lane tests both differences
+against the thresholds of that class.
+
+The filter path and the alignment path have different depths, so the
+shorter path is padded with registers until both meet at the classification
+and the compare, as in the balancing of unequal path latencies of the
+reference document (LALP: uma linguagem para exploração do paralelismo de
+loops em computação reconfigurável, section 6.4). The reference rows are reused
+from the line buffers rather than fetched again for each window position, which
+is the data reuse of the Sobel example in section 5.1 of that document.
+
+Pipeline and latency
+--------------------
+
+The pipeline advances on every cycle, and each cycle is a slot whether or not a
+beat arrives. A slot has a front-end beat index ``j`` from 0 to 256. It forms
+the flag of beat ``k = j-1`` of the previous row. Slot ``j`` = 256 is the cycle
+after a row's TLAST, and forms the flag of beat 255. With rows back to back it
+is the same cycle as the next row's slot ``j`` = 0, which forms nothing. The
+stages below count registers after the input pins.
+
+=====  ====================================  ====================================
+stage  reference and filter path             captured and alignment path
+=====  ====================================  ====================================
+S1     input register, west edge             input registers, north edge
+S2     transport register; SRAM reads and    transport register; SRAM reads and
+       writes clocked                        writes clocked
+S3     history rows registered, live row     history rows registered, live row
+       held                                  held
+S4     3x3 window in each lane               window store shift
+S5     gradients and second differences      store read into the lane input
+S6     products, first stage                 horizontal interpolation
+S7     products, second stage                vertical interpolation
+S8     magnitude and determinant             rounding and differences
+S9     classification                        magnitudes
+S10    threshold test                        flags
+S11    output register, south edge
+=====  ====================================  ====================================
+
+A reference beat ``(n, k)`` on the pins in cycle ``t`` is followed by beat
+``(n, k+1)`` in cycle ``t+1``, whose slot forms flag ``(n-1, k)``. That flag
+is in the S11 register in cycle ``t+12``, so L = 12. The limit is 14, and the
+two spare cycles are kept for transport if layout needs them.
+
+Line buffers
+------------
+
+The SRAMs are single port. The row being written is never read: the write row
+rotates at each accepted row start, and the history rows are the ones written
+before it. Both the write of the live beat and the history reads are clocked
+at the S2 edge from S1 registers, so with back-to-back rows the write of beat
+``(n, 255)`` and the read of row ``n`` at address 0 for beat ``(n+1, 0)`` fall
+on consecutive edges, in different macros or on different cycles.
+
+The internal row after a swath's last row reads the two (reference) or three
+(captured) newest rows and does not rotate the write row. A next swath's first
+row that starts during the internal row therefore writes the one free row
+buffer, with its own address, while the others are read.
+
+Rows outside the swath are replaced by the nearest row inside it. For the
+first output row of a swath the rows above it take the data of row 0, and in
+the internal row the row below the last takes the data of the last row.
+Columns outside the row take the data of column 0 or 2047 in the same way.
+
+Window store
+------------
+
+The store holds 4 rows by 16 columns of captured pairs (1,280 flip-flops), as
+an older half and a newer half of 8 columns. For output beat ``k`` it holds
+columns ``8k-4`` to ``8k+11``, which covers every integer shift from -4 to +3
+and the next column. Each cycle the newer half moves into the older half, and
+the newer half takes columns 4 to 7 of the previous beat (the skew register)
+and columns 0 to 3 of the current beat. A row needs one group more than it has
+beats, so at a row's first output beat the older half is loaded from a head
+register that holds the left border and the row's first half group, and in the
+after-TLAST slot the upper columns take the right border.
+
+The 16 read ports, two per lane, select one of three window rows and one of
+eight column positions. The integer part of the shift is registered at S4 in
+copies beside the store, one for each lane, so the read path runs from those
+registers through the selectors to the lane's S5 input register in one cycle.
+The store's 640 read bits run east and west to lanes up to about 200 um away,
+and this is the path that the floorplan and the report of the worst read-port
+slack watch.
+
+Region context and class tables
+-------------------------------
+
+The region context of a beat is needed one row later, when the beat's pixels
+are filtered. It is kept in a 6 x 256 flip-flop array indexed by beat, because
+the gaps between rows vary. Each slot reads the entry of its beat index before
+the current beat writes it.
+
+Each class table is a ``fakeram7_64x256``. The active table of the beat's row
+is read at the context's address from an S5 register, and the 256-bit word is
+registered at S7 beside the macros and then copied into a west and an east
+broadcast register at S8 for lanes 0 to 3 and 4 to 7. The classification
+thresholds are used at S8, and the compare thresholds are registered once more
+at S9 for the threshold test.
+
+Settings per row
+----------------
+
+The shift and the table are settings of a reference row, taken at its first
+beat. A row's flags are formed while the next row arrives, so the slice keeps
+the settings of two rows (the newest row and the one before). Each flag beat
+picks the settings of its own reference row at its first stage and carries the
+bits that later stages need (integer shift to S4, x fraction to S5, y fraction
+to S6, table to S5, table valid to S9). Every stage thus uses the settings of
+its own beat, whatever row follows.
+
+A table that was active becomes writable only after the last flag beat of its
+last row has read it. :doc:`interface` gives this interval in cycles at the
+port, so that the host can count it.
+
+Clocking
+--------
+
+``clk`` is the only clock, 666.7 ps in mode ``func`` and 5 ns in mode
+``shift``. Each lane, the window store and the context delay line have their
+own kit clock gate (``ICGx*_ASAP7_75t_L``), whose test enable is ``scan_en``.
+A lane's gate is open while any stage of that lane holds a valid slot, which
+covers a beat, the slot after TLAST and the internal row. Control registers
+and the SRAM clocks are never gated.
+
+The tree enters at the north centre and runs as a balanced trunk east and west
+along the strip's centre line. The lane clock gates sit at their lanes, and
+the SRAM clock pins are hung on the register tree, so that the SRAMs are not
+clocked ahead of the flip-flops that feed them.
+
+Reset
+-----
+
+``rst_n`` is synchronous, because the ASAP7 scan flip-flops have no
+asynchronous reset. It is registered once at the east edge and passed through
+one registered fan-out stage to the control registers, which all have a
+synchronous reset. A single cycle with ``rst_n`` low therefore clears every
+control register, including the whole valid pipeline, and the minimum reset
+length is one cycle. Datapath registers have no reset, and the SRAMs are not
+cleared, because a swath's first row replaces all history by the border rule.
+
+Scan
+----
+
+Full scan uses 16 chains of balanced length, stitched by location after the
+first global placement, with every flip-flop swapped to its ``SDFH*`` scan
+twin. The ASAP7 scan flip-flops have only an inverted output, so each chain
+inverts at every stage, which the shift test allows for. Mode ``shift`` holds
+``scan_en`` at 1 and mode ``func`` holds it at 0 by case analysis. The flow's
+own constraints leave ``scan_en`` free, because the timer passes no clock
+through an ASAP7 clock gate whose test enable is held at 1, and the shift
+paths then get hold repair in the flow.
+
+Memories
+--------
+
+=======================  =======================================  =====  ==========================
+memory                   macro                                    count  access
+=======================  =======================================  =====  ==========================
+captured rows            ``fakeram_256x128``, ``fakeram7_256x32``  4 + 4  one written, three read
+reference rows           ``fakeram_256x128``, ``fakeram7_256x32``  3 + 3  one written, two read
+class tables             ``fakeram7_64x256``                       2      active read, loading
+                                                                          written
+=======================  =======================================  =====  ==========================
+
+The kit ships no model of ``fakeram7_64x256``, and its models of the other two
+OR a write into the old word, so the project has its own models in ``sim/``.
+The SRAM Liberty files are typical only and are derated by 10% at every
+corner, so every figure that rests on them is an estimate.
