@@ -1,0 +1,713 @@
+#!/usr/bin/env python3
+# Slice test case generator
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ddc_model as model  # noqa: E402
+from ddc_model import BEATS, CONFIG, FIRST_ROW, LANES, LAST_ROW, PIXEL, WIDTH, Vector  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+CYCLE_BUDGET = 60000
+
+
+def random_bits(rng, width):
+    value = 0
+    for position in range(0, width, 32):
+        value |= int(rng.integers(0, 1 << 32)) << position
+    return value & ((1 << width) - 1)
+
+
+def log_uniform(rng, low, high):
+    return float(np.exp(rng.uniform(np.log(low), np.log(high))))
+
+
+def smooth_ramp(distance, width):
+    u = np.clip(distance / width + 0.5, 0.0, 1.0)
+    return u * u * (3.0 - 2.0 * u)
+
+
+class Scene:
+    """Reference and captured images of one swath."""
+
+    def __init__(self, rng, rows, shift, defects=10, border_features=False):
+        self.rows = rows
+        self.shift = shift
+        shapes = self._shapes(rng, rows, border_features)
+        background = (rng.uniform(150, 320), rng.uniform(380, 620))
+
+        # Render the reference on the pixel grid
+        ref_y = np.arange(rows, dtype=float)[:, None]
+        ref_x = np.arange(WIDTH, dtype=float)[None, :]
+        ref_t, ref_r = self._render(shapes, background, ref_y, ref_x)
+
+        # Render the captured images displaced by the residual shift
+        x, y = shift
+        capt_t, capt_r = self._render(shapes, background, ref_y + 2 - y / 16, ref_x - x / 16)
+
+        # Plant defects in the captured images
+        self.defects = []
+        for _ in range(defects):
+            row = rng.uniform(0, rows - 1)
+            column = rng.uniform(0, WIDTH - 1)
+            radius = rng.uniform(0.6, 1.4)
+            weight = np.exp(-((ref_y - row) ** 2 + (ref_x - column) ** 2) / (2 * radius * radius))
+            amplitude = rng.uniform(70, 260) * rng.choice([-1, 1])
+            which = rng.integers(0, 3)
+            if which != 1:
+                capt_t = capt_t + amplitude * weight
+            if which != 0:
+                capt_r = capt_r + amplitude * rng.uniform(0.6, 1.2) * weight
+            self.defects.append((row, column))
+
+        # Add noise and quantize to 10 bits
+        def quantize(image, spread):
+            noise = rng.integers(-spread, spread + 1, image.shape)
+            return np.clip(np.rint(image) + noise, 0, 1023).astype(np.int64)
+
+        self.ref_t = quantize(ref_t, 1)
+        self.ref_r = quantize(ref_r, 1)
+        self.capt_t = quantize(capt_t, 2)
+        self.capt_r = quantize(capt_r, 2)
+
+    @staticmethod
+    def _shapes(rng, rows, border_features):
+        shapes = []
+        rows = max(rows, 4)
+
+        def add(x0, x1, y0, y1, soft=None):
+            level = rng.uniform(150, 560) * rng.choice([-1, 1])
+            reflect = -level * rng.uniform(0.3, 0.9) + rng.uniform(-60, 60)
+            shapes.append((x0, x1, y0, y1, soft or rng.uniform(1.5, 3.0), level, reflect))
+
+        # Place rectangles with corners inside the swath
+        for _ in range(rng.integers(18, 28)):
+            x0 = rng.uniform(-40, WIDTH)
+            y0 = rng.uniform(-4, rows - 1)
+            add(x0, x0 + rng.uniform(5, 140), y0, y0 + rng.uniform(1.5, rows + 4))
+
+        # Place thin horizontal lines with ends inside the row
+        for _ in range(rng.integers(10, 18)):
+            x0 = rng.uniform(-40, WIDTH)
+            y0 = rng.uniform(0.5, rows - 1.5)
+            add(x0, x0 + rng.uniform(15, 380), y0, y0 + rng.uniform(0.8, 2.2), rng.uniform(1.0, 2.0))
+
+        # Place thin vertical lines and dots
+        for _ in range(rng.integers(14, 24)):
+            x0 = rng.uniform(0, WIDTH)
+            y0 = rng.uniform(-3, rows / 2)
+            add(x0, x0 + rng.uniform(0.8, 2.2), y0, y0 + rng.uniform(2, rows + 4), rng.uniform(1.0, 2.0))
+        for _ in range(rng.integers(8, 16)):
+            x0 = rng.uniform(0, WIDTH)
+            y0 = rng.uniform(0, rows - 1)
+            size = rng.uniform(1.2, 3.0)
+            add(x0, x0 + size, y0, y0 + size, rng.uniform(0.8, 1.4))
+
+        # Put edges and line ends at both row ends
+        if border_features:
+            for x0, x1 in ((-5.0, 3.3), (5.6, 7.0), (2036.5, 2040.2), (2043.4, 2044.6), (2046.0, 2055.0)):
+                y0 = rng.uniform(-2, rows / 2)
+                add(x0, x1, y0, y0 + rng.uniform(2, rows + 2), rng.uniform(0.8, 1.6))
+            for x0 in (-1.0, 2041.0):
+                y0 = rng.uniform(1, rows - 2)
+                add(x0, x0 + 5.5, y0, y0 + 1.2, 1.0)
+        return shapes
+
+    @staticmethod
+    def _render(shapes, background, y, x):
+        t_image = np.full(np.broadcast(y, x).shape, background[0])
+        r_image = np.full(np.broadcast(y, x).shape, background[1])
+        for x0, x1, y0, y1, soft, level, reflect in shapes:
+            across = smooth_ramp(x - x0, soft) * smooth_ramp(x1 - x, soft)
+            down = smooth_ramp(y - y0, soft) * smooth_ramp(y1 - y, soft)
+            cover = down * across
+            t_image = t_image + level * cover
+            r_image = r_image + reflect * cover
+        return t_image, r_image
+
+
+def make_table(rng, quiet=False):
+    """64 class table entries as (lower half, upper half) pairs."""
+    entries = []
+    for address in range(64):
+        edge = int(log_uniform(rng, 40, 4e6))
+        corner = int(log_uniform(rng, 2e3, 4e6))
+        line_end = int(log_uniform(rng, 2e3, 4e6))
+        low_limit = 14 if quiet else 6
+        limits = [(int(log_uniform(rng, low_limit, 160)), int(log_uniform(rng, low_limit, 160)))]
+        limits += [(int(log_uniform(rng, 60, 2500)), int(log_uniform(rng, 60, 2500))) for _ in range(3)]
+
+        # Give a few addresses extreme values to check unsigned compares
+        special = address % 16
+        if special == 3:
+            edge = 0xFFFFFFFF
+        elif special == 5:
+            edge = 0
+            corner = 0x80000000 | int(rng.integers(0, 1 << 30))
+        elif special == 7:
+            line_end = 0
+        elif special == 9:
+            corner = 0
+        elif special == 11:
+            line_end = 0xC0000000
+        if not quiet and address == 13:
+            limits[0] = (0, 4095)
+        if not quiet and address == 29:
+            limits = [(4095, 0)] * 4
+
+        low = edge | (corner << 32) | (line_end << 64) | (random_bits(rng, 32) << 96)
+        high = 0
+        for klass, (transmitted, reflected) in enumerate(limits):
+            word = transmitted | (int(rng.integers(0, 16)) << 12)
+            word |= (reflected << 16) | (int(rng.integers(0, 16)) << 28)
+            high |= word << (32 * klass)
+        entries.append((low, high))
+    return entries
+
+
+class Stimulus:
+    """Input vectors of one case, one per cycle."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.lines = []
+
+    def now(self):
+        return len(self.lines)
+
+    def _idle_vector(self, **fields):
+        rng = self.rng
+        vector = Vector(
+            ref_user=int(rng.integers(0, 256)), ref_data=random_bits(rng, 160),
+            capt_data=random_bits(rng, 80), capr_data=random_bits(rng, 80))
+        return vector._replace(**fields)
+
+    def idle(self, count, **fields):
+        for _ in range(count):
+            self.lines.append(self._idle_vector(**fields))
+
+    def junk(self, count):
+        rng = self.rng
+        for _ in range(count):
+            bits = [int(b) for b in rng.integers(0, 2, 10)]
+            self.lines.append(Vector(
+                scan_en=bits[0], rst_n=1,
+                ref_valid=bits[1], ref_last=bits[2], ref_user=int(rng.integers(0, 256)),
+                ref_data=random_bits(rng, 160),
+                capt_valid=bits[3], capt_last=bits[4], capt_user=bits[5], capt_data=random_bits(rng, 80),
+                capr_valid=bits[6], capr_last=bits[7], capr_user=bits[8], capr_data=random_bits(rng, 80)))
+
+    def reset(self, count):
+        self.idle(count, rst_n=0)
+
+    def command(self, code, payload=0, last=1, scan_en=0, capture_valid=0, named=4):
+        junk = random_bits(self.rng, 160) & ~((1 << named) - 1)
+        data = (junk | payload | code) & ((1 << 160) - 1)
+        user = (CONFIG << 6) | int(self.rng.integers(0, 64))
+        self.lines.append(self._idle_vector(
+            ref_valid=1, ref_last=last, ref_user=user, ref_data=data, scan_en=scan_en,
+            capt_valid=capture_valid, capr_valid=capture_valid))
+
+    def shift(self, x, y, **options):
+        self.command(model.SHIFT, ((x & 0x7F) << 4) | (y << 11), named=17, **options)
+
+    def stage(self, low, **options):
+        self.command(model.STAGE, low << 4, named=132, **options)
+
+    def write(self, address, high, **options):
+        self.command(model.WRITE, (address << 4) | (high << 10), named=138, **options)
+
+    def swap(self, **options):
+        self.command(model.SWAP, **options)
+
+    def clear(self, **options):
+        self.command(model.CLEAR, **options)
+
+    def load_table(self, entries):
+        for address, (low, high) in enumerate(entries):
+            self.stage(low)
+            self.write(address, high)
+
+    def contexts(self, covering=False):
+        if covering:
+            return np.concatenate([self.rng.permutation(64) for _ in range(BEATS // 64)])
+        return self.rng.integers(0, 64, BEATS)
+
+    def row_beats(self, scene, index, row_type, contexts=None):
+        if contexts is None:
+            contexts = self.contexts()
+        beats = []
+        for k in range(BEATS):
+            columns = slice(LANES * k, LANES * k + LANES)
+            ref = capt = capr = 0
+            for lane, (rt, rr, ct, cr) in enumerate(zip(
+                    scene.ref_t[index, columns], scene.ref_r[index, columns],
+                    scene.capt_t[index, columns], scene.capt_r[index, columns])):
+                ref |= (int(rt) | (int(rr) << 10)) << (20 * lane)
+                capt |= int(ct) << (10 * lane)
+                capr |= int(cr) << (10 * lane)
+            last = int(k == BEATS - 1)
+            first = int(row_type == FIRST_ROW and k == 0)
+            beats.append(Vector(
+                ref_valid=1, ref_last=last, ref_user=(row_type << 6) | int(contexts[k]), ref_data=ref,
+                capt_valid=1, capt_last=last, capt_user=first, capt_data=capt,
+                capr_valid=1, capr_last=last, capr_user=first, capr_data=capr))
+        return beats
+
+    def emit(self, beats, gaps=None):
+        gaps = gaps or {}
+        for k, beat in enumerate(beats):
+            if k in gaps:
+                self.idle(gaps[k])
+            self.lines.append(beat)
+
+    def swath(self, scene, gaps=None, packets=None, covering=False):
+        """Send every row of a scene as one swath."""
+        gaps = gaps or {}
+        packets = packets or {}
+        for index in range(scene.rows):
+            if index == 0:
+                row_type = FIRST_ROW
+            elif index == scene.rows - 1:
+                row_type = LAST_ROW
+            else:
+                row_type = PIXEL
+            if index in packets:
+                packets[index]()
+            self.idle(gaps.get(index, 0))
+            self.emit(self.row_beats(scene, index, row_type, self.contexts(covering)))
+
+
+def case_workload():
+    s = Stimulus("workload", 101)
+    rng = s.rng
+    s.junk(40)
+    s.reset(4)
+    s.idle(3)
+    s.load_table(make_table(rng))
+    s.shift(-23, 21)
+    s.swap()
+    s.idle(2)
+    s.swath(Scene(rng, 6, (-23, 21)))
+    s.swath(Scene(rng, 6, (-23, 21)))
+    s.idle(2)
+    s.shift(37, 40)
+    s.idle(2)
+    s.swath(Scene(rng, 6, (37, 40)))
+    s.idle(280)
+    return s
+
+
+def case_row_edges():
+    s = Stimulus("row_edges", 102)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    s.load_table(make_table(rng))
+    s.shift(-64, 40)
+    s.swap()
+    s.idle(1)
+    s.swath(Scene(rng, 4, (-64, 40), border_features=True))
+    s.idle(3)
+    s.shift(0, 8)
+    s.idle(1)
+    s.swath(Scene(rng, 3, (0, 8), border_features=True))
+    s.idle(280)
+    return s
+
+
+def case_settings():
+    s = Stimulus("settings", 103)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    s.load_table(make_table(rng, quiet=True))
+    s.swap()
+    s.idle(2)
+
+    # Send aligned images with the shift left at its reset value
+    s.swath(Scene(rng, 2, (0, 32)))
+    s.idle(20)
+    s.load_table(make_table(rng))
+    s.shift(15, 32)
+    s.idle(4)
+
+    # Change the shift once per row
+    packets = {
+        2: lambda: (s.shift(16, 32), s.swap()),
+        3: lambda: s.shift(16, 0),
+        4: lambda: s.shift(16, 15),
+        5: lambda: s.shift(16, 16),
+        6: lambda: s.shift(16, 47),
+        7: lambda: s.shift(-1, 47),
+    }
+    s.swath(Scene(rng, 8, (16, 32)), packets=packets)
+    s.idle(280)
+    return s
+
+
+def case_gaps():
+    s = Stimulus("gaps", 104)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    s.load_table(make_table(rng))
+    s.shift(5, 30)
+    s.swap()
+    s.idle(1)
+    s.swath(Scene(rng, 6, (5, 30)), gaps={1: 0, 2: 1, 3: 7, 4: 0, 5: 1})
+    s.idle(300)
+    s.shift(63, 47)
+    s.idle(1)
+    s.swath(Scene(rng, 2, (63, 47), border_features=True), gaps={1: 7})
+    s.idle(280)
+    return s
+
+
+def case_swath_end():
+    s = Stimulus("swath_end", 105)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    s.load_table(make_table(rng))
+    s.shift(-34, 36)
+    s.swap()
+    s.idle(1)
+    s.swath(Scene(rng, 2, (-34, 36)))
+    s.idle(300)
+    s.swath(Scene(rng, 2, (-34, 36)))
+    s.swath(Scene(rng, 2, (-34, 36)))
+    s.idle(40)
+    s.shift(20, 44)
+    s.idle(59)
+    s.swath(Scene(rng, 2, (20, 44)))
+    s.idle(280)
+    return s
+
+
+def case_config():
+    s = Stimulus("config", 106)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    first = make_table(rng)
+    second = make_table(rng)
+    s.load_table(first)
+
+    # Refuse a WRITE and a second SWAP while a swap is pending
+    s.swap()
+    s.stage(random_bits(rng, 128))
+    s.write(5, random_bits(rng, 128))
+    s.swap()
+    s.idle(10)
+
+    # Refuse a SHIFT with y = 48, a SHIFT with TLAST low and every unused code
+    s.shift(-20, 24)
+    s.shift(50, 48)
+    s.shift(30, 10, last=0)
+    s.command(0, random_bits(rng, 156) << 4)
+    for code in range(6, 16):
+        s.command(code, random_bits(rng, 156) << 4)
+    s.idle(10)
+    s.swath(Scene(rng, 2, (-20, 24)), covering=True)
+
+    # Load the released table during the internal row
+    s.idle(5)
+    s.load_table(second)
+    s.idle(10)
+    s.clear()
+    s.idle(10)
+
+    # Refuse a SWAP and a CLEAR sent with TLAST low
+    s.swap(last=0)
+    s.clear(last=0)
+    s.idle(10)
+
+    # Keep an error found in the cycle of a CLEAR
+    s.clear(capture_valid=1)
+    s.idle(10)
+    s.clear()
+    s.idle(10)
+
+    # Refuse a WRITE 7 cycles after the swap row and accept one at 8
+    s.swap()
+    s.idle(3)
+    scene = Scene(rng, 2, (-20, 24))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW, s.contexts(True)))
+    s.idle(1)
+    s.stage(random_bits(rng, 128))
+    s.idle(4)
+    s.write(17, random_bits(rng, 128))
+    s.write(42, random_bits(rng, 128))
+    s.idle(3)
+    s.emit(s.row_beats(scene, 1, LAST_ROW, s.contexts(True)))
+    s.idle(300)
+
+    # Hold scan_en high over a WRITE in an idle period
+    s.stage(random_bits(rng, 128))
+    s.idle(6)
+    s.write(33, random_bits(rng, 128), scan_en=1)
+    s.idle(3, scan_en=1)
+    s.idle(4)
+    s.reset(4)
+    s.idle(4)
+
+    # Read the kept table back after the reset
+    s.swap()
+    s.shift(13, 21)
+    s.idle(2)
+    contexts = [np.concatenate([[5, 17, 33, 42] * 16, s.contexts(True)[:192]]) for _ in range(2)]
+    scene = Scene(rng, 2, (13, 21))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW, contexts[0]))
+    s.emit(s.row_beats(scene, 1, LAST_ROW, contexts[1]))
+    s.idle(280)
+    return s
+
+
+def case_protocol():
+    s = Stimulus("protocol", 107)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    s.load_table(make_table(rng))
+    s.shift(-6, 27)
+    s.swap()
+    s.idle(1)
+    scene = Scene(rng, 6, (-6, 27))
+
+    # Drop captured TVALID on one pixel beat
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+    beats = s.row_beats(scene, 1, PIXEL)
+    beats[77] = beats[77]._replace(capt_valid=0)
+    s.emit(beats)
+    s.clear()
+
+    # Raise captured TLAST early on the reflected stream
+    beats = s.row_beats(scene, 2, PIXEL)
+    beats[100] = beats[100]._replace(capr_last=1)
+    s.emit(beats)
+    s.clear()
+
+    # Raise captured TUSER inside a row
+    beats = s.row_beats(scene, 3, PIXEL)
+    beats[50] = beats[50]._replace(capt_user=1)
+    s.emit(beats)
+
+    # Raise captured TVALID in an idle cycle
+    s.idle(1, capt_valid=1)
+    s.idle(8)
+    s.clear()
+
+    # Leave a gap of three cycles inside a row
+    s.emit(s.row_beats(scene, 4, PIXEL), gaps={120: 3})
+    s.clear()
+
+    # End a row early with TLAST on beat 200
+    beats = s.row_beats(scene, 5, LAST_ROW)[:201]
+    beats[200] = beats[200]._replace(ref_last=1, capt_last=1, capr_last=1)
+    s.emit(beats)
+    s.idle(10)
+    s.clear()
+
+    # Send a row of type 0 with no open swath
+    dropped = Scene(rng, 2, (-6, 27))
+    s.emit(s.row_beats(dropped, 0, PIXEL))
+    s.idle(8)
+    s.clear()
+
+    # Leave TLAST off the 256th beat and change the type inside a row
+    scene = Scene(rng, 3, (-6, 27))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+    beats = s.row_beats(scene, 1, PIXEL)
+    beats[255] = beats[255]._replace(ref_last=0, capt_last=0, capr_last=0)
+    s.emit(beats)
+    beats = s.row_beats(scene, 2, PIXEL)
+    for k in range(1, BEATS):
+        beats[k] = beats[k]._replace(ref_user=(int(rng.integers(0, 3)) << 6) | (beats[k].ref_user & 0x3F))
+    s.emit(beats)
+    s.idle(8)
+    s.clear()
+
+    # Start a first row while the swath is open
+    s.swath(Scene(rng, 2, (-6, 27)))
+    s.idle(280)
+    return s
+
+
+def case_reset_mid():
+    s = Stimulus("reset_mid", 108)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    s.load_table(make_table(rng))
+    s.shift(11, 35)
+    s.swap()
+    s.idle(1)
+
+    # Reset for one cycle at beat 100 and start a row at the first accepted edge
+    scene = Scene(rng, 4, (11, 35))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+    s.emit(s.row_beats(scene, 1, PIXEL))
+    beats = s.row_beats(scene, 2, PIXEL)[:101]
+    beats[100] = beats[100]._replace(rst_n=0)
+    s.emit(beats)
+    s.idle(2)
+    scene = Scene(rng, 3, (-29, 30))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+    s.swap()
+    s.shift(-29, 30)
+    s.emit(s.row_beats(scene, 1, PIXEL))
+    s.emit(s.row_beats(scene, 2, LAST_ROW))
+
+    # Reset for one cycle 100 cycles into the internal row
+    s.idle(100)
+    s.reset(1)
+    s.idle(2)
+    s.swap()
+    s.shift(-45, 3)
+    scene = Scene(rng, 3, (-45, 3))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+
+    # Hold reset for 20 cycles while the next rows keep arriving
+    beats = s.row_beats(scene, 1, PIXEL)
+    for k in range(60, 80):
+        beats[k] = beats[k]._replace(rst_n=0)
+    s.emit(beats)
+    s.emit(s.row_beats(scene, 2, LAST_ROW))
+    s.idle(8)
+    s.shift(52, 18)
+    scene = Scene(rng, 2, (52, 18))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+    s.swap()
+    s.emit(s.row_beats(scene, 1, LAST_ROW))
+    s.idle(280)
+    return s
+
+
+def case_reset_sweep():
+    s = Stimulus("reset_sweep", 109)
+    rng = s.rng
+    s.junk(40)
+    s.reset(1)
+    s.idle(2)
+    s.load_table(make_table(rng))
+    shift = (int(rng.integers(-64, 64)), int(rng.integers(0, 48)))
+    s.shift(*shift)
+    s.swap()
+    s.idle(1)
+    positions = sorted(set(range(0, BEATS, 8)) | {1, 254, 255}) + [BEATS]
+    last_tlast = None
+    for position in positions:
+        label = position if position < BEATS else "after TLAST"
+        print(f"  reset at beat {label}    ", end="\r", flush=True)
+
+        # Interrupt a first row once the last internal row has left
+        # The reset must fall after the last flag beat of that internal row, TLAST + 268.
+        if 128 <= position <= 248:
+            s.idle(max(0, last_tlast + 266 - position - s.now()))
+            scene = Scene(rng, 1, shift)
+            beats = s.row_beats(scene, 0, FIRST_ROW)
+            beats[position] = beats[position]._replace(rst_n=0)
+            s.emit(beats)
+
+        # Interrupt row 1 of a swath with flag beats in flight
+        # Early resets wait a few idle cycles so the previous internal row can leave.
+        else:
+            scene = Scene(rng, 2, shift)
+            s.emit(s.row_beats(scene, 0, FIRST_ROW))
+            s.idle(max(0, 9 - position))
+            beats = s.row_beats(scene, 1, PIXEL)
+            if position < BEATS:
+                beats[position] = beats[position]._replace(rst_n=0)
+            s.emit(beats)
+            if position == BEATS:
+                s.reset(1)
+
+        # Check a two-row swath after the reset
+        if position <= 252:
+            shift = (int(rng.integers(-64, 64)), int(rng.integers(0, 48)))
+            s.shift(*shift)
+            s.swap()
+            scene = Scene(rng, 2, shift)
+            s.emit(s.row_beats(scene, 0, FIRST_ROW))
+            s.emit(s.row_beats(scene, 1, LAST_ROW))
+        else:
+            s.idle({254: 1, 255: 2, BEATS: 2}[position])
+            shift = (int(rng.integers(-64, 64)), int(rng.integers(0, 48)))
+            scene = Scene(rng, 2, shift)
+            s.emit(s.row_beats(scene, 0, FIRST_ROW))
+            s.swap()
+            s.shift(*shift)
+            s.emit(s.row_beats(scene, 1, LAST_ROW))
+        last_tlast = s.now() - 1
+    print()
+    s.idle(280)
+    return s
+
+
+CASE_BUILDERS = [
+    case_workload, case_row_edges, case_settings, case_gaps, case_swath_end,
+    case_config, case_protocol, case_reset_mid, case_reset_sweep,
+]
+
+
+def statistics(beats):
+    pixels = len(beats) * LANES
+    if not pixels:
+        return {"t_rate": 0.0, "r_rate": 0.0, "classes": [0, 0, 0, 0]}
+    t_set = sum(sum(b.flags[:LANES]) for b in beats)
+    r_set = sum(sum(b.flags[LANES:]) for b in beats)
+    classes = [0, 0, 0, 0]
+    for b in beats:
+        for c in b.classes:
+            classes[c] += 1
+    return {"t_rate": t_set / pixels, "r_rate": r_set / pixels,
+            "classes": [c / pixels for c in classes]}
+
+
+def write_case(stimulus, beats, points):
+    stem = str(CASES / stimulus.name)
+    with open(stem + ".in.hex", "w") as handle:
+        handle.write(model.HEADER + "\n")
+        for vector in stimulus.lines:
+            handle.write(model.hex_line(model.pack_input(vector), model.INPUT_BITS) + "\n")
+    model.write_results(stem, beats, points)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the slice test cases.")
+    parser.add_argument("names", nargs="*", help="cases to build (default: all)")
+    options = parser.parse_args()
+    CASES.mkdir(parents=True, exist_ok=True)
+    total = 0
+    for builder in CASE_BUILDERS:
+        name = builder.__name__[len("case_"):]
+        if options.names and name not in options.names:
+            continue
+        started = time.time()
+        print(f"{name}: building stimulus", flush=True)
+        stimulus = builder()
+        print(f"{name}: running the model on {len(stimulus.lines)} cycles", flush=True)
+        slice_model, beats, points = model.run(stimulus.lines)
+        write_case(stimulus, beats, points)
+        stats = statistics(beats)
+        total += len(stimulus.lines)
+        classes = " ".join(f"{n} {100 * f:.1f}%" for n, f in zip(model.CLASS_NAMES, stats["classes"]))
+        print(f"{name}: {len(stimulus.lines)} cycles, {len(beats)} flag beats, {len(points)} checkpoints, "
+              f"flags set {100 * stats['t_rate']:.1f}% transmitted {100 * stats['r_rate']:.1f}% reflected, "
+              f"{classes}, {time.time() - started:.1f} s", flush=True)
+    print(f"total: {total} cycles")
+    if total > CYCLE_BUDGET and not options.names:
+        print(f"total exceeds the budget of {CYCLE_BUDGET} cycles")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
