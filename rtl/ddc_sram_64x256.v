@@ -1,0 +1,22 @@
+// Class table macro, 64 x 256
+
+module ddc_sram_64x256 (
+    input  wire         clk,
+    input  wire         scan_en,
+    input  wire         write_enable,
+    input  wire [5:0]   address,
+    input  wire [255:0] write_data,
+    output wire [255:0] read_data
+);
+
+    // Keep the macro idle during scan shift
+    fakeram7_64x256 u_macro (
+        .clk     (clk),
+        .ce_in   (~scan_en),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
