@@ -172,7 +172,7 @@ row and column offsets) of the reference transmitted samples around
     det  = 16*ixx*iyy - ixy4*ixy4
 
 ``mag2`` is the squared Sobel gradient magnitude (at most 33,488,928) and
-``det`` is 16 times the Hessian determinant, exact (from -71,163,972 to
+``det`` is 16 times the Hessian determinant, exact (from -20,930,564 to
 66,977,856).
 
 Classification

@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work against ordinary streaming, limits,
+errors, mode changes and the area, timing and power budgets. Each row gives a
+failing case that was worked through the plan, its severity, the change made,
+and the test or run that covers it. Test names are the bench runs
+(``+test=NAME``) of :doc:`verification`. The plan as specified includes every
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With back-to-back rows, the write of beat (n, 255) and the history read
+       of row n at address 0 for beat (n+1, 0) fall on one edge of one
+       single-port macro, and one access is lost on every row.
+     - high
+     - A history read of beat index k is clocked no earlier than the write of
+       index k; the live row waits one stage (S3) to meet the history rows.
+       L is 12.
+     - ``row_edges``, ``workload`` (columns 0 to 7 and 2040 to 2047 of every
+       row against the model)
+   * - R2
+     - A shift change from x = 15 to x = 16 that takes effect at one edge gives
+       the old row's last beat the new fraction with the old integer part, and
+       a swap gives up to six beats the wrong table.
+     - medium
+     - Each flag beat carries the settings of its own reference row down the
+       pipeline; a released table is written only after its last read.
+     - ``settings`` (last beat of the old row and first of the new)
+   * - R3
+     - If the pipeline advanced on pixel beats only, flag (n-1, 255) would wait
+       for beat (n+1, 0), and L would grow by the gap between rows.
+     - medium
+     - The pipeline advances on every cycle; slot 256, after TLAST, forms the
+       last flag of a row, and the lane clock gates open for it.
+     - ``gaps`` (0, 1 and 7 idle cycles; L asserted constant)
+   * - R4
+     - A row needs 257 group shifts of the window store in 256 cycles, so
+       pixels 0 to 3 of every row after the first saw old columns.
+     - high
+     - At a row's first output beat the older half is loaded from a head
+       register with the left border and the row's first half group.
+     - ``row_edges`` (x = -4 and x = 0, pixels 0 to 3 and 2044 to 2047)
+   * - R5
+     - A swath's last row has no row after it, so its flags are late by the gap
+       to the next swath, or never leave.
+     - high
+     - Beat type 2 marks the last row, and after its TLAST the slice runs an
+       internal row with the bottom border at the same L.
+     - ``swath_end`` (long idle, an immediate next swath, a next swath that
+       starts inside the internal row)
+   * - R6
+     - At full rate no configuration beat fits inside a swath, and a gap inside
+       a row would move L.
+     - medium
+     - Configuration uses idle cycles between rows or swaths; a gap inside a
+       row is error bit 1; a full-rate swath takes its configuration at its
+       end.
+     - ``config`` (packets between rows), ``protocol`` (a gap inside a row)
+   * - R7
+     - With ``scan_en`` held at 1 the timer passes no clock through an ASAP7
+       clock gate, so no flow run repairs hold on the gated shift paths.
+     - medium
+     - The flow's constraints leave ``scan_en`` free; only the sign-off modes
+       hold it by case analysis.
+     - hold in mode ``shift`` at FF in the full sign-off run
+   * - R8
+     - The SRAM Liberty already carries about 4 mW of clock power per macro,
+       so a macro power setting on top counts it twice; 2.8 to 3.9 W/mm2 on
+       alternating 40 um bumps scales to a drop of 2.5 to 5%.
+     - high
+     - No macro power setting; a goal holds SRAM power at no less than the
+       model's 44.5 mW; each rail has its own 40 um bump grid with feed points
+       under the pads and wide M8 and M9 straps; the drop is derived in the
+       specification before the grid is built.
+     - power and ir checks of the full sign-off run
+   * - R9
+     - A cell ceiling of 160,000 lets an oversize netlist pass, while sign-off
+       fits about 110,000 synthesized cells in one level on this machine.
+     - medium
+     - The limit stays at twice the estimate; LANES goes below 8 if trial
+       synthesis passes about 110,000 cells.
+     - cell count of the first synthesis in ``runs/``
+   * - R10
+     - In mode ``shift`` sign-off holds ``scan_en`` at 1, so the timer could
+       leave the scan-input hold paths of flip-flops behind clock gates
+       unchecked, and two neighbouring window-store flip-flops in one chain
+       with skew larger than their path could lose bits.
+     - high
+     - Sign-off times registers behind a clock gate whose test enable is held
+       (its own handling), and the flow repairs shift hold with ``scan_en``
+       free. An own check times the final layout with ``scan_en`` free at
+       5 ns at FF and fails if any scan input lacks a hold check.
+     - scan hold check on the routed layout (open until the first routed run)
+   * - R11
+     - A SWAP and a SHIFT sent in the gap after row 9 would, if the row tag
+       came from the arriving beat, be applied to row 9's flags, which are
+       formed while row 10 arrives.
+     - medium
+     - A setting applies from the first reference row that starts after the
+       packet; row 9 keeps the old settings (:doc:`interface`).
+     - ``settings``
+   * - R12
+     - The plan turns the 256x128 macros by 90 degrees, which a FinFET
+       process forbids. Upright, an 84 um macro fills most of the strip's
+       height and cuts the logic band.
+     - high
+     - Macros are placed in R0, R180, MX or MY only, as upright columns
+       between groups of logic; the floorplan check fails any other
+       orientation.
+     - floorplan check in CI
+   * - R13
+     - After a SWAP in the gap after a swath, table writes for the following
+       swath have no table to go to: A is still read by the internal row and B
+       holds the next swath's entries.
+     - medium
+     - A WRITE is refused with ``sts_error[3]`` from the SWAP until 8 cycles
+       after the TLAST of the first row that takes the swap.
+     - ``config`` (a WRITE one cycle before and exactly at the 8th edge)
+   * - R14
+     - The plan reads window rows floor(y) and floor(y)+1 without numbering
+       them, so the host and the slice could disagree on which captured row
+       y = 0 selects.
+     - medium
+     - Window row r is captured row n-3+r while row n-1 is compared, so
+       y = 32 (2.0 pixels) means no vertical displacement.
+     - ``settings`` (aligned images at x = 0, y = 32)
