@@ -265,8 +265,11 @@ table, once the last flag beat of the row before has read it.
 A WRITE is refused (it writes nothing and sets ``sts_error[3]``) from the
 SWAP beat until 8 cycles after the TLAST of the first row that takes the
 swap. A WRITE whose beat is sampled at the 8th rising edge after the edge that
-samples that TLAST, or later, is accepted. A second SWAP while one is pending
-is refused. WRITEs before a SWAP go to the table that the SWAP activates.
+samples that TLAST, or later, is accepted. When that row starts during an
+internal row, the internal row still reads the old table after an early TLAST,
+so a WRITE is then also refused until the 264th rising edge after the edge that
+samples the TLAST of the swath's last row; with rows of full length the first
+rule already gives this. A second SWAP while one is pending is refused. WRITEs before a SWAP go to the table that the SWAP activates.
 STAGE is always accepted. A WRITE takes the staging register as it is, so a
 STAGE followed by WRITEs to several addresses gives them all the same lower
 half.
@@ -284,9 +287,9 @@ bit    name                   set by                                            
                               TLAST other than ``s_ref_tlast``, or a captured
                               TUSER other than "first beat of a swath"; a captured
                               TVALID high in a cycle without a pixel beat
-1      gap in a row           a cycle without a pixel beat inside a row             the row goes on at the next pixel beat; the
-                                                                                    flags of the row before are delayed by the
-                                                                                    gap, so L grows by it for those beats
+1      gap in a row           a cycle without a pixel beat inside a row,            the row goes on at the next pixel beat; the
+                              including a configuration beat, which is carried      flags of the row before are delayed by the
+                              out as well                                           gap, so L grows by it for those beats
 2      framing                a row ended by TLAST before its 256th beat, a 256th   an early TLAST ends the row and closes the
                               beat without TLAST, a first row while a swath is      swath without an internal row; a missing
                               open, or a row of type 0 or 2 with no open swath      TLAST is ignored; a first row starts a new
@@ -323,5 +326,17 @@ Reset does the following:
   high, no beat is accepted. A beat sampled at the second edge after the edge
   at which ``rst_n`` is first sampled high is the first that is accepted.
 - After reset no swath is open. A row interrupted by the reset is not resumed:
-  its remaining beats are dropped until a row boundary, and rows of types 0
+  its remaining beats are dropped, without a framing error, up to a cycle
+  without a pixel beat or a pixel beat with TLAST, whichever comes first. The
+  stream checks of bit 0 still apply to them. Rows of types 0
   and 2 that follow are dropped with ``sts_error[2]`` until the next first row.
+
+Scan enable
+-----------
+
+``scan_en`` must be 0 in functional operation. While it is high, no SRAM is
+accessed, so the class tables and the line buffers keep their contents, a
+WRITE sampled then writes nothing, and
+every other register may change, because it shifts along the scan chains. The
+outputs are not defined while ``scan_en`` is high, and the slice must be reset
+before it is used again.

@@ -14,6 +14,8 @@ module ddc_config_decoder (
 
     input  wire         row_start,
     input  wire         row_end,
+    input  wire         internal_row,
+    input  wire         internal_end,
 
     output reg  [6:0]   pending_x,
     output reg  [5:0]   pending_y,
@@ -42,6 +44,7 @@ module ddc_config_decoder (
     reg [127:0] staging;
     reg         swap_waiting;
     reg         swap_row_open;
+    reg         swap_internal;
     reg [2:0]   release_count;
 
     // Qualify the beat
@@ -53,7 +56,7 @@ module ddc_config_decoder (
     // Decode the command
     wire shift_taken = well_formed & (command == SHIFT) & (ref_data_s1[16:11] <= 6'd47);
     wire stage_taken = well_formed & (command == STAGE);
-    wire write_refused = swap_waiting | swap_row_open | (release_count != 3'd0);
+    wire write_refused = swap_waiting | swap_row_open | swap_internal | (release_count != 3'd0);
     wire write_taken = well_formed & (command == WRITE) & ~write_refused;
     wire swap_taken = well_formed & (command == SWAP) & ~swap_waiting;
     wire clear_taken = well_formed & (command == CLEAR);
@@ -62,6 +65,10 @@ module ddc_config_decoder (
     // Follow the row that takes the swap
     wire swap_taking = row_start & swap_waiting;
     wire swap_row_ends = row_end & (swap_row_open | swap_taking);
+
+    // Follow the internal row when the swap is taken inside it
+    // The internal row reads the old table to its last slot, even after an early TLAST of the taking row, so its end starts the count as well.
+    wire swap_internal_ends = internal_end & swap_internal;
 
     // Write the loading table
     // A write sampled during scan shift is dropped, since the macros are held idle then.
@@ -87,6 +94,7 @@ module ddc_config_decoder (
             pending_valid <= 1'b0;
             swap_waiting <= 1'b0;
             swap_row_open <= 1'b0;
+            swap_internal <= 1'b0;
             release_count <= 3'd0;
             error <= 1'b0;
         end else begin
@@ -112,7 +120,13 @@ module ddc_config_decoder (
                 swap_row_open <= 1'b1;
             end
 
-            if (swap_row_ends) begin
+            if (internal_end) begin
+                swap_internal <= 1'b0;
+            end else if (swap_taking & internal_row) begin
+                swap_internal <= 1'b1;
+            end
+
+            if (swap_row_ends | swap_internal_ends) begin
                 release_count <= RELEASE_CYCLES;
             end else if (release_count != 3'd0) begin
                 release_count <= release_count - 3'd1;

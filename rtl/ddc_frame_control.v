@@ -24,6 +24,8 @@ module ddc_frame_control (
     output reg        beats_enabled,
     output wire       row_start,
     output wire       row_end,
+    output wire       internal_row,
+    output wire       internal_end,
 
     output wire [3:0] capture_write,
     output wire [2:0] reference_write,
@@ -70,6 +72,7 @@ module ddc_frame_control (
 
     // Stream and row state
     reg        row_boundary;
+    reg        row_interrupted;
     reg        row_open;
     reg        row_is_last;
     reg        row_not_first;
@@ -111,13 +114,14 @@ module ddc_frame_control (
     reg [10:2] user_pipe;
 
     // Classify the S1 beat
+    // A row cut by a reset ends only at an idle cycle or at TLAST, so its beat count is ignored.
     wire       pixel_beat = ref_valid_s1 & (ref_type_s1 != 2'd3);
     wire       first_type = ref_type_s1 == 2'd1;
     wire       last_type = ref_type_s1 == 2'd2;
     wire       at_boundary = ~row_open & row_boundary;
     wire [7:0] beat_index = at_boundary ? 8'd0 : write_index;
     wire       final_beat = beat_index == 8'd255;
-    wire       ends_row = ref_last_s1 | final_beat;
+    wire       ends_row = ref_last_s1 | (final_beat & ~row_interrupted);
     wire       early_last = ref_last_s1 & ~final_beat;
     wire       start_beat = pixel_beat & at_boundary;
 
@@ -136,6 +140,9 @@ module ddc_frame_control (
     wire       internal_start = full_end & this_row_last;
     wire       internal_first = internal_active & (internal_index == 8'd0);
     wire       internal_final = internal_active & (internal_index == 8'd255);
+
+    assign internal_row = internal_active;
+    assign internal_end = internal_final;
 
     // Form the slot of this cycle
     // A row's last output beat has a slot of its own in the cycle after the row, which may also be the next row's first slot.
@@ -185,6 +192,7 @@ module ddc_frame_control (
     always @(posedge clk) begin
         if (~rst_n) begin
             beats_enabled <= 1'b0;
+            row_interrupted <= 1'b1;
             row_open <= 1'b0;
             row_is_last <= 1'b0;
             row_not_first <= 1'b0;
@@ -192,6 +200,7 @@ module ddc_frame_control (
             swath_open <= 1'b0;
         end else begin
             beats_enabled <= 1'b1;
+            row_interrupted <= row_interrupted & pixel_beat & ~ref_last_s1;
 
             if (start_taken) begin
                 row_is_last <= last_type;

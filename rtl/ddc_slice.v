@@ -118,6 +118,8 @@ module ddc_slice #(
     wire         beats_enabled;
     wire         row_start;
     wire         row_end;
+    wire         internal_row;
+    wire         internal_end;
 
     ddc_config_decoder u_config (
         .clk                 (clk),
@@ -131,6 +133,8 @@ module ddc_slice #(
         .scan_en_s1          (scan_en_s1),
         .row_start           (row_start),
         .row_end             (row_end),
+        .internal_row        (internal_row),
+        .internal_end        (internal_end),
         .pending_x           (pending_x),
         .pending_y           (pending_y),
         .pending_table       (pending_table),
@@ -199,6 +203,8 @@ module ddc_slice #(
         .beats_enabled          (beats_enabled),
         .row_start              (row_start),
         .row_end                (row_end),
+        .internal_row           (internal_row),
+        .internal_end           (internal_end),
         .capture_write          (capture_write),
         .reference_write        (reference_write),
         .capture_internal       (capture_internal),
