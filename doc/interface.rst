@@ -120,8 +120,13 @@ With rows back to back, ``m_flag_tvalid`` is high in every cycle, including
 across a swath boundary whose first row follows the last row's TLAST at once.
 An idle gap of ``g`` cycles between two rows of a swath appears as a gap of
 ``g`` cycles in the output. ``m_flag_tlast`` is high on beat 255 of each output
-row, and ``m_flag_tuser`` on beat 0 of a swath's row 0. ``m_flag_tdata`` is
-undefined in a cycle with ``m_flag_tvalid`` low.
+row, and ``m_flag_tuser`` on beat 0 of a swath's row 0.
+
+``m_flag_tdata`` is not defined in a cycle with ``m_flag_tvalid`` low while
+beats are in flight. The lanes' clocks stop when they are idle, so once 12
+cycles have passed without a pixel beat, a configuration beat, an
+internal-row cycle or ``scan_en`` high, ``m_flag_tdata`` keeps its value until
+the next of these.
 
 Computation
 -----------
