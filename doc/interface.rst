@@ -126,7 +126,7 @@ row, and ``m_flag_tuser`` on beat 0 of a swath's row 0.
 beats are in flight. The lanes' clocks stop when they are idle, so once 12
 cycles have passed without a pixel beat, a configuration beat, an
 internal-row cycle or ``scan_en`` high, ``m_flag_tdata`` keeps its value until
-the next of these.
+the next of these. A reset does not change it.
 
 Computation
 -----------

@@ -131,6 +131,16 @@ class Scene:
         return t_image, r_image
 
 
+def random_shift(rng):
+    return int(rng.integers(-64, 64)), int(rng.integers(0, 48))
+
+
+def with_addresses(rng, addresses):
+    """Contexts of one row that visit the given addresses often."""
+    repeats = np.tile(addresses, 64 // len(addresses) + 1)[:64]
+    return np.concatenate([repeats, rng.permutation(np.tile(np.arange(64), 3))])
+
+
 def make_table(rng, quiet=False):
     """64 class table entries as (lower half, upper half) pairs."""
     entries = []
@@ -183,9 +193,11 @@ class Stimulus:
 
     def _idle_vector(self, **fields):
         rng = self.rng
+        bits = [int(b) for b in rng.integers(0, 2, 5)]
         vector = Vector(
-            ref_user=int(rng.integers(0, 256)), ref_data=random_bits(rng, 160),
-            capt_data=random_bits(rng, 80), capr_data=random_bits(rng, 80))
+            ref_last=bits[0], ref_user=int(rng.integers(0, 256)), ref_data=random_bits(rng, 160),
+            capt_last=bits[1], capt_user=bits[2], capt_data=random_bits(rng, 80),
+            capr_last=bits[3], capr_user=bits[4], capr_data=random_bits(rng, 80))
         return vector._replace(**fields)
 
     def idle(self, count, **fields):
@@ -239,6 +251,12 @@ class Stimulus:
             return np.concatenate([self.rng.permutation(64) for _ in range(BEATS // 64)])
         return self.rng.integers(0, 64, BEATS)
 
+    def early_row(self, scene, index, row_type, length):
+        """A row ended by TLAST on its beat length - 1."""
+        beats = self.row_beats(scene, index, row_type)[:length]
+        beats[-1] = beats[-1]._replace(ref_last=1, capt_last=1, capr_last=1)
+        return beats
+
     def row_beats(self, scene, index, row_type, contexts=None):
         if contexts is None:
             contexts = self.contexts()
@@ -260,12 +278,22 @@ class Stimulus:
                 capr_valid=1, capr_last=last, capr_user=first, capr_data=capr))
         return beats
 
-    def emit(self, beats, gaps=None):
+    def emit(self, beats, gaps=None, inserts=None):
         gaps = gaps or {}
+        inserts = inserts or {}
         for k, beat in enumerate(beats):
             if k in gaps:
                 self.idle(gaps[k])
+            if k in inserts:
+                inserts[k]()
             self.lines.append(beat)
+
+    def quiet_end(self):
+        """Let the last internal row leave, then reset once inside the quiet window."""
+        busy = max(t for t, vector in enumerate(self.lines) if vector.ref_valid or vector.scan_en)
+        self.idle(max(0, busy + BEATS + 32 - self.now()))
+        self.reset(1)
+        self.idle(40)
 
     def swath(self, scene, gaps=None, packets=None, covering=False):
         """Send every row of a scene as one swath."""
@@ -300,7 +328,7 @@ def case_workload():
     s.shift(37, 40)
     s.idle(2)
     s.swath(Scene(rng, 6, (37, 40)))
-    s.idle(280)
+    s.quiet_end()
     return s
 
 
@@ -318,7 +346,7 @@ def case_row_edges():
     s.shift(0, 8)
     s.idle(1)
     s.swath(Scene(rng, 3, (0, 8), border_features=True))
-    s.idle(280)
+    s.quiet_end()
     return s
 
 
@@ -348,7 +376,7 @@ def case_settings():
         7: lambda: s.shift(-1, 47),
     }
     s.swath(Scene(rng, 8, (16, 32)), packets=packets)
-    s.idle(280)
+    s.quiet_end()
     return s
 
 
@@ -366,7 +394,7 @@ def case_gaps():
     s.shift(63, 47)
     s.idle(1)
     s.swath(Scene(rng, 2, (63, 47), border_features=True), gaps={1: 7})
-    s.idle(280)
+    s.quiet_end()
     return s
 
 
@@ -380,14 +408,23 @@ def case_swath_end():
     s.swap()
     s.idle(1)
     s.swath(Scene(rng, 2, (-34, 36)))
-    s.idle(300)
+
+    # Reset once in the long idle after the swath end
+    s.idle(290)
+    s.reset(1)
+    s.idle(9)
+    s.shift(-34, 36)
+    s.swap()
     s.swath(Scene(rng, 2, (-34, 36)))
-    s.swath(Scene(rng, 2, (-34, 36)))
+    s.swath(Scene(rng, 3, (-34, 36)))
+
+    # Start a swath 100 cycles into the internal row
+    # It is the sixth row after the reset, so it goes to the captured row buffer of the second row.
     s.idle(40)
     s.shift(20, 44)
     s.idle(59)
     s.swath(Scene(rng, 2, (20, 44)))
-    s.idle(280)
+    s.quiet_end()
     return s
 
 
@@ -466,7 +503,43 @@ def case_config():
     scene = Scene(rng, 2, (13, 21))
     s.emit(s.row_beats(scene, 0, FIRST_ROW, contexts[0]))
     s.emit(s.row_beats(scene, 1, LAST_ROW, contexts[1]))
-    s.idle(280)
+    s.idle(270)
+
+    # Reset inside the release interval of a swap and WRITE at the first accepted edge
+    s.stage(random_bits(rng, 128))
+    s.swap()
+    s.emit(s.row_beats(Scene(rng, 1, (13, 21)), 0, FIRST_ROW))
+    s.reset(1)
+    s.idle(2)
+    s.write(51, random_bits(rng, 128))
+    s.idle(12)
+
+    # Take a swap by a first row inside an internal row and end that row early
+    # The internal row still reads the old table, so WRITEs stay refused until 264 edges after the last row's TLAST.
+    s.shift(-7, 33)
+    s.swap()
+    scene = Scene(rng, 2, (-7, 33))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW, s.contexts(True)))
+    s.emit(s.row_beats(scene, 1, LAST_ROW, s.contexts(True)))
+    last_tlast = s.now() - 1
+    s.swap()
+    s.emit(s.early_row(Scene(rng, 1, (-7, 33)), 0, FIRST_ROW, 16))
+    s.stage(random_bits(rng, 128))
+    s.idle(6)
+    s.write(24, random_bits(rng, 128))
+    s.idle(last_tlast + 263 - s.now())
+    s.write(46, random_bits(rng, 128))
+    s.write(60, random_bits(rng, 128))
+    s.idle(10)
+    s.clear()
+
+    # Read the four addresses back
+    s.swap()
+    s.idle(1)
+    scene = Scene(rng, 2, (-7, 33))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW, with_addresses(rng, [51, 24, 46, 60])))
+    s.emit(s.row_beats(scene, 1, LAST_ROW, with_addresses(rng, [51, 24, 46, 60])))
+    s.quiet_end()
     return s
 
 
@@ -536,7 +609,27 @@ def case_protocol():
 
     # Start a first row while the swath is open
     s.swath(Scene(rng, 2, (-6, 27)))
-    s.idle(280)
+
+    # Load the released table while the internal row runs
+    s.idle(5)
+    s.load_table(make_table(rng))
+    s.idle(10)
+    s.clear()
+    s.idle(10)
+
+    # Carry out configuration beats inside the rows of a swath
+    # The SHIFT right after beat 0 of row 1 also delays the first flag beat of the swath.
+    scene = Scene(rng, 4, (-6, 27))
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+    s.emit(s.row_beats(scene, 1, PIXEL), inserts={
+        1: lambda: s.shift(-5, 28),
+        99: lambda: s.stage(random_bits(rng, 128)),
+        101: lambda: s.write(37, random_bits(rng, 128))})
+    s.emit(s.row_beats(scene, 2, PIXEL, with_addresses(rng, [37])), inserts={
+        50: s.swap,
+        180: lambda: s.command(9, random_bits(rng, 156) << 4)})
+    s.emit(s.row_beats(scene, 3, LAST_ROW, with_addresses(rng, [37])), inserts={200: s.clear})
+    s.quiet_end()
     return s
 
 
@@ -586,7 +679,32 @@ def case_reset_mid():
     s.emit(s.row_beats(scene, 0, FIRST_ROW))
     s.swap()
     s.emit(s.row_beats(scene, 1, LAST_ROW))
-    s.idle(280)
+    s.idle(270)
+
+    # Cut a first row by a reset, leave TLAST off its 256th beat and send a row of type 0 at once
+    # The cut row ends only at a TLAST or an idle cycle, so the row of type 0 is part of it and raises no error.
+    scene = Scene(rng, 2, (0, 32))
+    beats = s.row_beats(scene, 0, FIRST_ROW)
+    beats[90] = beats[90]._replace(rst_n=0)
+    beats[255] = beats[255]._replace(ref_last=0, capt_last=0, capr_last=0)
+    s.emit(beats)
+    s.emit(s.row_beats(scene, 1, PIXEL))
+    s.swap()
+    s.shift(-17, 45)
+    s.swath(Scene(rng, 2, (-17, 45)))
+
+    # Cut a first row the same way and send a first row at once
+    # That first row is part of the cut row too, so its captured TUSER is a stream mismatch.
+    scene = Scene(rng, 2, (0, 32))
+    beats = s.row_beats(scene, 0, FIRST_ROW)
+    beats[250] = beats[250]._replace(rst_n=0)
+    beats[255] = beats[255]._replace(ref_last=0, capt_last=0, capr_last=0)
+    s.emit(beats)
+    s.emit(s.row_beats(scene, 0, FIRST_ROW))
+    s.swap()
+    s.shift(40, 2)
+    s.swath(Scene(rng, 2, (40, 2)))
+    s.quiet_end()
     return s
 
 
@@ -597,24 +715,23 @@ def case_reset_sweep():
     s.reset(1)
     s.idle(2)
     s.load_table(make_table(rng))
-    shift = (int(rng.integers(-64, 64)), int(rng.integers(0, 48)))
+    shift = random_shift(rng)
     s.shift(*shift)
     s.swap()
     s.idle(1)
-    positions = sorted(set(range(0, BEATS, 8)) | {1, 254, 255}) + [BEATS]
+    in_flight = [0, 1] + list(range(8, 128, 8))
+    first_rows = list(range(128, 256, 16))
+    row_ends = [BEATS - 2, BEATS - 1, BEATS]
     last_tlast = None
-    for position in positions:
+    for number, position in enumerate(in_flight + first_rows + row_ends):
         label = position if position < BEATS else "after TLAST"
         print(f"  reset at beat {label}    ", end="\r", flush=True)
 
         # Interrupt a first row once the last internal row has left
         # The reset must fall after the last flag beat of that internal row, TLAST + 268.
-        if 128 <= position <= 248:
+        if position in first_rows:
             s.idle(max(0, last_tlast + 266 - position - s.now()))
-            scene = Scene(rng, 1, shift)
-            beats = s.row_beats(scene, 0, FIRST_ROW)
-            beats[position] = beats[position]._replace(rst_n=0)
-            s.emit(beats)
+            beats = s.row_beats(Scene(rng, 1, shift), 0, FIRST_ROW)
 
         # Interrupt row 1 of a swath with flag beats in flight
         # Early resets wait a few idle cycles so the previous internal row can leave.
@@ -623,31 +740,44 @@ def case_reset_sweep():
             s.emit(s.row_beats(scene, 0, FIRST_ROW))
             s.idle(max(0, 9 - position))
             beats = s.row_beats(scene, 1, PIXEL)
+
+        # Check a two-row swath after a reset at a row end, which starts at the first accepted edge
+        if position in row_ends:
             if position < BEATS:
                 beats[position] = beats[position]._replace(rst_n=0)
             s.emit(beats)
             if position == BEATS:
                 s.reset(1)
+            s.idle({BEATS - 2: 1, BEATS - 1: 2, BEATS: 2}[position])
+            shift = random_shift(rng)
+            scene = Scene(rng, 2, shift)
+            s.emit(s.row_beats(scene, 0, FIRST_ROW))
+            s.swap()
+            s.shift(*shift)
+            s.emit(s.row_beats(scene, 1, LAST_ROW))
+            last_tlast = s.now() - 1
+            continue
+
+        # Let the cut row run to its TLAST, or stop it a few beats after the reset
+        # A stopped row ends at an idle cycle, or at once at the next configuration beat.
+        beats[position] = beats[position]._replace(rst_n=0)
+        if number % 4 == 3:
+            s.emit(beats)
+        else:
+            s.emit(beats[:position + 6])
+            if number % 4 != 1:
+                s.idle(1)
 
         # Check a two-row swath after the reset
-        if position <= 252:
-            shift = (int(rng.integers(-64, 64)), int(rng.integers(0, 48)))
-            s.shift(*shift)
-            s.swap()
-            scene = Scene(rng, 2, shift)
-            s.emit(s.row_beats(scene, 0, FIRST_ROW))
-            s.emit(s.row_beats(scene, 1, LAST_ROW))
-        else:
-            s.idle({254: 1, 255: 2, BEATS: 2}[position])
-            shift = (int(rng.integers(-64, 64)), int(rng.integers(0, 48)))
-            scene = Scene(rng, 2, shift)
-            s.emit(s.row_beats(scene, 0, FIRST_ROW))
-            s.swap()
-            s.shift(*shift)
-            s.emit(s.row_beats(scene, 1, LAST_ROW))
+        shift = random_shift(rng)
+        s.shift(*shift)
+        s.swap()
+        scene = Scene(rng, 2, shift)
+        s.emit(s.row_beats(scene, 0, FIRST_ROW))
+        s.emit(s.row_beats(scene, 1, LAST_ROW))
         last_tlast = s.now() - 1
     print()
-    s.idle(280)
+    s.quiet_end()
     return s
 
 
@@ -671,13 +801,13 @@ def statistics(beats):
             "classes": [c / pixels for c in classes]}
 
 
-def write_case(stimulus, beats, points):
+def write_case(stimulus, beats, points, windows):
     stem = str(CASES / stimulus.name)
     with open(stem + ".in.hex", "w") as handle:
         handle.write(model.HEADER + "\n")
         for vector in stimulus.lines:
             handle.write(model.hex_line(model.pack_input(vector), model.INPUT_BITS) + "\n")
-    model.write_results(stem, beats, points)
+    model.write_results(stem, beats, points, windows)
 
 
 def main():
@@ -694,8 +824,8 @@ def main():
         print(f"{name}: building stimulus", flush=True)
         stimulus = builder()
         print(f"{name}: running the model on {len(stimulus.lines)} cycles", flush=True)
-        slice_model, beats, points = model.run(stimulus.lines)
-        write_case(stimulus, beats, points)
+        slice_model, beats, points, windows = model.run(stimulus.lines)
+        write_case(stimulus, beats, points, windows)
         stats = statistics(beats)
         total += len(stimulus.lines)
         classes = " ".join(f"{n} {100 * f:.1f}%" for n, f in zip(model.CLASS_NAMES, stats["classes"]))

@@ -10,6 +10,9 @@ module ddc_slice_tb;
   localparam int INPUT_DEPTH = 65536;
   localparam int FLAG_DEPTH = 65536;
   localparam int STATUS_DEPTH = 4096;
+  localparam int HOLD_DEPTH = 4096;
+  localparam int SCAN_DEPTH = 64;
+  localparam int OPEN_END = 32'h7fffffff;
   localparam int RESET_CYCLES = 3;
   localparam int REPORT_LIMIT = 12;
   localparam int PROGRESS_CYCLES = 4096;
@@ -52,6 +55,11 @@ module ddc_slice_tb;
     logic [3:0] error;
     logic [7:0] reserved_low;
   } status_line_t;
+
+  typedef struct packed {
+    logic [31:0] first;
+    logic [31:0] last;
+  } hold_line_t;
 
   // Design ports
   logic clk;
@@ -108,9 +116,16 @@ module ddc_slice_tb;
   logic [$bits(input_line_t)-1:0] input_lines [INPUT_DEPTH];
   logic [$bits(flag_line_t)-1:0] flag_lines [FLAG_DEPTH];
   logic [$bits(status_line_t)-1:0] status_lines [STATUS_DEPTH];
+  logic [$bits(hold_line_t)-1:0] hold_lines [HOLD_DEPTH];
   int input_count;
   int flag_count;
   int status_count;
+  int hold_count;
+
+  // Spans from scan_en high until the next reset has acted
+  int scan_first [SCAN_DEPTH];
+  int scan_last [SCAN_DEPTH];
+  int scan_count;
 
   // Run state
   string test_name;
@@ -118,8 +133,11 @@ module ddc_slice_tb;
   int run_cycles;
   int flag_index;
   int status_index;
+  int hold_index;
   int pair_index;
   bit finished;
+  logic [26*LANES-1:0] hold_value;
+  bit hold_changed;
 
   // Tallies
   int case_faults;
@@ -129,6 +147,10 @@ module ddc_slice_tb;
   int observed_rows;
   int checked_beats;
   int checked_statuses;
+  int checked_windows;
+  int held_cycles;
+  int hold_faults;
+  int unjudged_cycles;
   int steady_beats;
   int latency_min;
   int latency_max;
@@ -203,6 +225,7 @@ module ddc_slice_tb;
     check_readable({stem, ".in.hex"});
     check_readable({stem, ".out.hex"});
     check_readable({stem, ".sts.hex"});
+    check_readable({stem, ".hold.hex"});
     if (case_faults != 0)
       return;
 
@@ -213,9 +236,12 @@ module ddc_slice_tb;
       flag_lines[i] = '1;
     for (int i = 0; i < STATUS_DEPTH; i++)
       status_lines[i] = '1;
+    for (int i = 0; i < HOLD_DEPTH; i++)
+      hold_lines[i] = '1;
     $readmemh({stem, ".in.hex"}, input_lines);
     $readmemh({stem, ".out.hex"}, flag_lines);
     $readmemh({stem, ".sts.hex"}, status_lines);
+    $readmemh({stem, ".hold.hex"}, hold_lines);
 
     input_count = 0;
     while (input_count < INPUT_DEPTH && input_lines[input_count] !== '1)
@@ -226,6 +252,9 @@ module ddc_slice_tb;
     status_count = 0;
     while (status_count < STATUS_DEPTH && status_lines[status_count] !== '1)
       status_count++;
+    hold_count = 0;
+    while (hold_count < HOLD_DEPTH && hold_lines[hold_count] !== '1)
+      hold_count++;
 
     if (input_count == 0)
       case_fault("no input lines");
@@ -233,32 +262,59 @@ module ddc_slice_tb;
       case_fault("no expected flag beats");
     if (status_count == 0)
       case_fault("no status checkpoints");
+    if (hold_count == 0)
+      case_fault("no quiet windows");
     if (input_count == INPUT_DEPTH)
       case_fault($sformatf("more than %0d input lines", INPUT_DEPTH - 1));
     if (flag_count == FLAG_DEPTH)
       case_fault($sformatf("more than %0d flag beats", FLAG_DEPTH - 1));
     if (status_count == STATUS_DEPTH)
       case_fault($sformatf("more than %0d status checkpoints", STATUS_DEPTH - 1));
+    if (hold_count == HOLD_DEPTH)
+      case_fault($sformatf("more than %0d quiet windows", HOLD_DEPTH - 1));
   endtask
+
+  // Test whether a cycle falls in a span left unjudged after scan_en
+  function automatic bit unjudged(input int cycle);
+    for (int j = 0; j < scan_count; j++)
+      if (cycle >= scan_first[j] && cycle <= scan_last[j])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Check the case files against their formats
   task automatic check_case();
     input_line_t line;
     flag_line_t beat;
     status_line_t status;
+    hold_line_t window;
     int previous;
     int first;
     int length;
 
-    // Find the first reset
+    // Find the first reset, and each span from scan_en high to the reset after it
     judge_start = -1;
+    scan_count = 0;
     for (int t = 0; t < input_count; t++) begin
       line = input_line_t'(input_lines[t]);
       if (line.reserved != 0)
         case_fault($sformatf("input line %0d has reserved bits set", t));
       if (judge_start < 0 && line.rst_n == 1'b0)
         judge_start = t + RESET_CYCLES;
+      if (line.rst_n == 1'b0 && scan_count > 0 && scan_last[scan_count-1] < 0)
+        scan_last[scan_count-1] = t + RESET_CYCLES - 1;
+      if (line.scan_en == 1'b1 && (scan_count == 0 || scan_last[scan_count-1] >= 0)) begin
+        if (scan_count == SCAN_DEPTH) begin
+          case_fault($sformatf("more than %0d spans with scan_en high", SCAN_DEPTH));
+        end else begin
+          scan_first[scan_count] = t;
+          scan_last[scan_count] = -1;
+          scan_count++;
+        end
+      end
     end
+    if (scan_count > 0 && scan_last[scan_count-1] < 0)
+      scan_last[scan_count-1] = OPEN_END;
     if (judge_start < 0)
       case_fault("rst_n is never low");
     run_cycles = input_count;
@@ -278,6 +334,8 @@ module ddc_slice_tb;
         case_fault($sformatf("flag beat %0d is not after the one before", j));
       if (int'(beat.cycle) < judge_start)
         case_fault($sformatf("flag beat %0d is expected before the first reset has acted", j));
+      if (unjudged(beat.cycle))
+        case_fault($sformatf("flag beat %0d is expected while scan_en has left the state undefined", j));
       if (beat.steady && int'(beat.cycle) - int'(beat.ref_cycle) != LATENCY)
         case_fault($sformatf("steady flag beat %0d has a latency of %0d", j, int'(beat.cycle) - int'(beat.ref_cycle)));
       if (int'(beat.cycle) == previous + 1 && length > 0) begin
@@ -306,10 +364,28 @@ module ddc_slice_tb;
         case_fault($sformatf("status checkpoint %0d is not after the one before", j));
       if (int'(status.cycle) < judge_start)
         case_fault($sformatf("status checkpoint %0d is before the first reset has acted", j));
+      if (unjudged(status.cycle))
+        case_fault($sformatf("status checkpoint %0d falls where scan_en has left the state undefined", j));
       previous = status.cycle;
     end
     if (previous >= run_cycles)
       run_cycles = previous + 1;
+
+    // Check the quiet windows
+    previous = -1;
+    for (int j = 0; j < hold_count; j++) begin
+      window = hold_line_t'(hold_lines[j]);
+      if (int'(window.first) <= previous || window.last <= window.first)
+        case_fault($sformatf("quiet window %0d is empty or not after the one before", j));
+      if (int'(window.first) < judge_start)
+        case_fault($sformatf("quiet window %0d opens before the first reset has acted", j));
+      if (int'(window.last) >= input_count)
+        case_fault($sformatf("quiet window %0d ends after the last input line", j));
+      for (int k = 0; k < scan_count; k++)
+        if (int'(window.last) >= scan_first[k] && int'(window.first) <= scan_last[k])
+          case_fault($sformatf("quiet window %0d overlaps a span with scan_en high", j));
+      previous = window.last;
+    end
   endtask
 
   // Compare one expected flag beat
@@ -447,6 +523,42 @@ module ddc_slice_tb;
     end
   endfunction
 
+  // Check that m_flag_tdata holds inside a quiet window
+  function automatic void check_hold(input int cycle);
+    hold_line_t window;
+    logic [25:0] want;
+    logic [25:0] got;
+
+    if (hold_index >= hold_count)
+      return;
+    window = hold_line_t'(hold_lines[hold_index]);
+    if (cycle < int'(window.first))
+      return;
+
+    if (cycle == int'(window.first)) begin
+      hold_value = m_flag_tdata;
+      hold_changed = 1'b0;
+    end else if (m_flag_tdata !== hold_value) begin
+      hold_faults++;
+      if (!hold_changed) begin
+        for (int lane = LANES - 1; lane >= 0; lane--) begin
+          want = hold_value[26*lane +: 26];
+          got = m_flag_tdata[26*lane +: 26];
+          if (got !== want)
+            mismatch(cycle, $sformatf("quiet window %0d (cycles %0d to %0d) lane %0d m_flag_tdata changed from %h to %h",
+                                      hold_index, window.first, window.last, lane, want, got));
+        end
+      end
+      hold_changed = 1'b1;
+    end
+    held_cycles++;
+
+    if (cycle == int'(window.last)) begin
+      checked_windows++;
+      hold_index++;
+    end
+  endfunction
+
   // Print the tallies and the verdict
   task automatic finish_run(input string reason);
     real pixels_per_cycle;
@@ -459,6 +571,8 @@ module ddc_slice_tb;
       $display("STOPPED %s", reason);
 
     $display("checked %0d of %0d flag beats and %0d of %0d status checkpoints", checked_beats, flag_count, checked_statuses, status_count);
+    $display("checked %0d of %0d quiet windows over %0d cycles, %0d cycles with changed flag data", checked_windows, hold_count, held_cycles, hold_faults);
+    $display("left %0d cycles unjudged after scan_en high, in %0d spans", unjudged_cycles, scan_count);
     $display("observed %0d flag beats in %0d rows, %0d of them steady", observed_beats, observed_rows, steady_beats);
     $display("flags seen per lane (transmitted 0 and 1, reflected 0 and 1):");
     for (int lane = 0; lane < LANES; lane++)
@@ -495,8 +609,9 @@ module ddc_slice_tb;
       $display("%0d steady beats left at a latency other than %0d", latency_faults, LATENCY);
       failed = 1;
     end
-    if (flag_index != flag_count || status_index != status_count) begin
-      $display("%0d flag beats and %0d checkpoints were never reached", flag_count - flag_index, status_count - status_index);
+    if (flag_index != flag_count || status_index != status_count || hold_index != hold_count) begin
+      $display("%0d flag beats, %0d checkpoints and %0d quiet windows were never reached",
+               flag_count - flag_index, status_count - status_index, hold_count - hold_index);
       failed = 1;
     end
     if (test_name == "workload" && stretch_beats < SUSTAINED_BEATS) begin
@@ -546,12 +661,17 @@ module ddc_slice_tb;
     observed_rows = 0;
     checked_beats = 0;
     checked_statuses = 0;
+    checked_windows = 0;
+    held_cycles = 0;
+    hold_faults = 0;
+    unjudged_cycles = 0;
     steady_beats = 0;
     latency_min = 1 << 30;
     latency_max = -1;
     stretch_seen = 0;
     flag_index = 0;
     status_index = 0;
+    hold_index = 0;
     pair_index = 0;
     foreach (flag_counts[lane, stream, value])
       flag_counts[lane][stream][value] = 0;
@@ -570,8 +690,12 @@ module ddc_slice_tb;
       finish_run("the case files are not usable");
       return;
     end
-    $display("case: %0d input cycles, %0d flag beats, %0d status checkpoints", input_count, flag_count, status_count);
+    $display("case: %0d input cycles, %0d flag beats, %0d status checkpoints, %0d quiet windows",
+             input_count, flag_count, status_count, hold_count);
     $display("outputs are judged from cycle %0d, %0d cycles after the first reset line", judge_start, RESET_CYCLES);
+    for (int j = 0; j < scan_count; j++)
+      $display("outputs are not judged from cycle %0d, where scan_en rises, to cycle %0d", scan_first[j],
+               scan_last[j] == OPEN_END ? run_cycles - 1 : scan_last[j]);
     if (run_cycles > input_count)
       $display("expected output goes on to cycle %0d, so the inputs stay idle after the last line", run_cycles - 1);
 
@@ -596,8 +720,12 @@ module ddc_slice_tb;
       if (cycle == 0)
         continue;
       #(sample_ns);
-      if (cycle >= judge_start)
+      if (cycle >= judge_start && unjudged(cycle)) begin
+        unjudged_cycles++;
+      end else if (cycle >= judge_start) begin
         check_cycle(cycle);
+        check_hold(cycle);
+      end
       if (cycle % PROGRESS_CYCLES == 0)
         $display("cycle %0d of %0d: %0d beats checked, %0d mismatches", cycle, run_cycles, checked_beats, mismatches);
     end
