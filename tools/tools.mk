@@ -1,0 +1,22 @@
+# Installed tools and their command lines
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Placement and routing
+PNR_TOOL := laypnr
+PNR_RUN = $(PNR_TOOL) -exit
+PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
+
+# Simulation
+SIM_TOOL := poppy
+
+# Equivalence
+EQUIV_TOOL := eqcheck
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref
+EQUIV_RUN = $(EQUIV_TOOL) --config
+EQUIV_JOB_TEMPLATE := tools/eqcheck/job.yaml.in
+
+# Versions, for the run records
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
