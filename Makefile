@@ -1,0 +1,175 @@
+# Euphorbia-DDC slice build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN := ddc_slice
+BUILD := build/$(DESIGN)
+RTL := $(sort $(wildcard rtl/*.v))
+SDC := constraints/ddc_slice.sdc
+NETLIST := $(BUILD)/synth/$(DESIGN).synth.v
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(wildcard $(PNR_HOOKS))
+export FLOW_HOME
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route eco finish views check-floorplan check-scripts \
+        equiv early signoff picture feed-points ci clean FORCE
+
+all: place
+
+# Rewrite a stamp only when the hashes of its inputs change
+# Each stage then runs again only when the content of an input has changed.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Run one layout stage with its log, run time and peak memory
+define run_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "flow: running $(1)"
+	@DDC_BUILD=$(abspath $(BUILD)) DDC_FLOW_HOOKS=$(PNR_HOOKS) \
+	    /usr/bin/time -f "%e s, peak %M kB" -o $(BUILD)/$(1)/time.txt \
+	    $(PNR_RUN) flow/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
+	    || (tail -30 $(BUILD)/$(1)/log.txt; echo "flow: $(1) failed, see $(BUILD)/$(1)/log.txt"; exit 1)
+	@grep -h "^flow: \|^$(1): " $(BUILD)/$(1)/log.txt || true
+	@echo "flow: $(1) took $$(tail -1 $(BUILD)/$(1)/time.txt)"
+endef
+
+# Synthesis
+synth: $(NETLIST)
+
+$(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	@echo "synthesis: $(words $(RTL)) RTL files"
+	@/usr/bin/time -f "%e s, peak %M kB" -o $(BUILD)/synth/time.txt \
+	    $(SYNTH_RUN) $(BUILD)/synth $(SDC) $(RTL) > $(BUILD)/synth/log.txt 2>&1 \
+	    || (tail -30 $(BUILD)/synth/log.txt; exit 1)
+	@grep -h "^synthesis: \|FLOW-040" $(BUILD)/synth/log.txt
+	@echo "synthesis: took $$(tail -1 $(BUILD)/synth/time.txt)"
+
+# Layout stages, each from the database of the one before
+# stage name, input of the stage, extra scripts
+define stage_rules
+$(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	$$(call run_stage,$(1))
+endef
+
+$(eval $(call stage_rules,floorplan,$(NETLIST)))
+$(eval $(call stage_rules,pdn,$(BUILD)/floorplan/$(DESIGN).odb,flow/bumps.tcl))
+$(eval $(call stage_rules,scan_swap,$(BUILD)/pdn/$(DESIGN).odb))
+$(eval $(call stage_rules,place,$(BUILD)/scan_swap/$(DESIGN).odb))
+$(eval $(call stage_rules,scan_stitch,$(BUILD)/place/$(DESIGN).odb))
+$(eval $(call stage_rules,detail_place,$(BUILD)/scan_stitch/$(DESIGN).odb))
+$(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb))
+$(eval $(call stage_rules,route,$(BUILD)/cts/$(DESIGN).odb))
+$(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call stage_rules,finish,$(BUILD)/eco/$(DESIGN).odb,flow/merge_gds.py))
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+place: $(BUILD)/detail_place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+finish: $(BUILD)/finish/$(DESIGN).odb
+
+# Hand-off views, one session a corner
+VIEW_DIR := $(BUILD)/views
+
+views: $(VIEW_DIR)/$(DESIGN)_ff.lib
+
+$(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib: $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR)
+	@DDC_BUILD=$(abspath $(BUILD)) DDC_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/log_$*.txt 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/log_$*.txt; exit 1)
+	@grep -h "^views: " $(VIEW_DIR)/log_$*.txt
+
+$(VIEW_DIR)/$(DESIGN)_ff.lib: $(VIEW_DIR)/$(DESIGN)_ss.lib
+
+# Equivalence of the last netlist against the RTL
+# The checker refuses paths through links, and build/ is one, so it works in
+# the real folder, with its inputs one folder below.
+EQUIV_STAGE ?= finish
+EQUIV_DIR = $(realpath build)/$(DESIGN)/equiv
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+              $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(sram).lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equiv: $(BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/golden $(EQUIV_DIR)/candidate
+	@DDC_INPUT=$(BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb DDC_OUTPUT=$(EQUIV_DIR)/candidate/$(DESIGN).v \
+	    $(PNR_RUN) scripts/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
+	@echo "equiv: reference of $(words $(RTL)) RTL files against the $(EQUIV_STAGE) netlist"
+	@$(EQUIV_REFERENCE) --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/golden/ref.found -o $(EQUIV_DIR)/golden/ref.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/hints
+	@sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(EQUIV_LIBS))))|" $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	    if [ $$status -ne 0 ]; then echo "equiv: FAIL (exit $$status), see $(EQUIV_DIR)/run.log"; exit 1; fi
+	@echo "equiv: PASS"
+
+# Project checks on the placed design
+PLACED_DEF := $(BUILD)/detail_place/$(DESIGN).def
+CHECK_RUN = DDC_BUILD=$(abspath $(BUILD)) $(PNR_RUN)
+
+check-floorplan: place
+	@DDC_INPUT=$(BUILD)/floorplan/$(DESIGN).def $(CHECK_RUN) scripts/utilization.tcl | grep "^utilization: "
+	@tclsh scripts/vt_mix.tcl $(PLACED_DEF)
+	@DDC_INPUT=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl | grep "^check_floorplan: "
+	@DDC_INPUT=$(BUILD)/detail_place/$(DESIGN).odb $(CHECK_RUN) scripts/store_slack.tcl | grep "^store_slack: "
+
+# Show that each check fails on its bad input
+# A check passes here only when it rejects the case.
+define expect_failure
+	@if $(2) > $(BUILD)/checks/$(1).log 2>&1; then \
+	    echo "check-scripts: $(1) accepted a bad input"; exit 1; \
+	else \
+	    echo "check-scripts: $(1) rejects its bad input: $$(grep -h 'FAIL\|no bump' $(BUILD)/checks/$(1).log | head -1)"; \
+	fi
+endef
+
+check-scripts:
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,vt_mix,tclsh scripts/vt_mix.tcl tests/cases/slvt_heavy.v)
+	$(call expect_failure,utilization,DDC_INPUT=tests/cases/sparse_floorplan.def $(CHECK_RUN) scripts/utilization.tcl)
+	$(call expect_failure,check_floorplan,DDC_INPUT=tests/cases/bad_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl)
+	$(call expect_failure,store_slack,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/slow_store_read.sdc $(CHECK_RUN) scripts/store_slack.tcl)
+	$(call expect_failure,feed_points,tclsh scripts/feed_points.tcl tests/cases/tiny_core_figures.tcl)
+
+# Feed points of the supply for sign-off
+feed-points: floorplan
+	@tclsh scripts/feed_points.tcl $(BUILD)/floorplan/figures.tcl
+
+# Picture of the placed design
+picture: place
+	@QT_QPA_PLATFORM=offscreen DDC_DEF=$(PLACED_DEF) DDC_PICTURE=$(abspath $(BUILD))/detail_place/$(DESIGN).png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Sign-off
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG)
+
+# Checks for every landing: the flow through detailed routing, its
+# equivalence, the project checks and the early sign-off
+ci: check-scripts check-floorplan route early
+	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=route
+
+clean:
+	rm -rf $(BUILD)

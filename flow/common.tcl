@@ -1,0 +1,96 @@
+# Shared stage steps
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $threads
+set stage_start [clock milliseconds]
+
+# Read the hooks of the installed router
+# A hook file holds the commands that only one router knows. It is named by
+# DDC_FLOW_HOOKS and is optional, so the stages run on any OpenROAD.
+set hook_file ""
+if {[info exists ::env(DDC_FLOW_HOOKS)] && [file exists $::env(DDC_FLOW_HOOKS)]} {
+    set hook_file $::env(DDC_FLOW_HOOKS)
+    source $hook_file
+}
+
+proc run_hook {name} {
+    if {[info commands ::flow_hook::$name] ne ""} {
+        ::flow_hook::$name
+    }
+}
+
+proc read_libraries {corners} {
+    global corner_libs
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib $corner_libs($corner) {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib $corner_libs([lindex $corners 0]) {
+            read_liberty $lib
+        }
+    }
+}
+
+proc read_constraints {} {
+    global sdc_file rc_file m8_resistance m9_resistance dont_use_cells
+    read_sdc $sdc_file
+    source $rc_file
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+    set_dont_use $dont_use_cells
+}
+
+proc open_stage {stage corners} {
+    global build_dir design
+    puts "flow: reading $stage"
+    read_db $build_dir/$stage/$design.odb
+    read_libraries $corners
+    read_constraints
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    run_hook loaded
+}
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Extract the routed wires and hand them to the timer
+proc extract_wires {stage} {
+    global build_dir design rcx_rules
+    file mkdir $build_dir/$stage
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/$stage/$design.spef
+    read_spef $build_dir/$stage/$design.spef
+}
+
+proc save_stage {stage} {
+    global build_dir design stage_start
+    file mkdir $build_dir/$stage
+    write_db $build_dir/$stage/$design.odb
+    write_def $build_dir/$stage/$design.def
+    set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+    puts "flow: $stage written in [format %.1f $seconds] s"
+}
+
+proc report_stage_timing {stage} {
+    global build_dir
+    file mkdir $build_dir/$stage
+    set report $build_dir/$stage/timing.txt
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} > $report
+    report_checks -path_delay min -group_path_count 5 >> $report
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set whs [sta::worst_slack -min]
+    set figures [open $build_dir/$stage/slack.tcl w]
+    puts $figures "set setup_wns_ps [format %.1f $wns]"
+    puts $figures "set setup_tns_ps [format %.1f $tns]"
+    puts $figures "set hold_wns_ps [format %.1f $whs]"
+    close $figures
+    puts "flow: $stage setup WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps, hold WNS [format %.1f $whs] ps"
+}

@@ -1,0 +1,130 @@
+# Layout settings by stage
+
+# Design and folders
+set design ddc_slice
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+if {![info exists build_dir]} {
+    if {[info exists ::env(DDC_BUILD)]} {
+        set build_dir [file normalize $::env(DDC_BUILD)]
+    } else {
+        set build_dir $project_dir/build/$design
+    }
+}
+set sdc_file $project_dir/constraints/ddc_slice.sdc
+set threads 8
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set sram_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+set sram_lefs [lmap sram $sram_masters { string cat $platform_dir/lef/$sram.lef }]
+set corner_libs(ss) {}
+set corner_libs(ff) {}
+foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach vt {LVT SLVT RVT} {
+        lappend corner_libs($corner) \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    foreach sram $sram_masters {
+        lappend corner_libs($corner) $lib_dir/$sram.lib
+    }
+}
+set rc_file $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set tracks_file $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Floorplan
+set site asap7sc7p5t
+set core_utilization 0.61
+set die_aspect 5.0
+set die_aspect_tolerance 0.03
+set core_margin 2.16
+set core_height_step 2.16
+set core_width_step 0.216
+set macro_halo 2.0
+set macro_channel 12.0
+set macro_stack_gap 0.48
+set macro_x_step 0.216
+set west_logic_width 16.2
+set store_gap 40.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M6
+
+# Macro groups, found by master and instance path
+set capture_pattern u_capture.*
+set reference_pattern u_reference.*
+set table_pattern u_class.*
+
+# Pin groups
+set captured_pin_pitch 0.24
+set lane_count 8
+set lane_flag_bits 26
+
+# Power grid
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_feed_step 4.0
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
+set m7_strap {width 0.544 pitch 20.0}
+set top_strap_width 1.6
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chains 16
+set scan_length_spread 2
+set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set placed_utilization_max 75.0
+set place_density 0.70
+set place_seed 1
+
+# Detailed placement and repair
+set port_buffer BUFx4_ASAP7_75t_L
+set place_setup_margin 15
+set store_select_patterns {u_store.read_lane*column_* u_store.read_lane*row_select*}
+set lane_input_pattern lane_slice*u_align.port_?_s5*
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_cluster_size 24
+set clock_max_skew 30
+set cts_setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_layer_adjustment 0.15
+set route_iterations 64
+set route_setup_margin 5
+
+# Finish
+set fill_cells {}
+foreach vt {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set gds_allow_empty {^fakeram}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {L SL R} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
