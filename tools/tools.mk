@@ -20,3 +20,7 @@ EQUIV_JOB_TEMPLATE := tools/eqcheck/job.yaml.in
 
 # Versions, for the run records
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Simulation command lines for the project's own checks
+SIM_RUN = $(SIM_TOOL) sim --threads 4 --build-threads 4
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
