@@ -163,13 +163,45 @@ picture: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# Whole sign-off of the finished layout, then the project's own checks
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG)
+	@$(MAKE) --no-print-directory scan-check scan-hold xcheck check-scan-scripts
 
-# Checks for every landing: the flow through detailed routing, its
-# equivalence, the project checks and the early sign-off
-ci: check-scripts check-floorplan route early
+# Bench, mutants and coverage of the sign-off, on the RTL alone
+function-checks:
+	signoff run signoff/ddc_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
+
+# Checks for every landing: the function checks, the flow through detailed
+# routing, its equivalence, the project checks and the early sign-off
+ci: function-checks xcheck check-scripts check-floorplan route early
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=route
+
+FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
+
+.PHONY: scan-check xcheck scan-hold check-scan-scripts function-checks
+
+# Scan shift through every chain of the final netlist
+scan-check: $(FINISH_ODB)
+	@DDC_SIM="$(SIM_NETLIST_RUN)" tclsh scripts/scan_shift.tcl $(BUILD)/finish/$(DESIGN).v \
+	    $(BUILD)/scan_stitch/chains.txt $(BUILD)/scan_shift
+
+# Four-state reset check on the RTL
+xcheck:
+	@DDC_SIM="$(SIM_RUN)" tclsh scripts/xcheck.tcl $(BUILD)/xcheck
+
+# Scan input hold at FF with scan_en free
+scan-hold: $(FINISH_ODB)
+	@mkdir -p $(BUILD)/checks
+	@DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef $(CHECK_RUN) scripts/scan_hold.tcl \
+	    > $(BUILD)/checks/scan_hold.log 2>&1; status=$$?; grep -h "^scan_hold: " $(BUILD)/checks/scan_hold.log; exit $$status
+
+# Show that the scan checks fail on their bad inputs
+check-scan-scripts: $(FINISH_ODB)
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,scan_shift_swap,DDC_SIM="$(SIM_NETLIST_RUN)" tclsh scripts/scan_shift.tcl $(BUILD)/finish/$(DESIGN).v $(BUILD)/scan_stitch/chains.txt $(BUILD)/checks/scan_shift --swap)
+	$(call expect_failure,scan_hold_cut,DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef DDC_CUT_CLOCK=1 DDC_REPORT=$(BUILD)/checks/scan_hold_cut.txt $(CHECK_RUN) scripts/scan_hold.tcl)
+	$(call expect_failure,xcheck_drop_reset,DDC_SIM="$(SIM_RUN)" tclsh scripts/xcheck.tcl $(BUILD)/checks/xcheck --drop-reset reset_mid)
 
 clean:
 	rm -rf $(BUILD)

@@ -25,14 +25,20 @@ set clearance [expr {$top_strap_width / 2.0 + 1.0}]
 set half_pad [expr {$bump_pad / 2.0}]
 set points(VDD) {}
 set points(VSS) {}
-foreach bump [bump_positions $core_box $bump_pitch $clearance] {
+foreach bump [bump_positions $core_box $bump_pitch $top_strap_pitch $clearance] {
     lassign $bump net x y
-    for {set offset -$half_pad} {$offset <= $half_pad} {set offset [expr {$offset + $bump_feed_step}]} {
-        set point_y [expr {$y + $offset}]
-        if {$point_y < $core_y0_um + $clearance || $point_y > $core_y1_um - $clearance} {
+    for {set strap -$half_pad} {$strap <= $half_pad} {set strap [expr {$strap + $top_strap_pitch}]} {
+        set point_x [expr {$x + $strap}]
+        if {$point_x < $core_x0_um + $clearance || $point_x > $core_x1_um - $clearance} {
             continue
         }
-        lappend points($net) [format {["M9", %.3f, %.3f]} $x $point_y]
+        for {set offset -$half_pad} {$offset <= $half_pad} {set offset [expr {$offset + $bump_feed_step}]} {
+            set point_y [expr {$y + $offset}]
+            if {$point_y < $core_y0_um + $clearance || $point_y > $core_y1_um - $clearance} {
+                continue
+            }
+            lappend points($net) [format {["M9", %.3f, %.3f]} $point_x $point_y]
+        }
     }
 }
 
