@@ -255,3 +255,38 @@ The kit ships no model of ``fakeram7_64x256``, and its models of the other two
 OR a write into the old word, so the project has its own models in ``sim/``.
 The SRAM Liberty files are typical only and are derated by 10% at every
 corner, so every figure that rests on them is an estimate.
+
+Power and static drop
+---------------------
+
+The power of the workload is about 135 mW at TT (sign-off run 1 in
+``runs/``), of which the 16 SRAMs take 64 mW from the clock energy that
+their Liberty carries (1.345 pJ an edge). The specification's model of the
+SRAMs (7 x 4 + 7 x 1.5 + 2 x 3 mW = 44.5 mW) is lower, so the Liberty figure
+is used, no macro power is added on top, and a goal holds the SRAM power to no
+less than the model's. Over the 0.041 mm2 core this is 3.3 W/mm2, or a
+current density of 4.7 uA/um2 at 0.7 V.
+
+The limit is 2% of the supply on each rail, 14 mV. Each rail is fed from its
+own 40 um grid of micro-bumps, the two grids half a pitch apart, so a bump
+feeds a 40 x 40 um cell, about 7.5 mA. The drop is derived layer by layer for
+a cell in the middle of the strip, with the sheet resistance of every layer
+from M5 up about 0.4 ohm a square and M1 about 1.3:
+
+====================  ===============================  ==========================  =======
+layer                 current carried                  length and width            drop
+====================  ===============================  ==========================  =======
+M8 and M9 mesh        7.5 mA from a 16 um pad          straps over 50% of each     1.5 mV
+                                                       layer for each rail
+M7 straps             0.5 mA over 10 x 10 um           5 um of a 0.544 um strap    1 mV
+M6 straps             0.5 mA over 10 x 10.8 um         5 um of a 0.288 um strap    2 mV
+M5 straps             0.27 mA over 5.4 x 10.8 um       5.4 um of a 0.12 um strap   3 mV
+M1 and M2 rails       3.4 uA over 2.7 um of a row      2.7 um                      0.2 mV
+vias and spreading                                                                 2 mV
+====================  ===============================  ==========================  =======
+
+The sum is about 10 mV, 1.4% of the supply. The first grid had M8 and M9
+straps only under the bumps (4% of each layer) and M7 straps every 20 um, so
+M7 carried the current of a 20 x 40 um area over up to 20 um, which alone
+gives about 28 mV. Sign-off run 1 measured 4.6% on VDD and 5.5% on VSS on that
+grid, so the straps of M7, M8 and M9 were made denser as above.

@@ -111,18 +111,32 @@ foreach net [$block getNets] {
 if {[llength $leaves] == 0} {
     error "cts: no register leaf of the free clock found"
 }
+# Each SRAM clock pin loads about 25 fF, as much as 50 flip-flops, so every
+# SRAM takes a leaf of its own and that leaf's buffer is made the strongest,
+# or the leaf's slew passes the 60 ps limit at TT.
+set used_leaves {}
+set strong_buffer [odb::dbDatabase_findMaster [ord::get_db] $clock_root_buffer]
 foreach {pin old_net} $sram_pins {
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance ""
     foreach leaf $leaves {
+        if {[lsearch -exact $used_leaves [[lindex $leaf 0] getName]] >= 0} {
+            continue
+        }
         set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best [lindex $leaf 0]
             set best_distance $distance
         }
     }
+    lappend used_leaves [$best getName]
     $pin connect $best
+    foreach iterm [$best getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            [$iterm getInst] swapMaster $strong_buffer
+        }
+    }
     puts [format "cts: %s hung on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 

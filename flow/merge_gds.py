@@ -40,6 +40,14 @@ for index in top.called_cells():
     name = layout.cell(index).name
     if name not in drawn and not re.match(allow_empty, name) and not name.startswith("VIA"):
         missing.append(name)
+# Empty the cells that have no drawn layout
+# A kit SRAM without GDS stays a black box, as in stock blocks; its LEF
+# obstructions, streamed as metal, broke M4 spacing against the pin wires.
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.name not in drawn and re.match(allow_empty, cell.name):
+        cell.clear_shapes()
+
 if missing:
     print(f"merge_gds: no drawn layout for {len(missing)} cells, such as {sorted(missing)[:5]}")
     sys.exit(1)

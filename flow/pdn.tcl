@@ -37,17 +37,18 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch /
     -pitch $m7_pitch -offset [expr {$m7_pitch / 4.0}]
 
 # Draw the M8 and M9 straps under the bumps
-# Each rail has its own bump grid, and the two grids are half a pitch apart, so
-# the top straps alternate every half pitch and one of each rail runs under
-# every bump.
+# Each rail has its own bump grid, and the two grids are half a pitch apart.
+# The top straps cover half of M8 and M9 and alternate every 4 um, so the
+# current of a bump spreads in a dense mesh and M7 carries it only a few
+# microns; with straps under the bumps alone the drop was 4.6 to 5.5%.
 set clearance [expr {$top_strap_width / 2.0 + 1.0}]
-set columns [strap_centres $core_x0 $core_x1 $bump_pitch $clearance]
-set rows [strap_centres $core_y0 $core_y1 $bump_pitch $clearance]
-set half_pitch [expr {$bump_pitch / 2.0}]
+set columns [strap_centres $core_x0 $core_x1 $top_strap_pitch $clearance]
+set rows [strap_centres $core_y0 $core_y1 $top_strap_pitch $clearance]
+set half_pitch [expr {$top_strap_pitch / 2.0}]
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$half_pitch - $top_strap_width}] \
-    -pitch $bump_pitch -offset [expr {[lindex $columns 0] - $core_x0}] -starts_with POWER
+    -pitch $top_strap_pitch -offset [expr {[lindex $columns 0] - $core_x0}] -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing [expr {$half_pitch - $top_strap_width}] \
-    -pitch $bump_pitch -offset [expr {[lindex $rows 0] - $core_y0}] -starts_with POWER
+    -pitch $top_strap_pitch -offset [expr {[lindex $rows 0] - $core_y0}] -starts_with POWER
 
 # Join the layers
 # The cut pitches keep the via arrays of the wide straps at the deck's spacing.
@@ -68,6 +69,6 @@ pdngen
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning
 }
-puts "pdn: [llength $columns] M9 straps, [llength $rows] M8 straps, [llength [bump_positions $core_box $bump_pitch $clearance]] bumps"
+puts "pdn: [llength $columns] M9 straps, [llength $rows] M8 straps, [llength [bump_positions $core_box $bump_pitch $top_strap_pitch $clearance]] bumps"
 
 save_stage $stage

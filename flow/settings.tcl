@@ -83,8 +83,9 @@ set bump_feed_step 4.0
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set m7_strap {width 0.544 pitch 20.0}
-set top_strap_width 1.6
+set m7_strap {width 0.544 pitch 10.0}
+set top_strap_width 2.0
+set top_strap_pitch 8.0
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
