@@ -142,13 +142,14 @@ define expect_failure
 	fi
 endef
 
-check-scripts:
+check-scripts: eco
 	@mkdir -p $(BUILD)/checks
 	$(call expect_failure,vt_mix,tclsh scripts/vt_mix.tcl tests/cases/slvt_heavy.v)
 	$(call expect_failure,utilization,DDC_INPUT=tests/cases/sparse_floorplan.def $(CHECK_RUN) scripts/utilization.tcl)
 	$(call expect_failure,check_floorplan,DDC_INPUT=tests/cases/bad_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl)
 	$(call expect_failure,store_slack,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/slow_store_read.sdc $(CHECK_RUN) scripts/store_slack.tcl)
 	$(call expect_failure,feed_points,tclsh scripts/feed_points.tcl tests/cases/tiny_core_figures.tcl)
+	$(call expect_failure,check_route,DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=tests/cases/negative_slack.tcl $(CHECK_RUN) scripts/check_route.tcl)
 
 # Feed points of the supply for sign-off
 feed-points: floorplan
@@ -163,6 +164,12 @@ picture: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# Gate the routed design: router violations, open nets, macros, supplies
+# and slack that signoff/pending does not list
+check-route: eco
+	@DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=$(BUILD)/eco/slack.tcl \
+	    $(CHECK_RUN) scripts/check_route.tcl | grep "^check_route: "; exit $${PIPESTATUS[0]}
+
 # Whole sign-off of the finished layout, then the project's own checks
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG)
@@ -174,7 +181,7 @@ function-checks:
 
 # Checks for every landing: the function checks, the flow through detailed
 # routing, its equivalence, the project checks and the early sign-off
-ci: function-checks xcheck check-scripts check-floorplan route early
+ci: function-checks xcheck check-scripts check-floorplan check-route early
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=route
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
