@@ -12,8 +12,9 @@ run    what                 stage reached   WNS ps    TNS ps     hold ps   overf
 1      first synthesis      synthesis       -92.6     -16,396                                8,657     57,463
 2      layout, first grid   GDS             +8.9      0          +10.2     0         0      11,448    57,529
 S1     sign-off of run 2    full            +13.8     0          +6.3      0         196    11,448
-3      layout, dense grid   GDS             +4.3      0          +9.7      0         0
-S2     sign-off of run 3    full            see ``002_dense_grid.rst``
+3      layout, dense grid   GDS             +4.3      0          +9.7      0         0      11,366    57,529
+S2     sign-off of run 3    full            +11.1     0          +9.1      0         0      11,366
+4      leaf clusters of 16  GDS             -19.7     -973       +5.5      0         0
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Run 1 is synthesis's own estimate with ideal clocks and fan-out wires. The

@@ -10,51 +10,55 @@ macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
 ![Placed slice: reference line buffer (west), captured line buffer around the window store (centre), class tables (east)](doc/figures/ddc_slice_layout.png)
 
-**Status: not signed off.** The last whole sign-off run is listed below with
-what it still fails; every miss stands in `signoff/pending`.
+**Status: not signed off.** The last whole sign-off run (S2) fails only the
+clock slew and port skew items of `clocks` and the run record; every miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from sign-off run S1 (`runs/001_first_signoff.rst`) on the layout
-of commit 706b593 unless the row names another run; S2 is the run on the
-denser grid (`runs/002_dense_grid.rst`).
+Figures come from sign-off run S2 (`runs/002_dense_grid.rst`) on the layout
+built from commit aa89c68, unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | met: setup +13.8 ps at SS with 5% OCV, 20 ps uncertainty | S1 |
-| hold | SS and FF, 8 ps uncertainty | met: +6.3 ps | S1 |
-| scan shift mode | 200 MHz | met (slack check, both modes) | S1 |
-| scan input hold with scan_en free | at FF | +10.5 ps on all 12,741 scan inputs | `make scan-hold`, run 2 |
+| clock | 1.5 GHz (666.7 ps) | met: setup +11.1 ps at SS, 5% OCV, 20 ps uncertainty | S2 |
+| hold | SS and FF, 8 ps uncertainty | met: +9.1 ps | S2 |
+| scan shift mode | 200 MHz | met (both modes in the slack check) | S2 |
+| scan input hold with scan_en free | FF | +10.5 ps on all 12,741 scan inputs | `make scan-hold`, run 2 |
+| clock slew at TT | 60 ps | 70.7 ps on 4 of 12,741 pins: **open** | S2 |
+| port register skew | 5% of the period (33 ps) | 37.4 ps on 2 of 585: **open** | S2 |
 | throughput | 8 pixels per cycle | 8.00 | bench `workload` |
 | latency L | at most 14 cycles | 12, constant in every run | bench |
-| outline | 5:1 strip, 61% starting utilization | die 466.99 x 92.88 um (5.03:1), 61.0% | run 2 |
-| die area | | 43,374 um2 | S1 |
-| core area | | 40,974 um2 (462.67 x 88.56 um) | S1 |
-| cells | about 80,000 planned | 57,529 synthesized | S1 |
+| outline | 5:1 strip, 61% starting utilization | die 466.99 x 92.88 um (5.03:1), 61.0% | run 3 |
+| die area | | 43,374 um2 | S2 |
+| core area | | 40,974 um2 (462.67 x 88.56 um) | S2 |
+| cells | about 80,000 planned | 57,529 synthesized | S2 |
 | Vt mix | SLVT on at most 25% of cells | 19.2% placed | run 2 |
-| signal layers | M1 to M7 | M2 to M7 | S1 routing |
-| static IR drop | 2% per rail | 4.6% VDD, 5.5% VSS on the first grid; S2 on the dense grid | S1 |
-| SRAM power | at least 44.5 mW (model) | 64 mW from the Liberty clock energy; total 134.7 mW | S1 |
+| signal layers | M1 to M7 | M2 to M7 | S2 routing |
+| static IR drop | 2% per rail | 1.88% (13.1 mV), estimate: SRAM views are typical only | S2 |
+| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate; total 134.1 mW | S2 |
 | window store read | one cycle | +34.6 ps worst read-port slack, routed | run 2 |
-| DRC | no class beyond a stock block's | 196 M4.S.2 markers on the first merge | S1 |
+| DRC | no class beyond a stock block's | 0 | S2 |
+| LVS, routing, antennas | clean | pass; the kit has no antenna rules | S2 |
 | scan chains | 16, full scan | 16 chains of 796 and 797 flip-flops, all shift | `make scan-check` |
-| coverage | 90% lines and branches | 100% and 100% | mutants/coverage run |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants/coverage run |
+| coverage | 90% lines and branches | 100% and 100% | S2 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S2 |
 
 ## What is closed and what is open
 
-Closed on the RTL and the first layout: function (bench, gate-level runs,
-equivalence and RTL match, coverage, mutants), timing in both modes at SS and
-FF, routing, LVS, placement, grid, crossings and the SDC checks. The RTL is
-frozen at commit c69ee80: later RTL changes need a report, a review or a
-failing test behind them. The outline above is fixed in the floorplan
-script.
+Closed: function (bench, gate-level runs from random and all-ones starts,
+equivalence, RTL match, coverage, mutants), setup and hold in both modes at
+SS and FF, static drop, DRC, LVS, routing, placement, grid, power, crossings
+and the SDC checks. The RTL is frozen at commit c69ee80: later RTL changes
+need a report, a review or a failing test behind them. The outline above is
+fixed in the floorplan script.
 
-Open: the static drop (S1 failed it; the grid was rebuilt, see S2), DRC on
-the first GDS merge and clock slew at TT (both fixed in the flow, checked by
-S2), and the run record (`runs/signoff.csv`), which needs a passing run with
-`--record`. One mutant, a lost reset of an S3 slot-valid register, cannot be
-seen at any port (`tb/README.rst`).
+Open, each in `signoff/pending` with its figure: clock slew at TT on four
+leaf pins behind lane clock gates, the skew of two lane 0 output registers
+against the mean port arrival, and the run record (`runs/signoff.csv`). One
+mutant, a lost reset of an S3 slot-valid register, cannot be seen at any
+port (`tb/README.rst`). The hand-off views of `make views` are written in the
+flow's mode, not in mode `func`.
 
 ## Using it
 
