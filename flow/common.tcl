@@ -54,6 +54,20 @@ proc open_stage {stage corners} {
     run_hook loaded
 }
 
+# Read a database, or a DEF with the kit's LEF files
+proc read_layout {path} {
+    global tech_lef cell_lefs sram_lefs
+    if {[file extension $path] eq ".odb"} {
+        read_db $path
+        return
+    }
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] {
+        read_lef $lef
+    }
+    read_def $path
+}
+
 proc connect_supplies {} {
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

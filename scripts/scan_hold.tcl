@@ -17,15 +17,7 @@ if {![file exists $path]} {
 }
 
 # Read the layout at FF
-if {[file extension $path] eq ".odb"} {
-    read_db $path
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $sram_lefs] {
-        read_lef $lef
-    }
-    read_def $path
-}
+read_layout $path
 read_libraries ff
 
 # Constrain mode free with the shift clock

@@ -14,15 +14,7 @@ if {![file exists $path]} {
 if {[info exists ::env(DDC_CLOCK_TREE)] && $::env(DDC_CLOCK_TREE)} {
     set ::clock_tree_built 1
 }
-if {[file extension $path] eq ".odb"} {
-    read_db $path
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $sram_lefs] {
-        read_lef $lef
-    }
-    read_def $path
-}
+read_layout $path
 read_libraries ss
 if {[info exists ::env(DDC_SDC)]} {
     set sdc_file $::env(DDC_SDC)

@@ -2,7 +2,7 @@
 # Run in the router with DDC_INPUT set to a floorplan DEF or database, and
 # DDC_TARGET_PCT to change the target
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 set target_pct [expr {100.0 * $core_utilization}]
 set tolerance_pct 0.5
 set path $::env(DDC_INPUT)
@@ -15,15 +15,7 @@ if {![file exists $path]} {
     puts "utilization: FAIL, no file $path"
     exit 1
 }
-if {[file extension $path] eq ".odb"} {
-    read_db $path
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $sram_lefs] {
-        read_lef $lef
-    }
-    read_def $path
-}
+read_layout $path
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
