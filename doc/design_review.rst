@@ -71,7 +71,7 @@ change.
      - medium
      - The flow's constraints leave ``scan_en`` free; only the sign-off modes
        hold it by case analysis.
-     - hold in mode ``shift`` at FF in the full sign-off run
+     - hold in mode ``shift`` at FF in the full sign-off run (met, S1 and S2)
    * - R8
      - The SRAM Liberty already carries about 4 mW of clock power per macro,
        so a macro power setting on top counts it twice; 2.8 to 3.9 W/mm2 on
@@ -81,14 +81,15 @@ change.
        model's 44.5 mW; each rail has its own 40 um bump grid with feed points
        under the pads and wide M8 and M9 straps; the drop is derived in the
        specification before the grid is built.
-     - power and ir checks of the full sign-off run
+     - power and ir checks of the full sign-off run: 1.88% on the dense grid
+       (``runs/002_dense_grid.rst``), 4.6 to 5.5% on the first
    * - R9
      - A cell ceiling of 160,000 lets an oversize netlist pass, while sign-off
        fits about 110,000 synthesized cells in one level on this machine.
      - medium
      - The limit stays at twice the estimate; LANES goes below 8 if trial
        synthesis passes about 110,000 cells.
-     - cell count of the first synthesis in ``runs/``
+     - 57,463 cells at the first synthesis (``runs/``), so LANES stays 8
    * - R10
      - In mode ``shift`` sign-off holds ``scan_en`` at 1, so the timer could
        leave the scan-input hold paths of flip-flops behind clock gates
@@ -99,7 +100,8 @@ change.
        (its own handling), and the flow repairs shift hold with ``scan_en``
        free. An own check times the final layout with ``scan_en`` free at
        5 ns at FF and fails if any scan input lacks a hold check.
-     - scan hold check on the routed layout (open until the first routed run)
+     - ``make scan-hold`` on the routed layout: every one of the 12,741 scan
+       inputs has a hold check, worst +10.5 ps at FF
    * - R11
      - A SWAP and a SHIFT sent in the gap after row 9 would, if the row tag
        came from the arriving beat, be applied to row 9's flags, which are
