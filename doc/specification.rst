@@ -43,7 +43,10 @@ count a row is ``2048/LANES`` words of ``20*LANES`` bits, and the macros must be
 picked again. At 4 lanes a row is 512 words of 80 bits, which fits two
 ``fakeram_256x64`` (bits 0 to 63, one for each half of the row) and two
 ``fakeram7_256x32`` used at 16 bits (bits 64 to 79), and the floorplan changes
-with them. The design is built and signed off at 8 lanes only.
+with them. The design is built and signed off at 8 lanes only. Trial
+synthesis at 8 lanes gave 57,463 cells (8,657 um2, 12,739 flip-flops), under
+the early estimate of 80,000, so ``LANES`` stays 8 and the size estimate is
+about 58,000 cells.
 
 Units
 -----
@@ -255,6 +258,40 @@ The kit ships no model of ``fakeram7_64x256``, and its models of the other two
 OR a write into the old word, so the project has its own models in ``sim/``.
 The SRAM Liberty files are typical only and are derated by 10% at every
 corner, so every figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+The core is sized from the synthesized area with scan flip-flops (9,589 um2)
+and the macros (15,401 um2) at 61% utilization, 40,974 um2, in a 5:1 strip:
+a core of 462.67 x 88.56 um in a die of 466.99 x 92.88 um. The floorplan
+script computes this from the synthesis figures and finds every object by
+query.
+
+ASAP7 is a FinFET process, so macros are placed in R0, R180, MX or MY only,
+never turned by 90 degrees. An upright ``fakeram_256x128`` is 84 um tall, so
+the macros stand as full-height columns between groups of logic, flush with
+the core's south edge, and a pair of ``fakeram7_256x32`` stacks into one
+column. All SRAM pins lie on one edge on M4, so each column faces its pins to
+a channel of logic.
+
+=================================  ======================  ================================
+group                              place                   reason
+=================================  ======================  ================================
+reference buffer (3 + 3)           west end                the reference pins are on the
+                                                           west edge
+captured buffer (4 + 4)            two groups around the   the captured pins are at the
+                                   centre                  north centre, and the window
+                                                           store sits between them
+class tables (2)                   east of the captured    keeps the window store at the
+                                   groups, upright         centre of the strip
+=================================  ======================  ================================
+
+The window store is 202 um from the flag pins of lanes 0 and 7, and its
+routed read path has +34.6 ps of slack. Signals use M2 to M7 and cross the
+macros on M5 to M7. Captured pins lie on the north edge around the centre,
+reference and status pins on the west edge, flag pins on the south edge
+under their lanes, and reset and scan pins on the east edge.
 
 Power and static drop
 ---------------------
