@@ -11,8 +11,7 @@ Placement and pins
 
 The macro is a 5:1 strip, long in x. Place it between the sensor front end
 (north) and the defect merge (south) in R0 or MX only, so that the pin sides
-below hold. Signal pins lie on M5 (north and south edges) and M6 (west and
-east edges) at the die edge. The macro uses M2 to M7 for signals and M8 and
+below hold. Signal pins lie on M5 and M6 at the die edge. The macro uses M2 to M7 for signals and M8 and
 M9 for its own power straps, so the top routes no signal over it.
 
 =====================================  ======  =======================================
