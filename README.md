@@ -10,9 +10,9 @@ macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
 ![Placed slice: reference line buffer (west), captured line buffer around the window store (centre), class tables (east)](doc/figures/ddc_slice_layout.png)
 
-**Status: not signed off.** The last whole sign-off run (S2) fails only the
-clock slew and port skew items of `clocks` and the run record; every miss
-stands in `signoff/pending`.
+**Status: not signed off.** The last whole sign-off run (S3, the layout of S2
+rebuilt from the committed files) leaves open only the clock slew and port
+skew items of `clocks`, which stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ fixed in the floorplan script.
 
 Open, each in `signoff/pending` with its figure: clock slew at TT on four
 leaf pins behind lane clock gates, the skew of two lane 0 output registers
-against the mean port arrival, and the run record (`runs/signoff.csv`). One
+against the mean port arrival. `runs/signoff.csv` holds the figures of S3. One
 mutant, a lost reset of an S3 slot-valid register, cannot be seen at any
 port (`tb/README.rst`). The hand-off views of `make views` are written in the
 flow's mode, not in mode `func`.
