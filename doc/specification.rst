@@ -326,4 +326,6 @@ The sum is about 10 mV, 1.4% of the supply. The first grid had M8 and M9
 straps only under the bumps (4% of each layer) and M7 straps every 20 um, so
 M7 carried the current of a 20 x 40 um area over up to 20 um, which alone
 gives about 28 mV. Sign-off run 1 measured 4.6% on VDD and 5.5% on VSS on that
-grid, so the straps of M7, M8 and M9 were made denser as above.
+grid, so the straps of M7, M8 and M9 were made denser as above. On the denser
+grid sign-off run 2 measured 1.88% (13.1 mV), about 3 mV more than the
+derivation, so the margin to the limit is about 1 mV.

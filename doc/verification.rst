@@ -77,5 +77,8 @@ scan shift                         ``make scan-check``: shifts a pattern through
                                    the stitched netlist and compares every flip-flop
 floorplan and scan targets         ``make check-floorplan``
 utilization and Vt mix             ``make check-floorplan`` (starting utilization, SLVT share)
-window store read-port slack       reported by the route and finish stages
+window store read-port slack       ``make check-floorplan`` on the placed design (``store_slack``)
+scan input hold, ``scan_en`` free  ``make scan-hold``: every scan input has a hold check at FF
+routed design gate                 ``make check-route``: router violations, open nets, slack,
+                                   unless ``signoff/pending`` lists them
 =================================  ================================================================

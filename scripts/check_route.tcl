@@ -1,7 +1,7 @@
 # Routed design gate for CI
-# Run in the router with DDC_INPUT set to a routed stage database, DDC_DRC
-# to the router's violation report and DDC_SLACK to the stage's slack figures. A miss fails unless
-# signoff/pending lists it under the key that the sign-off would use.
+# Run in the router with DDC_INPUT set to a routed stage database, DDC_DRC to
+# the router's violation report and DDC_SLACK to the stage's slack figures.
+# A miss fails unless signoff/pending lists it under the sign-off's key.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 set path $::env(DDC_INPUT)
