@@ -76,3 +76,8 @@ max = 14
 [[goal]]
 figure = "macro_power_mw"
 min = 44.5
+
+# outline frozen with the RTL: 466.99 x 92.88 um die, 61% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43375
