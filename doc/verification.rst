@@ -62,7 +62,12 @@ Sign-off checks of the function
 runs the bench on the RTL, draws the mutants and measures coverage. Coverage
 is 100% of lines and branches. Of the mutants, every one in the general draw
 and 19 of 20 in control logic are caught. The one survivor, a lost reset of
-the S3 slot-valid register, cannot be seen at any port (``tb/README.rst``,
+the S3 slot-valid register, gives the window store one more clock edge after
+a reset. The store is loaded again before any flag beat reads it, so the
+fault changes ``m_flag_tdata`` only in the cycle before the first flag beat
+after the reset, where the interface leaves it undefined. It was simulated
+from zero, all-ones, random and unknown start states, and no flag beat,
+status output, quiet window or four-state check shows it (``tb/README.rst``,
 Known weaknesses).
 
 Own checks
