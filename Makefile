@@ -83,17 +83,40 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 # Hand-off views, one session a corner
+# The model run of a corner writes its Liberty and SPEF, and at SS also the
+# LEF, netlist and GDS. The SDC of each mode is resolved at each corner from
+# that corner's SPEF. update-views copies the committed views into views/.
 VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEW_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
 
-views: $(VIEW_DIR)/$(DESIGN)_ff.lib
-
-$(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib: $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb flow/views.tcl $(FLOW_COMMON)
+# Run flow/views.tcl for one corner and view
+define run_view
 	@mkdir -p $(VIEW_DIR)
-	@DDC_BUILD=$(abspath $(BUILD)) DDC_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/log_$*.txt 2>&1 \
-	    || (tail -20 $(VIEW_DIR)/log_$*.txt; exit 1)
-	@grep -h "^views: " $(VIEW_DIR)/log_$*.txt
+	@DDC_BUILD=$(abspath $(BUILD)) DDC_CORNER=$(1) DDC_VIEW=$(2) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/log_$(2)_$(1).txt 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/log_$(2)_$(1).txt; echo "views: $(2) at $(1) failed, see $(VIEW_DIR)/log_$(2)_$(1).txt"; exit 1)
+	@grep -h "^views: " $(VIEW_DIR)/log_$(2)_$(1).txt
+endef
 
-$(VIEW_DIR)/$(DESIGN)_ff.lib: $(VIEW_DIR)/$(DESIGN)_ss.lib
+views: $(VIEW_MODELS) $(VIEW_SDCS)
+
+$(VIEW_MODELS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb flow/views.tcl $(FLOW_COMMON)
+	$(call run_view,$*,model)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_ss.lib
+
+$(VIEW_DIR)/$(DESIGN)_func_%.sdc: $(VIEW_DIR)/$(DESIGN)_%.lib
+	$(call run_view,$*,func)
+
+$(VIEW_DIR)/$(DESIGN)_shift_%.sdc: $(VIEW_DIR)/$(DESIGN)_%.lib
+	$(call run_view,$*,shift)
+
+.PHONY: update-views
+update-views: views
+	@mkdir -p views
+	@for file in $(VIEW_COMMITTED); do cp $(VIEW_DIR)/$$file views/$$file; echo "views: updated views/$$file"; done
 
 # Equivalence of the last netlist against the RTL
 # The checker refuses paths through links, and build/ is one, so it works in
@@ -128,9 +151,7 @@ CHECK_RUN = DDC_BUILD=$(abspath $(BUILD)) $(PNR_RUN)
 
 check-floorplan: place
 	@DDC_INPUT=$(BUILD)/floorplan/$(DESIGN).def $(CHECK_RUN) scripts/utilization.tcl | grep "^utilization: "
-	@tclsh scripts/vt_mix.tcl $(PLACED_DEF)
 	@DDC_INPUT=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl | grep "^check_floorplan: "
-	@DDC_INPUT=$(BUILD)/detail_place/$(DESIGN).odb $(CHECK_RUN) scripts/store_slack.tcl | grep "^store_slack: "
 
 # Show that each check fails on its bad input
 # A check passes here only when it rejects the case.
@@ -147,7 +168,9 @@ check-scripts: eco
 	$(call expect_failure,vt_mix,tclsh scripts/vt_mix.tcl tests/cases/slvt_heavy.v)
 	$(call expect_failure,utilization,DDC_INPUT=tests/cases/sparse_floorplan.def $(CHECK_RUN) scripts/utilization.tcl)
 	$(call expect_failure,check_floorplan,DDC_INPUT=tests/cases/bad_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl)
-	$(call expect_failure,store_slack,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/slow_store_read.sdc $(CHECK_RUN) scripts/store_slack.tcl)
+	$(call expect_failure,store_slack,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/slow_store_read.sdc DDC_SPEF=tests/cases/slow_store_read.spef DDC_REPORT=$(BUILD)/checks/store_slack_slow.txt $(CHECK_RUN) scripts/store_slack.tcl)
+	$(call expect_failure,clock_skew,DDC_CORNER=SS DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/clock_skew_late.txt $(CHECK_RUN) scripts/clock_skew.tcl)
+	$(call expect_failure,timing_paths,python3 scripts/timing_paths.py tests/cases/cut_timing_report)
 	$(call expect_failure,feed_points,tclsh scripts/feed_points.tcl tests/cases/tiny_core_figures.tcl)
 	$(call expect_failure,check_route,DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=tests/cases/negative_slack.tcl $(CHECK_RUN) scripts/check_route.tcl)
 
@@ -171,9 +194,12 @@ check-route: eco
 	    $(CHECK_RUN) scripts/check_route.tcl | grep "^check_route: "; exit $${PIPESTATUS[0]}
 
 # Whole sign-off of the finished layout, then the project's own checks
-signoff: finish
-	signoff run $(SIGNOFF_CONFIG)
-	@$(MAKE) --no-print-directory scan-check scan-hold xcheck check-scan-scripts
+# Every project check runs, whatever the verdict, and the target fails if any did.
+SIGNOFF_ARGS ?=
+signoff: finish views
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew || status=1; \
+	    exit $$status
 
 # Bench, mutants and coverage of the sign-off, on the RTL alone
 function-checks:
@@ -186,7 +212,7 @@ ci: function-checks xcheck check-scripts check-floorplan check-route early
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
 
-.PHONY: scan-check xcheck scan-hold check-scan-scripts function-checks
+.PHONY: scan-check xcheck scan-hold check-scan-scripts function-checks clock-skew vt-mix store-slack timing-paths
 
 # Scan shift through every chain of the final netlist
 scan-check: $(FINISH_ODB)
@@ -202,6 +228,38 @@ scan-hold: $(FINISH_ODB)
 	@mkdir -p $(BUILD)/checks
 	@DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef $(CHECK_RUN) scripts/scan_hold.tcl \
 	    > $(BUILD)/checks/scan_hold.log 2>&1; status=$$?; grep -h "^scan_hold: " $(BUILD)/checks/scan_hold.log; exit $$status
+
+# Clock insertion, skew, slew and port register skew, one session a corner
+clock-skew: $(FINISH_ODB)
+	@mkdir -p $(BUILD)/checks
+	@status=0; for corner in SS TT FF; do \
+	    log=$(BUILD)/checks/clock_skew_$$corner.log; \
+	    DDC_CORNER=$$corner $(CHECK_RUN) scripts/clock_skew.tcl > $$log 2>&1; result=$$?; \
+	    grep -h "^clock_skew: " $$log; \
+	    if [ $$result -ne 0 ]; then \
+	        status=1; \
+	        grep -q "^clock_skew: .*FAIL" $$log || echo "clock_skew: $$corner FAIL, the session stopped (exit $$result), see $$log"; \
+	    fi; \
+	done; exit $$status
+
+# Vt mix of the final netlist
+vt-mix: $(FINISH_ODB)
+	@tclsh scripts/vt_mix.tcl $(BUILD)/finish/$(DESIGN).v
+
+# Window store read-port slack on the routed and extracted design at SS
+store-slack: $(FINISH_ODB)
+	@mkdir -p $(BUILD)/checks
+	@$(CHECK_RUN) scripts/store_slack.tcl > $(BUILD)/checks/store_slack.log 2>&1; status=$$?; \
+	    grep -h "^store_slack: " $(BUILD)/checks/store_slack.log; \
+	    if [ $$status -ne 0 ] && ! grep -q "^store_slack: FAIL" $(BUILD)/checks/store_slack.log; then \
+	        echo "store_slack: FAIL, the session stopped (exit $$status), see $(BUILD)/checks/store_slack.log"; \
+	    fi; exit $$status
+
+# Worst setup and hold paths of a sign-off run, for the run records
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+timing-paths:
+	@python3 scripts/timing_paths.py $(SIGNOFF_OUT)
 
 # Show that the scan checks fail on their bad inputs
 check-scan-scripts: $(FINISH_ODB)

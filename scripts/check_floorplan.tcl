@@ -29,15 +29,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [expr {double([$die dx]) / $dbu}]
-set die_height [expr {double([$die dy]) / $dbu}]
+set measured_width [expr {double([$die dx]) / $dbu}]
+set measured_height [expr {double([$die dy]) / $dbu}]
 
-# Check the outline
-set aspect [expr {$die_width / $die_height}]
-if {abs($aspect / $die_aspect - 1.0) > $die_aspect_tolerance} {
-    fail [format "die %.2f x %.2f um is %.3f:1, not %.1f:1" $die_width $die_height $aspect $die_aspect]
+# Check the outline against the frozen one
+if {abs($measured_width - $die_width) > 0.001 || abs($measured_height - $die_height) > 0.001} {
+    fail [format "die %.3f x %.3f um, not the frozen %.3f x %.3f um" $measured_width $measured_height $die_width $die_height]
 } else {
-    pass [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height $aspect]
+    pass [format "die %.3f x %.3f um as frozen, %.3f:1" $measured_width $measured_height [expr {$measured_width / $measured_height}]]
 }
 
 # Check the macros

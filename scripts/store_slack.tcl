@@ -1,60 +1,110 @@
 # Window store read-port slack
-# Run in the router with DDC_INPUT set to a stage database or DEF. DDC_CLOCK_TREE=1
-# times it with propagated clocks, DDC_SPEF reads extracted parasitics, and
-# DDC_SDC names other constraints.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
-set path $::env(DDC_INPUT)
-if {![file exists $path]} {
-    puts "store_slack: FAIL, no file $path"
+set_thread_count 4
+
+proc fail {message} {
+    puts "store_slack: FAIL, $message"
     exit 1
 }
 
-# Read the design at SS
-if {[info exists ::env(DDC_CLOCK_TREE)] && $::env(DDC_CLOCK_TREE)} {
-    set ::clock_tree_built 1
+# Pick the layout
+set path $build_dir/finish/$design.odb
+if {[info exists ::env(DDC_INPUT)]} {
+    set path $::env(DDC_INPUT)
 }
+if {![file exists $path]} {
+    fail "no file $path"
+}
+set report $build_dir/checks/store_slack.txt
+if {[info exists ::env(DDC_REPORT)]} {
+    set report $::env(DDC_REPORT)
+}
+file mkdir [file dirname $report]
+
+# Read the design at SS in mode func with the built tree
+puts "store_slack: reading $path"
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
 read_layout $path
 read_libraries ss
 if {[info exists ::env(DDC_SDC)]} {
     set sdc_file $::env(DDC_SDC)
 }
 read_constraints
-if {[info exists ::clock_tree_built]} {
-    set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
+
+# Read the given parasitics, or extract them as the flow does
 if {[info exists ::env(DDC_SPEF)]} {
+    if {![file exists $::env(DDC_SPEF)]} {
+        fail "no parasitics $::env(DDC_SPEF)"
+    }
     read_spef $::env(DDC_SPEF)
+    puts "store_slack: parasitics from $::env(DDC_SPEF)"
 } else {
-    estimate_parasitics -placement
+    set spef_path [file rootname $report].spef
+    if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
+        fail "extraction stopped: $message"
+    }
+    write_spef $spef_path
+    read_spef $spef_path
+    file delete $spef_path
+    puts "store_slack: parasitics extracted with [file tail $rcx_rules]"
 }
 
-# Find the select registers and the lane input registers
+# Find the store registers and the lane input registers
+# The read starts at the registered shift (the per-lane select copies) and at
+# the store rows, whose data pass the same multiplexers.
 set selects {}
 foreach pattern $store_select_patterns {
     lappend selects {*}[get_cells -quiet $pattern]
 }
-set lane_inputs [get_cells -quiet $lane_input_pattern]
-puts "store_slack: [llength $selects] select registers, [llength $lane_inputs] lane input registers"
+set rows {}
+foreach cell [all_registers -edge_triggered -cells] {
+    if {[string match u_store.store_row* [get_full_name $cell]]} {
+        lappend rows $cell
+    }
+}
+set lane_inputs [get_pins -quiet -of_objects [get_cells -quiet $lane_input_pattern] -filter "lib_pin_name == D"]
+puts "store_slack: [llength $selects] select registers, [llength $rows] store row registers,\
+    [llength $lane_inputs] lane input registers"
 if {[llength $selects] == 0 || [llength $lane_inputs] == 0} {
-    puts "store_slack: FAIL, the store's select registers or the lanes' input registers were not found"
-    exit 1
+    fail "the store's select registers or the lanes' input registers were not found"
 }
 
 # Time the read paths
-file mkdir $build_dir/checks
-set report $build_dir/checks/store_slack.txt
-report_checks -path_delay max -from $selects -to $lane_inputs -group_path_count 3 -fields {fanout cap slew} > $report
-set paths [find_timing_paths -path_delay max -from $selects -to $lane_inputs -group_path_count 1]
-if {[llength $paths] == 0} {
-    puts "store_slack: FAIL, no timed path from the selects to the lane inputs"
-    exit 1
+proc worst_path {from to} {
+    set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return {}
+    }
+    set path [lindex $paths 0]
+    return [list [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
 }
-set worst [sta::time_sta_ui [[lindex $paths 0] slack]]
-set end [get_full_name [[lindex $paths 0] pin]]
-puts [format "store_slack: worst read-port slack %.1f ps at %s (paths in %s)" $worst $end $report]
-if {$worst < 0} {
-    puts "store_slack: FAIL, the one-cycle store read misses"
-    exit 1
+
+set select_worst [worst_path $selects $lane_inputs]
+if {[llength $select_worst] == 0} {
+    fail "no timed path from the selects to the lane inputs"
+}
+set worst $select_worst
+if {[llength $rows] > 0} {
+    set row_worst [worst_path $rows $lane_inputs]
+    if {[llength $row_worst] == 0} {
+        fail "no timed path from the store rows to the lane inputs"
+    }
+    puts [format "store_slack: from the store rows %.1f ps, %s to %s" {*}$row_worst]
+    if {[lindex $row_worst 0] < [lindex $worst 0]} {
+        set worst $row_worst
+    }
+}
+puts [format "store_slack: from the selects %.1f ps, %s to %s" {*}$select_worst]
+
+# Report the worst paths
+report_checks -path_delay max -from [concat $selects $rows] -to $lane_inputs -group_path_count 3 \
+    -format full_clock_expanded -fields {fanout cap slew} > $report
+lassign $worst slack start end
+puts [format "store_slack: worst read-port slack %.1f ps at SS, from %s to %s (paths in %s)" $slack $start $end $report]
+if {$slack < 0} {
+    fail "the one-cycle store read misses"
 }
 puts "store_slack: PASS"

@@ -12,9 +12,10 @@ if {$argc > 1} {
     set limit_pct [lindex $argv 1]
 }
 if {[catch {open $path} channel]} {
-    puts stderr "vt_mix: cannot read $path"
+    puts "vt_mix: FAIL, cannot read $path"
     exit 1
 }
+puts "vt_mix: counting the cells of $path"
 
 # Count the kit cells by threshold
 # Taps, fillers and decaps are left out, since they carry no logic.
@@ -35,7 +36,7 @@ close $channel
 # Report the shares
 set total [tcl::mathop::+ {*}[dict values $counts]]
 if {$total == 0} {
-    puts stderr "vt_mix: no kit cells found in $path"
+    puts "vt_mix: FAIL, no kit cells found in $path"
     exit 1
 }
 foreach vt {SLVT LVT RVT} {
