@@ -6,6 +6,7 @@ patience = 3
 [vars]
 synth_dir = "build/ddc_slice/synth"
 layout_dir = "build/ddc_slice/finish"
+views_dir = "build/ddc_slice/views"
 
 [files]
 synth = "$synth_dir/ddc_slice.synth.v"
@@ -41,3 +42,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops and chains are inserted in the layout flow"
+
+# hand-off views, written by flow/views.tcl and copied by make update-views
+[[rebuilt]]
+committed = "views/ddc_slice.lef"
+built = "$views_dir/ddc_slice.lef"
+
+[[rebuilt]]
+committed = "views/ddc_slice_ss.lib"
+built = "$views_dir/ddc_slice_ss.lib"
+
+[[rebuilt]]
+committed = "views/ddc_slice_ff.lib"
+built = "$views_dir/ddc_slice_ff.lib"
