@@ -204,6 +204,8 @@ A table that was active becomes writable only after the last flag beat of its
 last row has read it. :doc:`interface` gives this interval in cycles at the
 port, so that the host can count it.
 
+.. _clocking:
+
 Clocking
 --------
 
@@ -218,6 +220,24 @@ The tree enters at the north centre and runs as a balanced trunk east and west
 along the strip's centre line. The lane clock gates sit at their lanes, and
 the SRAM clock pins are hung on the register tree, so that the SRAMs are not
 clocked ahead of the flip-flops that feed them.
+
+The port registers are the first register behind each input and the last
+before each output, 585 in all. Those of the captured, reference, status,
+reset and scan ports are on the free clock. The flag outputs leave from the
+last compare stage of each lane (``lane_data_s11``), so those 208 registers
+are behind their lane's clock gate, which is open whenever the lane holds a
+beat. The flag registers lie along the south edge under their pins, away
+from most of their lane. Without a bound on the span of a leaf cluster, the
+gated leaves took registers from far apart: one leaf of lane 0 reached two
+flag registers over 69 um of wire, which left them 37 ps after the mean
+arrival of the port registers, and one leaf of lane 6 ran 180 um of wire and
+left four clock pins at 71 ps of slew at TT. The tree builder
+therefore bounds every leaf cluster to a span of 40 um and aims at 65 ps of
+pin slew at SS (about 59 ps at TT), for gated and free leaves alike, and
+balances the gated branches, insertion delay of the gate included, against
+the free ones. The port registers then lie within 20 ps of their mean arrival
+at every corner, against 5% of the period (33.3 ps), and
+``make clock-skew`` reports the spread of each port group at SS, TT and FF.
 
 Reset
 -----
@@ -326,6 +346,30 @@ The sum is about 10 mV, 1.4% of the supply. The first grid had M8 and M9
 straps only under the bumps (4% of each layer) and M7 straps every 20 um, so
 M7 carried the current of a 20 x 40 um area over up to 20 um, which alone
 gives about 28 mV. Sign-off run 1 measured 4.6% on VDD and 5.5% on VSS on that
-grid, so the straps of M7, M8 and M9 were made denser as above. On the denser
-grid sign-off run 2 measured 1.88% (13.1 mV), about 3 mV more than the
-derivation, so the margin to the limit is about 1 mV.
+grid, so the straps of M7, M8 and M9 were made denser as above.
+
+On the denser grid the drop of an ordinary cell is below the table. Sign-off
+run S3 read a median of 3.2 mV on VDD and 3.6 mV on VSS, and 5.3 mV at the
+90th percentile, because a cell is fed from straps on both sides and from
+every bump around it, where the table feeds it from one side of one bump. The
+worst drop of S3, 13.1 mV, came from two kinds of spot that the table leaves
+out:
+
+=============================  ============================================  ==========
+spot                           cause                                         drop (S3)
+=============================  ============================================  ==========
+short row piece between two    an 8 um piece has a single pair of M2 to M5   13.1 mV
+macros, with a strong clock    via stacks; a BUFx24 clock buffer (35 to 57
+buffer at its end              uA) 4 um from it drew its current over the
+                               18 nm M1 and M2 rails, which alone dropped
+                               about 6 mV
+SRAM supply pins               each macro draws 4.2 to 4.4 mW (6 mA) through  up to
+                               its M4 pins and the M5 straps over it; the     11.8 mV
+                               two ``fakeram7_256x32`` macros east of the
+                               window store are farthest from a bump
+=============================  ============================================  ==========
+
+The rails of a row piece are therefore counted as fed from one via pair
+where the piece holds fewer than two, and the clock tree keeps its cells off
+such pieces and on a via pair of their own (:ref:`clocking`). The SRAM pins
+then set the worst drop, about 12 mV of the 14 mV limit.

@@ -59,21 +59,20 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: cells with scan flops [format %.1f $cell_area] um2 ($flop_count flops), macros [format %.1f $macro_area] um2"
 
-# Size the core
-# The die is a 5:1 strip. The core height is a multiple of eight rows, so that
-# a macro flush with the north edge keeps its M4 pins on track, and the width
-# then gives the core area exactly.
-set core_area_goal [expr {($cell_area + $macro_area) / $core_utilization}]
+# Lay out the frozen outline
+# The cells must still fit, or the outline no longer serves this netlist.
 set margin $core_margin
-set core_height [expr {(-8.0 * $margin + sqrt(64.0 * $margin * $margin + 4.0 * $die_aspect * $core_area_goal)) / (2.0 * $die_aspect)}]
-set core_height [snap_near $core_height $core_height_step]
-set core_width [snap_near [expr {$core_area_goal / $core_height}] $core_width_step]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$core_width + 2 * $margin}]
 set core_x0 $margin
 set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
+set core_x1 [expr {$die_width - $margin}]
+set core_y1 [expr {$die_height - $margin}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: starting utilization %.1f%% of the frozen core (at most %.0f%%)" [expr {100.0 * $start_utilization}] [expr {100.0 * $core_utilization_max}]]
+if {$start_utilization > $core_utilization_max} {
+    error "floorplan: the cells need [format %.1f%% [expr {100.0 * $start_utilization}]] of the frozen core, more than [format %.0f%% [expr {100.0 * $core_utilization_max}]]"
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]

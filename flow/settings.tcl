@@ -46,13 +46,14 @@ set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # Floorplan
+# The outline is frozen with the RTL. The specification derives it from the
+# synthesized area at 61% utilization in a 5:1 strip.
 set site asap7sc7p5t
-set core_utilization 0.61
-set die_aspect 5.0
-set die_aspect_tolerance 0.03
+set die_width 466.992
+set die_height 92.880
 set core_margin 2.16
-set core_height_step 2.16
-set core_width_step 0.216
+set core_utilization 0.61
+set core_utilization_max 0.70
 set macro_halo 2.0
 set macro_channel 12.0
 set macro_stack_gap 0.48
@@ -109,8 +110,12 @@ set lane_input_pattern lane_slice*u_align.port_?_s5*
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
+set flag_register_pattern {lane_slice*.u_compare.lane_data_s11*}
 set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_sink_slew 65
 set clock_max_skew 30
+set clock_via_reach 10
 set cts_setup_margin 10
 set hold_margin 10
 
@@ -118,6 +123,12 @@ set hold_margin 10
 set route_layer_adjustment 0.15
 set route_iterations 64
 set route_setup_margin 5
+
+# ECO
+set eco_setup_margin 8
+set eco_hold_margin 14
+set eco_port_skew 28
+set eco_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Finish
 set fill_cells {}
