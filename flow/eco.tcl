@@ -114,6 +114,12 @@ if {$setup_short || $hold_short || [dict size $late_drivers] > 0} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
     repair_timing -hold -hold_margin $eco_hold_margin
+
+    # Repair the slew of the new buffers
+    # A hold buffer on a long net broke the 320 ps slew limit of the kit's
+    # Liberty at SS on sign-off's extraction, which the hold repair does not
+    # look at, so the repair keeps 10% below the limits.
+    repair_design -slew_margin 10 -cap_margin 10
     detailed_placement
     connect_supplies
     global_route -end_incremental
@@ -125,5 +131,7 @@ if {$setup_short || $hold_short || [dict size $late_drivers] > 0} {
 }
 run_hook mended
 report_stage_timing $stage
+report_check_types -max_slew -max_capacitance -violators > $build_dir/$stage/electrical.txt
+puts "eco: [expr {[file size $build_dir/$stage/electrical.txt] > 0 ? "slew or capacitance violators, see electrical.txt" : "no slew or capacitance violator"}]"
 
 save_stage $stage
