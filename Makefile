@@ -179,9 +179,10 @@ feed-points: floorplan
 	@tclsh scripts/feed_points.tcl $(BUILD)/floorplan/figures.tcl
 
 # Picture of the placed design
-picture: place
-	@QT_QPA_PLATFORM=offscreen DDC_DEF=$(PLACED_DEF) DDC_PICTURE=$(abspath $(BUILD))/detail_place/$(DESIGN).png \
+picture: finish
+	@QT_QPA_PLATFORM=offscreen DDC_DEF=$(BUILD)/finish/$(DESIGN).def DDC_PICTURE=$(abspath $(BUILD))/finish/$(DESIGN).png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl
+	@cp $(BUILD)/finish/$(DESIGN).png doc/figures/$(DESIGN)_layout.png
 
 # Sign-off
 early: place

@@ -135,3 +135,70 @@ change.
      - Window row r is captured row n-3+r while row n-1 is compared, so
        y = 32 (2.0 pixels) means no vertical displacement.
      - ``settings`` (aligned images at x = 0, y = 32)
+
+Closure review
+--------------
+
+The first routed slice was reviewed against its sign-off run S3. Each row
+gives the finding, the change and the run that shows it (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 20
+
+   * - id
+     - finding
+     - change
+     - shown by
+   * - C1
+     - The floorplan computed the die from the synthesized area at 61% on
+       every run, so any change of synthesis moved the outline.
+     - The die (466.992 x 92.880 um) and core margin are numbers in
+       ``flow/settings.tcl``. The floorplan stage prints the starting
+       utilization and stops above 70%, and the floorplan check fails any
+       other die. The derivation stays in :doc:`specification`.
+     - ``make check-floorplan``, goal ``die_area_um2`` in S4
+   * - C2
+     - Four clock pins behind a lane clock gate had 70.7 ps of slew at TT
+       (limit 60 ps), on a leaf of 24 registers with 183 um of wire.
+     - Leaf clusters are bounded to a span of 40 um and the tree builder
+       aims at 65 ps of pin slew at SS, for every leaf, instead of smaller
+       clusters everywhere.
+     - ``clocks`` in S4, ``make clock-skew``
+   * - C3
+     - Two lane 0 flag registers were 37.4 ps after the mean arrival of the
+       port registers (limit 33.3 ps).
+     - :doc:`specification` says how the port registers are clocked. Each
+       lane's flag registers get a copy of the lane clock gate beside them,
+       and the ECO gives a late flag gate one drive step. The flag registers
+       of lanes 0 and 2, farthest from their lanes, still miss by up to
+       2.1 ps at SS (35.4 ps) and stay in ``signoff/pending`` after three
+       attempts.
+     - ``runs/003_clock_closure.rst``, ``make clock-skew``
+   * - C4
+     - The static drop of 13.1 mV exceeded the derived 10 mV, leaving 1 mV
+       of margin, on typical-only SRAM views.
+     - The extra drop sat at strong clock buffers in short row pieces
+       between macros, fed by one via stack over the M1 and M2 rails. Clock
+       cells now sit on a via pair of their own in pieces with two or more.
+       The derivation names both local spots (SRAM pins and row pieces).
+     - ``ir`` in S4
+   * - C5
+     - The run records gave figures but not the paths behind them.
+     - ``make timing-paths`` prints the worst setup and hold path of every
+       mode and corner of a sign-off run, and ``make store-slack`` the worst
+       window store read path on the routed design; the records quote them.
+     - ``runs/003_clock_closure.rst``
+   * - C6
+     - The surviving mutant (lost reset of ``slot_valid_s3``) had a reason
+       but no attempt behind it.
+     - It was simulated from zero, all-ones, random and unknown start
+       states against the correct design. It changes only ``m_flag_tdata``
+       in the cycle before the first flag beat after a reset, which the
+       interface leaves undefined, so it stays listed with the case.
+     - ``tb/README.rst``
+   * - C7
+     - The duration of CI was not recorded.
+     - ``runs/README.rst`` gives the duration of ``.ci/run`` from a clean
+       checkout with an empty build folder.
+     - ``runs/README.rst``

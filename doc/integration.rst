@@ -1,68 +1,141 @@
 Integration notes
 =================
 
-The slice is delivered as a hard macro, ``ddc_slice``, with its GDS, LEF,
-Liberty timing views at SS and FF, the routed netlist, SPEF and the SDC that
-it was signed off with. ``make views`` rebuilds them from a checkout. This page
-tells you what the chip top must provide around it.
+The slice is delivered as a hard macro, ``ddc_slice``, of 466.992 x 92.880 um.
+``make views`` builds its GDS, LEF, Liberty timing models at SS and FF in mode
+``func``, the routed netlist, SPEF at SS and FF, and stand-alone SDC for modes
+``func`` and ``shift`` from the finished layout. The LEF and the two Liberty
+files are also kept in ``views/`` (see ``views/README.rst``). This page tells
+you what the chip top must provide around the macro and what it may assume.
+Figures come from sign-off run S4 (``runs/003_clock_closure.rst``) on the
+layout of commit 401ed5f, unless a row names another source.
 
 Placement and pins
 ------------------
 
-The macro is a 5:1 strip, long in x. Place it between the sensor front end
-(north) and the defect merge (south) in R0 or MX only, so that the pin sides
-below hold. Signal pins lie on M5 and M6 at the die edge. The macro uses M2 to M7 for signals and M8 and
-M9 for its own power straps, so the top routes no signal over it.
+Place the macro in R0 or MX only, so that the pin sides below hold. Signal
+pins lie at the die edge, on M5 on the north and south edges and on M6 on
+the west and east edges. The macro uses M1 to M7 for its cells and signals
+and M8 and M9 for its supply straps, and the LEF obstructs M1 to M7 over the
+whole macro, so the top routes no signal across it. Keep other cells out of
+the macro's outline. No halo is needed beyond the top's own spacing rules,
+because the macro's cells keep 2.16 um from its edge.
 
-=====================================  ======  =======================================
-group                                  edge    note
-=====================================  ======  =======================================
-``clk``                                north   centre of the edge
-``s_capt_*``, ``s_capr_*``             north   around the centre
-``s_ref_*``, ``sts_*``                 west
-``m_flag_*``                           south   each lane's bits under its lane
-``rst_n``, ``scan_en``, ``scan_*``     east
-=====================================  ======  =======================================
+=====================================  ======  =====  ===========================
+group                                  edge    layer  note
+=====================================  ======  =====  ===========================
+``clk``                                north   M5     centre of the edge
+``s_capt_*``, ``s_capr_*``             north   M5     around the centre
+``s_ref_*``, ``sts_*``                 west    M6
+``m_flag_*``                           south   M5     lane by lane, lane 0 west
+``rst_n``, ``scan_en``, ``scan_*``     east    M6
+=====================================  ======  =====  ===========================
 
 Timing at the boundary
 ----------------------
 
-The slice assumes the budgets below, counted from the mean clock arrival at
-its own registers. Every input goes straight to a register at its edge and
-every output comes straight from one, so the top's paths to and from the slice
-have the rest of the period.
+Every data input goes straight to a register at its edge, and every output
+comes straight from one. The budgets below count from the mean clock arrival
+at the slice's port registers, which is the insertion delay given further
+down. The handed-off SDC gives them as plain port delays from the clock edge
+at ``clk``, with that arrival added at each corner.
 
-===============================  ============  =========================================
-ports                            budget        reason
-===============================  ============  =========================================
-``s_capt_*``, ``s_capr_*``       267 ps in     sensor front end beside the north edge
-``s_ref_*``                      333 ps in     the renderer is farther away
-``m_flag_*``                     300 ps out    defect merge beside the south edge
-``rst_n``, ``scan_*``            333 ps in
-``sts_*``, ``scan_out``          300 ps out
-all ports in mode ``shift``      2 ns          40% of the 5 ns shift period
-===============================  ============  =========================================
+===============================  =========  ========  ===============================
+ports                            mode       budget    note
+===============================  =========  ========  ===============================
+``s_capt_*``, ``s_capr_*``       func       267 ps    outside, before the edge
+``s_ref_*``                      func       333 ps
+``rst_n``, ``scan_in*``          func       333 ps
+``m_flag_*``                     func       300 ps    outside, after the edge
+``sts_*``, ``scan_out*``         func       300 ps
+every port                       shift      2 ns      40% of the 5 ns shift period
+===============================  =========  ========  ===============================
 
-The flags of a reference beat leave exactly L = 12 cycles after the same beat
-of the next row arrives, so the defect merge can assign coordinates by a fixed
-offset. See :doc:`interface`.
+Hold is met with 0 ps outside in both modes. Inputs are timed with a BUFx4
+driver and every port with a 5 fF load. The flags of a reference beat leave
+exactly L = 12 cycles after the same beat of the next row arrives, so the
+defect merge can assign coordinates by a fixed offset (:doc:`interface`).
 
-Clock, reset and scan
----------------------
+Clock
+-----
 
-Drive ``clk`` at the north centre. The slice's own tree has the insertion
-delay given in the hand-off views; balance the top's tree to it. ``rst_n`` is
-synchronous and needs one cycle low; hold it low while the clock starts. Scan
-has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``; the ASAP7 scan
-flip-flops invert, so a chain of odd length gives the complement of its
-input. ``scan_en`` must be 0 in functional operation.
+Drive ``clk`` at the north centre, 666.7 ps in mode ``func`` and 5 ns in mode
+``shift``. The slice's own tree gives the register clock pins these arrivals
+from the pin, with the 5% derate of the sign-off (S4):
+
+=======  ==============================  ==================================
+corner   mean arrival at port registers  spread of the port registers
+=======  ==============================  ==================================
+SS       287.8 ps                     35.4 ps from the mean
+TT       216.5 ps                     33.4 ps
+FF       176.0 ps                     32.4 ps
+=======  ==============================  ==================================
+
+The Liberty models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``. Balance the top's tree to the mean
+arrival. The flag registers of each lane have a clock gate of their own,
+which is open whenever the lane holds a beat.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. One cycle low is enough, and it must
+be held low while the clock starts. It passes through two register stages,
+so every control register is cleared at the second rising edge after the
+first edge that samples ``rst_n`` low. From that edge ``m_flag_tvalid``,
+``m_flag_tlast``, ``m_flag_tuser``, ``sts_error`` and ``sts_table`` are 0
+until traffic after the reset sets them, and beats in flight are lost. No
+beat is accepted while in reset or at the first edge after ``rst_n`` is
+sampled high. The first beat that is accepted is sampled at the second edge.
+Until the reset takes effect the slice still checks its streams, so keep
+their TVALID and TLAST defined while ``rst_n`` goes low. Datapath registers,
+the line buffers and the class tables are not cleared (:doc:`interface`).
+
+Scan
+----
+
+Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, of 796
+and 797 flip-flops, shifted with ``scan_en`` at 1 at up to 200 MHz (mode
+``shift``). The ASAP7 scan flip-flops have only an inverted output, so a
+chain of odd length gives the complement of its input. ``scan_en`` must be 0
+in functional operation, and mode ``func`` holds it there by case analysis.
+The clock gates pass the clock whenever ``scan_en`` is 1.
 
 Power
 -----
 
-The slice has one supply pair, VDD and VSS, fed from the top's micro-bumps
-through wide M8 and M9 straps. Each rail's bumps are assumed on its own 40 um
-grid, the two grids offset by half a pitch, and sign-off feeds each rail at
-the points on the straps under those bumps. A top with another bump map must
-check the drop again. The static drop within the slice is counted against
-the 2% limit, so the top's own drop must be counted on top of it.
+The slice has one supply pair, VDD and VSS at 0.7 V, fed from the top's
+micro-bumps onto its M8 and M9 straps (2 um wide every 4 um, the two nets
+alternating). Each rail's bumps stand on a 40 um grid of 16 um pads, the two
+grids half a pitch apart:
+
+=====  ===================================  =======================
+rail   pad centres (um, from the die origin)  feed points in sign-off
+=====  ===================================  =======================
+VDD    x = 5.5 + 40 k, y = 4.4, 44.4, 84.4   420
+VSS    x = 25.5 + 40 k, y = 24.4, 64.4       330
+=====  ===================================  =======================
+
+Sign-off feeds each rail at points every 4 um along the M9 straps under each
+pad, which ``signoff/ddc_slice.power.toml`` lists. The static drop within the
+slice on this map is 1.86% (13.1 mV) on VDD and 1.68% (11.8 mV) on VSS of the 2% limit
+(S4), so the top's own drop to the pads must stay within the rest. A top with
+another bump map must check the drop again.
+
+The power of the workload is 136.0 mW at TT (S4), of which the 16 SRAMs
+take 67.7 mW. The SRAM figure comes from the clock energy of their
+typical-only Liberty and is an estimate. It lies above the specification's
+model of 44.5 mW, which a sign-off goal holds as the floor.
+
+Figures and their sources
+-------------------------
+
+=================================  =========================================
+figure                             source
+=================================  =========================================
+outline, pins, keep-outs           ``flow/settings.tcl``, ``views/ddc_slice.lef``
+port budgets                       ``signoff/ddc_slice.limits.toml``
+clock arrival and spread           S4 ``clocks``; ``make clock-skew``
+drop per rail, power               S4 ``ir`` and ``power``
+scan chains                        ``make scan-check`` on the layout of S4
+=================================  =========================================

@@ -224,20 +224,24 @@ clocked ahead of the flip-flops that feed them.
 The port registers are the first register behind each input and the last
 before each output, 585 in all. Those of the captured, reference, status,
 reset and scan ports are on the free clock. The flag outputs leave from the
-last compare stage of each lane (``lane_data_s11``), so those 208 registers
-are behind their lane's clock gate, which is open whenever the lane holds a
-beat. The flag registers lie along the south edge under their pins, away
-from most of their lane. Without a bound on the span of a leaf cluster, the
-gated leaves took registers from far apart: one leaf of lane 0 reached two
-flag registers over 69 um of wire, which left them 37 ps after the mean
-arrival of the port registers, and one leaf of lane 6 ran 180 um of wire and
-left four clock pins at 71 ps of slew at TT. The tree builder
-therefore bounds every leaf cluster to a span of 40 um and aims at 65 ps of
-pin slew at SS (about 59 ps at TT), for gated and free leaves alike, and
-balances the gated branches, insertion delay of the gate included, against
-the free ones. The port registers then lie within 20 ps of their mean arrival
-at every corner, against 5% of the period (33.3 ps), and
-``make clock-skew`` reports the spread of each port group at SS, TT and FF.
+last compare stage of each lane (``lane_data_s11``), 26 registers a lane,
+which lie along the south edge under their pins, up to 250 um from the rest
+of their lane. Each lane therefore has a second copy of its clock gate among
+its flag registers, with the same enable and test enable, fed from the free
+tree beside them. Without it the flag registers hung on a gated branch of
+over 400 um of wire, whose routing alone moved them by 30 ps.
+
+The tree builder bounds every leaf cluster to a span of 40 um and aims at
+65 ps of pin slew at SS (about 59 ps at TT). Without the bound, gated leaves
+took registers from far apart: one leaf of lane 6 ran 183 um of wire and left
+four clock pins at 71 ps of slew at TT. After the tree is built, every tree
+buffer and clock gate is moved, by at most 10 um, onto a pair of VDD and VSS
+via stacks of its own (see the static drop below). The ECO then gives a
+clock gate ahead of any port register more than 28 ps late at SS one drive
+step. ``make clock-skew`` reports the insertion delay, the pin slew and the
+spread of each port group at SS, TT and FF. The limit on the spread is 5% of
+the period (33.3 ps) from the mean arrival, and the flag registers of lane 2,
+farthest from their lane, are the ones nearest to it.
 
 Reset
 -----
@@ -370,6 +374,8 @@ SRAM supply pins               each macro draws 4.2 to 4.4 mW (6 mA) through  up
 =============================  ============================================  ==========
 
 The rails of a row piece are therefore counted as fed from one via pair
-where the piece holds fewer than two, and the clock tree keeps its cells off
-such pieces and on a via pair of their own (:ref:`clocking`). The SRAM pins
-then set the worst drop, about 12 mV of the 14 mV limit.
+where the piece holds fewer than two, and the clock tree puts its cells on a
+via pair of their own (:ref:`clocking`). In sign-off run S4 the worst drop is
+13.1 mV on VDD (1.86%) at the first buffer behind a lane clock gate, where several
+gated roots stand close together, and 11.8 mV on VSS (1.68%) at an SRAM
+supply pin, against the 14 mV limit.

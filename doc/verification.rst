@@ -80,9 +80,12 @@ four-state reset check             ``make xcheck``: the bench in the four-state 
                                    control output is unknown after the first reset
 scan shift                         ``make scan-check``: shifts a pattern through all 16 chains of
                                    the stitched netlist and compares every flip-flop
-floorplan and scan targets         ``make check-floorplan``
-utilization and Vt mix             ``make check-floorplan`` (starting utilization, SLVT share)
-window store read-port slack       ``make check-floorplan`` on the placed design (``store_slack``)
+floorplan and scan targets         ``make check-floorplan``: frozen die, macros, starting utilization
+Vt mix                             ``make vt-mix``: SLVT share of the final netlist
+window store read-port slack       ``make store-slack``: routed and extracted read at SS
+clock skew and insertion delay     ``make clock-skew``: insertion, slew and port group spread at
+                                   SS, TT and FF
+worst paths of a sign-off run      ``make timing-paths SIGNOFF_OUT=...``
 scan input hold, ``scan_en`` free  ``make scan-hold``: every scan input has a hold check at FF
 routed design gate                 ``make check-route``: router violations, open nets, slack,
                                    unless ``signoff/pending`` lists them

@@ -16,11 +16,27 @@ S1     sign-off of run 2    full            +13.8     0          +6.3      0    
 S2     sign-off of run 3    full            +11.1     0          +9.1      0         0      11,366
 4      leaf clusters of 16  GDS             -19.7     -973       +5.5      0         0
 S3     run 3 again          full            +11.1     0          +9.1      0         0      11,366
+5      leaf span 40 um      GDS             +3.6      0          +10.1     0         0
+6      ECO margins          GDS             +8.1      0          +14.0     0         0
+8      clock via pairs      GDS             +8.5      0          +14.0     0         0
+10     stub escapes         GDS             +8.6      0          +14.1     0         0
+B      M5 every 2.7 um      GDS             -30.2     -540       +14.1     0         0
+14     flag gate copies     GDS             -38.4     -12,574    +9.4      0         0
+15     gate copies, 10 um   GDS             +8.5      0          +14.0     0         0
+19     flag gate one step   GDS             +8.5      0          +13.9     0         0
+23     ECO slew repair      GDS             +8.5      0          +13.9     0         0
+S4     run 23, clean        full            +16.0     0          +11.7      0         0      11,482
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 S3 is the same layout as run 3, rebuilt from the committed files with an
-identical DEF, signed off with ``--record``; it wrote ``runs/signoff.csv``
-and leaves only the two clock items open.
+identical DEF, signed off with ``--record``; it left only the two clock items
+open. Runs 5 to 23 and S4 are described in ``003_clock_closure.rst``. S4 is
+``make signoff`` with ``--record`` on an empty build folder of a clean
+checkout; it wrote the present ``runs/signoff.csv``. The partial sign-off
+runs between them are quoted in that record.
+
+CI (``.ci/run``, which calls ``make ci``) took @CI@ from a clean checkout
+with an empty build folder and an empty ``HOME``, @CI_NOTE@.
 
 Run 1 is synthesis's own estimate with ideal clocks and fan-out wires. The
 DRC column of the flow runs is the router's count; of the sign-off runs, the
