@@ -127,6 +127,31 @@ take 67.7 mW. The SRAM figure comes from the clock energy of their
 typical-only Liberty and is an estimate. It lies above the specification's
 model of 44.5 mW, which a sign-off goal holds as the floor.
 
+Hand-off figures
+----------------
+
+=================================  ===============================================
+figure                             value (S4 unless named)
+=================================  ===============================================
+cells                              57,529 synthesized, 78,063 placed without taps,
+                                   fillers and decaps; the difference is the clock
+                                   tree, the hold buffers and the timing repair,
+                                   which the plan's estimate of about 80,000 held
+SRAM macros                        16
+die, core                          466.992 x 92.880 um (43,374 um2), core
+                                   462.672 x 88.560 um (40,974 um2)
+utilization                        61.0% at the floorplan, 66.1% placed
+Vt mix                             17.0% SLVT of the final netlist (``make vt-mix``)
+window store read                  +11.0 ps worst read-port slack at SS, routed and
+                                   extracted by the router (``make store-slack``)
+power at TT                        136.0 mW, of which SRAMs 67.7 mW (estimate)
+power at SS                        not measured; the sign-off power check runs at TT
+static drop                        1.86% on VDD, 1.68% on VSS
+clock arrival at port registers    287.8, 216.5 and 176.0 ps at SS, TT and FF
+port register spread               35.4, 33.4 and 32.4 ps at SS, TT and FF
+latency and throughput             L = 12 cycles, 8 pixels a cycle (bench)
+=================================  ===============================================
+
 Figures and their sources
 -------------------------
 

@@ -35,6 +35,10 @@ open. Runs 5 to 23 and S4 are described in ``003_clock_closure.rst``. S4 is
 checkout; it wrote the present ``runs/signoff.csv``. The partial sign-off
 runs between them are quoted in that record.
 
+The release run (``signoff run --release``) on the build of S4 gave SIGNOFF
+FAIL: 29 checks passed, ``record`` among them, and ``clocks`` failed on the
+port register skew that S4 lists as open.
+
 CI (``.ci/run``, which calls ``make ci``) took @CI@ from a clean checkout
 with an empty build folder and an empty ``HOME``, @CI_NOTE@.
 

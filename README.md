@@ -38,7 +38,7 @@ the row names another source.
 | outline | 5:1 strip, 61% starting utilization | die 466.992 x 92.880 um (5.03:1), 61.0% | floorplan |
 | die area | at most 43,375 um2 | 43,374 um2 | S4 goal |
 | core area | | 40,974 um2 (462.672 x 88.560 um) | floorplan |
-| cells | about 80,000 planned | 57,529 synthesized, 78,063 placed without fillers | S4, `make vt-mix` |
+| cells | about 80,000 planned | 57,529 synthesized, 78,063 placed without fillers: the clock tree, hold and repair buffers make the difference | S4, `make vt-mix` |
 | Vt mix | SLVT on at most 25% of cells | 17.0% of the final netlist | `make vt-mix` |
 | signal layers | M1 to M7 | M2 to M7 | S4 routing |
 | static IR drop | 2% per rail | 1.86% (13.1 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | S4 |
@@ -69,8 +69,12 @@ every figure that rests on them is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE@. Its figures come from S4 on commit 401ed5f,
-and the release run on the same build gives @RELEASE_VERDICT@. The hand-off
+Release 1.0 is the commit that carries this section, tagged `v1.0`. The
+layout, its views and its figures are those of commit 401ed5f, which the
+later commits leave unchanged (they touch documents, the picture rule and the
+equivalence job only). The release run on the S4 build (`signoff run --release`) gives
+SIGNOFF FAIL with 29 checks passed and `clocks` failed on the port register
+skew above, so the slice is not signed off. The hand-off
 views are `views/ddc_slice.lef`, `views/ddc_slice_ss.lib` and
 `views/ddc_slice_ff.lib` (mode `func`), and `make views` builds the GDS,
 netlist, SPEF and stand-alone SDC. `doc/integration.rst` gives what the chip
