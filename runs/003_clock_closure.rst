@@ -136,9 +136,8 @@ at an SRAM supply pin. Port skew remains open. The three attempts above each
 moved it by a few ps, and the flag registers of lanes 0 and 2, which are
 farthest from their lanes, stay just over the limit.
 
-Not run: the ``--release`` run is recorded in ``runs/README.rst``. The
-equivalence proof of the installed checker, which CI runs, is described
-there too.
+The ``--release`` run on the same build and the CI run with its equivalence
+proof are recorded in ``runs/README.rst``.
 
 Which runs were made
 --------------------

@@ -39,8 +39,14 @@ The release run (``signoff run --release``) on the build of S4 gave SIGNOFF
 FAIL: 29 checks passed, ``record`` among them, and ``clocks`` failed on the
 port register skew that S4 lists as open.
 
-CI (``.ci/run``, which calls ``make ci``) took @CI@ from a clean checkout
-with an empty build folder and an empty ``HOME``, @CI_NOTE@.
+CI (``.ci/run``, which calls ``make ci``) took 1,509 s (25 minutes) from a clean checkout
+of commit d225598 with an empty build folder and an empty ``HOME``, beside
+the release run for its first ten minutes. Its equivalence proof of the
+routed netlist took 14 minutes of that and passed, with registers free,
+``scan_en`` held at 0 and the run starting from 3 cycles of reset, since the
+copied clock gates leave no one-to-one pairing. An earlier run of the same
+stage, without the reset and before the job allowed cloned gates, was
+inconclusive.
 
 Run 1 is synthesis's own estimate with ideal clocks and fan-out wires. The
 DRC column of the flow runs is the router's count; of the sign-off runs, the
