@@ -107,6 +107,34 @@ The worst paths (``make timing-paths``)::
         cell   42.5 ps  u_store.store_row[2].older[68]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
         cell   25.4 ps  hold28436/Y (BUFx2_ASAP7_75t_R)
 
+The worst path of every mode, corner and check, with its largest stage,
+from the release run on the same build::
+
+    func SS setup: slack +16.0 ps, u_frame.fx_east_s5[2]$_DFF_P_ to lane_slice[7].u_align.h1_t_s6[7]$_DFF_P_
+        cell   66.0 ps  u_frame.fx_east_s5[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    func SS hold: slack +33.9 ps, u_capture.row3_s3[130]$_DFF_P_ to u_store.store_row[1].newer[54]$_DFF_P_
+        cell   66.9 ps  u_capture.row3_s3[130]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    func TT setup: slack +101.8 ps, u_reference.buffer_row[0].u_low.u_macro to u_reference.row2_t_s3[20]$_DFF_P_
+        cell  239.8 ps  u_reference.buffer_row[0].u_low.u_macro/rd_out[40] (fakeram_256x128)
+    func TT hold: slack +22.3 ps, u_class.thresholds_s7[73]$_DFF_P_ to u_class.thresholds_s7[76]$_DFF_P_
+        cell   39.1 ps  u_class.thresholds_s7[73]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    func FF setup: slack +140.8 ps, u_reference.buffer_row[0].u_low.u_macro to u_reference.row2_t_s3[32]$_DFF_P_
+        cell  239.8 ps  u_reference.buffer_row[0].u_low.u_macro/rd_out[62] (fakeram_256x128)
+    func FF hold: slack +11.7 ps, u_store.store_row[2].older[68]$_DFF_P_ to capr_data_s1[75]$_DFF_P_
+        cell   42.5 ps  u_store.store_row[2].older[68]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    shift SS setup: slack +2695.7 ps, lane_slice[0].u_compare.lane_data_s11[13]$_DFF_P_ to m_flag_tdata[13]
+        cell   63.8 ps  lane_slice[0].u_compare.lane_data_s11[13]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    shift SS hold: slack +33.9 ps, u_capture.row3_s3[130]$_DFF_P_ to u_store.store_row[1].newer[54]$_DFF_P_
+        cell   66.9 ps  u_capture.row3_s3[130]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    shift TT setup: slack +2752.1 ps, lane_slice[0].u_compare.lane_data_s11[18]$_DFF_P_ to m_flag_tdata[18]
+        cell   85.5 ps  output12534/Y (BUFx6f_ASAP7_75t_SL)
+    shift TT hold: slack +22.3 ps, u_class.thresholds_s7[73]$_DFF_P_ to u_class.thresholds_s7[76]$_DFF_P_
+        cell   39.1 ps  u_class.thresholds_s7[73]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    shift FF setup: slack +2781.2 ps, lane_slice[0].u_compare.lane_data_s11[18]$_DFF_P_ to m_flag_tdata[18]
+        cell   78.8 ps  output12534/Y (BUFx6f_ASAP7_75t_SL)
+    shift FF hold: slack +11.7 ps, u_store.store_row[2].older[68]$_DFF_P_ to capr_data_s1[75]$_DFF_P_
+        cell   42.5 ps  u_store.store_row[2].older[68]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+
 The window store's worst read path (``make store-slack``, the router's own
 extraction at SS) has +11.0 ps, from
 ``u_store.read_lane[7].column_lower[1]`` to
