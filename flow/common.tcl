@@ -44,6 +44,37 @@ proc read_constraints {} {
     set_dont_use $dont_use_cells
 }
 
+# Time a routed layout in mode func at one corner
+# The project's checks read DDC_SDC and DDC_SPEF in place of the project's
+# constraints and of an extraction of their own. Returns where the
+# parasitics came from, and raises an error that the caller reports.
+proc read_routed_func {path corner scratch_spef} {
+    global sdc_file rcx_rules
+    set ::env(SIGNOFF_MODE) func
+    set ::clock_tree_built 1
+    read_layout $path
+    read_libraries $corner
+    if {[info exists ::env(DDC_SDC)]} {
+        set sdc_file $::env(DDC_SDC)
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    if {[info exists ::env(DDC_SPEF)]} {
+        if {![file exists $::env(DDC_SPEF)]} {
+            error "no parasitics $::env(DDC_SPEF)"
+        }
+        read_spef $::env(DDC_SPEF)
+        return "parasitics from $::env(DDC_SPEF)"
+    }
+    if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
+        error "extraction stopped: $message"
+    }
+    write_spef $scratch_spef
+    read_spef $scratch_spef
+    file delete $scratch_spef
+    return "parasitics extracted with [file tail $rcx_rules]"
+}
+
 proc open_stage {stage corners} {
     global build_dir design
     puts "flow: reading $stage"

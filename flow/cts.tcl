@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins taken off the tree"
 
 # Give each lane's flag registers a copy of the lane clock gate
-# The flag registers sit under their pins along the south edge, up to 250 um
-# from the rest of their lane. Behind the lane's own gate they hung on a long
+# The flag registers lie along the south edge, between their pins and the
+# rest of their lane. Behind the lane's own gate they hung on a long
 # gated branch, whose routing alone moved them by 30 ps against the other port
 # registers. A copy of the gate, with the same enable and test enable, is
 # placed among them and fed from the free tree there.

@@ -55,33 +55,10 @@ foreach lib $corner_libs([string tolower $corner]) {
 
 # Read the layout in mode func with the built tree
 puts "clock_skew: $corner, reading $input_path"
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_layout $input_path
-read_libraries [string tolower $corner]
-if {[info exists ::env(DDC_SDC)]} {
-    set sdc_file $::env(DDC_SDC)
+if {[catch {read_routed_func $input_path [string tolower $corner] [file rootname $report_path].spef} source]} {
+    fail $source
 }
-read_constraints
-set_propagated_clock [all_clocks]
-
-# Read the given parasitics, or extract them as the flow does
-if {[info exists ::env(DDC_SPEF)]} {
-    if {![file exists $::env(DDC_SPEF)]} {
-        fail "no parasitics $::env(DDC_SPEF)"
-    }
-    read_spef $::env(DDC_SPEF)
-    puts "clock_skew: $corner, parasitics from $::env(DDC_SPEF)"
-} else {
-    set spef_path [file rootname $report_path].spef
-    if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
-        fail "extraction stopped: $message"
-    }
-    write_spef $spef_path
-    read_spef $spef_path
-    file delete $spef_path
-    puts "clock_skew: $corner, parasitics extracted with [file tail $rcx_rules]"
-}
+puts "clock_skew: $corner, $source"
 
 # Take 5% of the period as the port register limit
 set clock [get_clocks -quiet clk]

@@ -24,33 +24,10 @@ file mkdir [file dirname $report]
 
 # Read the design at SS in mode func with the built tree
 puts "store_slack: reading $path"
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_layout $path
-read_libraries ss
-if {[info exists ::env(DDC_SDC)]} {
-    set sdc_file $::env(DDC_SDC)
+if {[catch {read_routed_func $path ss [file rootname $report].spef} source]} {
+    fail $source
 }
-read_constraints
-set_propagated_clock [all_clocks]
-
-# Read the given parasitics, or extract them as the flow does
-if {[info exists ::env(DDC_SPEF)]} {
-    if {![file exists $::env(DDC_SPEF)]} {
-        fail "no parasitics $::env(DDC_SPEF)"
-    }
-    read_spef $::env(DDC_SPEF)
-    puts "store_slack: parasitics from $::env(DDC_SPEF)"
-} else {
-    set spef_path [file rootname $report].spef
-    if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
-        fail "extraction stopped: $message"
-    }
-    write_spef $spef_path
-    read_spef $spef_path
-    file delete $spef_path
-    puts "store_slack: parasitics extracted with [file tail $rcx_rules]"
-}
+puts "store_slack: $source"
 
 # Find the store registers and the lane input registers
 # The read starts at the registered shift (the per-lane select copies) and at
