@@ -171,7 +171,7 @@ gives the finding, the change and the run that shows it (``runs/``).
      - :doc:`specification` says how the port registers are clocked. Each
        lane's flag registers get a copy of the lane clock gate beside them,
        and the ECO gives a late flag gate one drive step. The flag registers
-       of lanes 0 and 2, farthest from their lanes, still miss by up to
+       of lanes 0 and 2, spread over 275 and 185 um, still miss by up to
        2.1 ps at SS (35.4 ps) and stay in ``signoff/pending`` after three
        attempts.
      - ``runs/003_clock_closure.rst``, ``make clock-skew``

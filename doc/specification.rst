@@ -225,8 +225,10 @@ The port registers are the first register behind each input and the last
 before each output, 585 in all. Those of the captured, reference, status,
 reset and scan ports are on the free clock. The flag outputs leave from the
 last compare stage of each lane (``lane_data_s11``), 26 registers a lane,
-which lie along the south edge under their pins, up to 250 um from the rest
-of their lane. Each lane therefore has a second copy of its clock gate among
+which the placer strings along the south edge between their pins and the
+rest of their lane. In S4 those of lanes 0 and 2 spread over 275 and 185 um,
+those of lanes 5 and 7 over 35 and 77 um. Each lane has a second copy of its
+clock gate among
 its flag registers, with the same enable and test enable, fed from the free
 tree beside them. Without it the flag registers hung on a gated branch of
 over 400 um of wire, whose routing alone moved them by 30 ps.
@@ -240,8 +242,9 @@ via stacks of its own (see the static drop below). The ECO then gives a
 clock gate ahead of any port register more than 28 ps late at SS one drive
 step. ``make clock-skew`` reports the insertion delay, the pin slew and the
 spread of each port group at SS, TT and FF. The limit on the spread is 5% of
-the period (33.3 ps) from the mean arrival, and the flag registers of lane 2,
-farthest from their lane, are the ones nearest to it.
+the period (33.3 ps) from the mean arrival. The flag registers of lanes 0
+and 2, whose copied gates drive the widest trees, break it by up to 2.1 ps at
+SS in S4.
 
 Reset
 -----
@@ -369,8 +372,8 @@ buffer at its end              uA) 4 um from it drew its current over the
                                about 6 mV
 SRAM supply pins               each macro draws 4.2 to 4.4 mW (6 mA) through  up to
                                its M4 pins and the M5 straps over it; the     11.8 mV
-                               two ``fakeram7_256x32`` macros east of the
-                               window store are farthest from a bump
+                               worst are the two ``fakeram7_256x32`` macros
+                               east of the window store
 =============================  ============================================  ==========
 
 The rails of a row piece are therefore counted as fed from one via pair

@@ -41,9 +41,9 @@ Run 10 kept SRAM clock pins off leaves in such row pieces and let a clock
 cell leave a piece for another up to 30 um away. The drop passed (1.36% on
 VDD, 1.69% on VSS, now set by an SRAM supply pin), but the moves parted the
 clock gate of lane 2 from its first buffer by 48 um, and the lane's flag
-registers, which sit under their pins about 170 um west of the lane, came
-52 ps late. Runs 11 to 13 limited the long moves to buffers of the free
-clock, and port skew stayed at 52 ps, because the gated branch to the flag
+registers, strung along the south edge west of the lane, came 52 ps late.
+Runs 11 to 13 limited the long moves to buffers of the free clock, and port
+skew stayed at 39 to 52 ps, because the gated branch to the flag
 registers runs over 400 um of wire and moves with every change of the tree.
 A grid with M5 straps every 2.7 um instead of 5.4 um (run B) would have
 halved the rail length to every via, but took the router's M5 tracks and
@@ -59,7 +59,8 @@ Run 15 kept the gate copies and the via pairs, moved every clock cell by at
 most 10 um, and hung each SRAM on its nearest leaf. Its sign-off of
 ``clocks``, ``slack`` and ``ir`` passed the drop, the slew and slack, and
 missed port skew by 2.3 ps (35.6 ps at SS, at the flag registers of lane 2,
-whose copied gate drives a branch of 250 um). Three attempts on that branch
+whose copied gate drives registers spread over about 185 um). Three attempts
+on that branch
 followed:
 
 =====  =========================================  ==========================
@@ -161,8 +162,10 @@ placed cells                             78,063
 The worst drop is now 13.1 mV on VDD at the first buffer behind a lane
 clock gate, where several gated roots stand close together, and 11.8 mV on VSS
 at an SRAM supply pin. Port skew remains open. The three attempts above each
-moved it by a few ps, and the flag registers of lanes 0 and 2, which are
-farthest from their lanes, stay just over the limit.
+moved it by a few ps, and the flag registers of lanes 0 and 2 stay just over
+the limit. The placer strings them along the south edge over 275 and 185 um
+between their pins and their lane, so one copied gate at their middle drives
+a tree as wide as that. Keeping them at their pins is the next step.
 
 The ``--release`` run on the same build and the CI run with its equivalence
 proof are recorded in ``runs/README.rst``.

@@ -70,9 +70,10 @@ every figure that rests on them is an estimate.
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section, tagged `v1.0`. The
-layout, its views and its figures are those of commit 401ed5f, which the
-later commits leave unchanged (they touch documents, the picture rule and the
-equivalence job only). The release run on the S4 build (`signoff run --release`) gives
+layout, its views and its figures are those of commit 401ed5f. Later
+commits change documents, the picture rule, the equivalence job, a comment of
+the clock tree script and a read procedure that the check scripts share, and
+a rebuild from them gives the same routed DEF byte for byte. The release run on the S4 build (`signoff run --release`) gives
 SIGNOFF FAIL with 29 checks passed and `clocks` failed on the port register
 skew above, so the slice is not signed off. The hand-off
 views are `views/ddc_slice.lef`, `views/ddc_slice_ss.lib` and
