@@ -168,6 +168,9 @@ check-scripts: eco
 	$(call expect_failure,vt_mix,tclsh scripts/vt_mix.tcl tests/cases/slvt_heavy.v)
 	$(call expect_failure,utilization,DDC_INPUT=tests/cases/sparse_floorplan.def $(CHECK_RUN) scripts/utilization.tcl)
 	$(call expect_failure,check_floorplan,DDC_INPUT=tests/cases/bad_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl)
+	$(call expect_failure,check_floorplan_flags,DDC_INPUT=tests/cases/spread_flags.def $(CHECK_RUN) scripts/check_floorplan.tcl)
+	@grep -q "FAIL, flag registers" $(BUILD)/checks/check_floorplan_flags.log \
+	    || (echo "check-scripts: check_floorplan_flags failed for another reason than the flag registers"; exit 1)
 	$(call expect_failure,store_slack,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/slow_store_read.sdc DDC_SPEF=tests/cases/slow_store_read.spef DDC_REPORT=$(BUILD)/checks/store_slack_slow.txt $(CHECK_RUN) scripts/store_slack.tcl)
 	$(call expect_failure,clock_skew,DDC_CORNER=SS DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/clock_skew_late.txt $(CHECK_RUN) scripts/clock_skew.tcl)
 	$(call expect_failure,timing_paths,python3 scripts/timing_paths.py tests/cases/cut_timing_report)

@@ -252,25 +252,34 @@ place_pins_along $north north [expr {$store_x - $north_span / 2.0}] [expr {$stor
 set west [concat s_ref_tvalid s_ref_tlast [bus_bits s_ref_tuser 0 7] [bus_bits s_ref_tdata 0 159] [bus_bits sts_error 0 3] sts_table]
 place_pins_along [lreverse $west] west [expr {$core_y0 + 1.0}] [expr {$core_y1 - 1.0}]
 
-# Put each lane's flags under its lane
-# Lanes 0 to 3 share the south edge west of the store, lanes 4 to 7 east of it.
+# Put the flags under the compare stages
+# A lane is no slice of the strip: its alignment stands beside the window
+# store and its filter beside the class tables, and its compare stage, which
+# takes from both, settles around the channel between the east captured group
+# and the tables. All lanes' flag pins stand together on the south edge there,
+# each lane's 26 pins side by side in lane order, lane 0 west, with the stream
+# controls between lanes 3 and 4. The flag registers then gather over their
+# pins instead of being strung along the south edge.
+set flag_pins {}
 set half [expr {$lane_count / 2}]
-set lane_centres {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    if {$lane < $half} {
-        set width [expr {($store_x - $core_x0) / $half}]
-        set from [expr {$core_x0 + $lane * $width}]
-    } else {
-        set width [expr {($core_x1 - $store_x) / $half}]
-        set from [expr {$store_x + ($lane - $half) * $width}]
+    if {$lane == $half} {
+        lappend flag_pins m_flag_tvalid m_flag_tlast m_flag_tuser
     }
     set low [expr {$lane * $lane_flag_bits}]
-    set bits [bus_bits m_flag_tdata $low [expr {$low + $lane_flag_bits - 1}]]
-    place_pins_along $bits south [expr {$from + 1.0}] [expr {$from + $width - 1.0}]
-    lappend lane_centres [expr {$from + $width / 2.0}]
+    lappend flag_pins {*}[bus_bits m_flag_tdata $low [expr {$low + $lane_flag_bits - 1}]]
 }
-set controls {m_flag_tvalid m_flag_tlast m_flag_tuser}
-place_pins_along $controls south [expr {$store_x - 1.0}] [expr {$store_x + 1.0}]
+set flag_x [expr {($capture_x1 + $table_x0) / 2.0}]
+set flag_span [expr {[llength $flag_pins] * $flag_pin_pitch}]
+set flag_x0 [snap_near [expr {$flag_x - $flag_span / 2.0}] 0.048]
+place_pins_along $flag_pins south $flag_x0 [expr {$flag_x0 + $flag_span}]
+set lane_centres {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set first [expr {$lane * $lane_flag_bits + ($lane >= $half ? 3 : 0)}]
+    lappend lane_centres [expr {$flag_x0 + ($first + $lane_flag_bits / 2.0) * $flag_pin_pitch}]
+}
+puts [format "floorplan: flag pins %.1f to %.1f um at a pitch of %.2f um, around the channel at %.1f um" \
+    $flag_x0 [expr {$flag_x0 + $flag_span}] $flag_pin_pitch $flag_x]
 
 # Put reset and scan on the east edge
 set east [concat rst_n scan_en [bus_bits scan_in 0 15] [bus_bits scan_out 0 15]]
@@ -292,6 +301,7 @@ foreach {name value} [list \
     die_area_um2 $die_area core_area_um2 $core_area \
     cell_area_um2 $cell_area macro_area_um2 $macro_area utilization_pct $utilization \
     store_x_um $store_x store_to_lane0_um $store_to_lane0 store_to_lane7_um $store_to_lane7 \
+    flag_x0_um $flag_x0 flag_x1_um [expr {$flag_x0 + $flag_span}] \
     reference_to_lane7_um $reference_to_lane7 macro_halo_um $macro_halo] {
     puts $figures "set $name [format %.3f $value]"
     puts "floorplan: $name [format %.3f $value]"

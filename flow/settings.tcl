@@ -76,6 +76,9 @@ set table_pattern u_class.*
 set captured_pin_pitch 0.24
 set lane_count 8
 set lane_flag_bits 26
+set flag_pin_pitch 0.48
+set flag_register_pattern {lane_slice*.u_compare.lane_data_s11*}
+set flag_register_reach 20.0
 
 # Power grid
 set bump_pitch 40.0
@@ -110,7 +113,6 @@ set lane_input_pattern lane_slice*u_align.port_?_s5*
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
-set flag_register_pattern {lane_slice*.u_compare.lane_data_s11*}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_sink_slew 65

@@ -196,6 +196,64 @@ if {[llength $lane_faults] > 0} {
     pass "flag pins of lanes 0 to [expr {$lane_count - 1}] in order, split at the middle"
 }
 
+# Check that each lane's flag registers stand together over their pins
+# A lane's 26 flag registers share one copy of the lane clock gate. Spread
+# wider than one leaf cluster, they need a tree of several leaves, whose
+# arrivals part by more than the port skew allows. Their centre stays within
+# half a leaf span of their pins' centre.
+set lane_registers [dict create]
+foreach inst $cells {
+    set name [$inst getName]
+    if {[string match $flag_register_pattern $name] && [regexp {^lane_slice\\?\[(\d+)\\?\]} $name -> lane]} {
+        set box [$inst getBBox]
+        dict lappend lane_registers $lane [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+}
+set spread_faults {}
+set spread_figures {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {![dict exists $lane_registers $lane] || ![dict exists $lane_spans $lane]} {
+        lappend spread_faults "lane $lane has no flag registers or pins"
+        continue
+    }
+    set points [dict get $lane_registers $lane]
+    if {[llength $points] != $lane_flag_bits} {
+        lappend spread_faults "lane $lane has [llength $points] flag registers, not $lane_flag_bits"
+    }
+    set span 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach first $points {
+        lassign $first x0 y0
+        set sum_x [expr {$sum_x + $x0}]
+        set sum_y [expr {$sum_y + $y0}]
+        foreach second $points {
+            lassign $second x1 y1
+            set span [expr {max($span, hypot($x1 - $x0, $y1 - $y0))}]
+        }
+    }
+    set centre_x [expr {$sum_x / [llength $points]}]
+    set centre_y [expr {$sum_y / [llength $points]}]
+    set xs [dict get $lane_spans $lane]
+    set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set reach [expr {hypot($centre_x - $pin_x, $centre_y)}]
+    lappend spread_figures [format "lane %d span %.1f um, %.1f um from its pins" $lane $span $reach]
+    if {$span > $clock_cluster_diameter} {
+        lappend spread_faults [format "lane %d flag registers span %.1f um, over %.1f" $lane $span $clock_cluster_diameter]
+    }
+    if {$reach > $flag_register_reach} {
+        lappend spread_faults [format "lane %d flag registers centre %.1f um from its pins, over %.1f" $lane $reach $flag_register_reach]
+    }
+}
+foreach figure $spread_figures {
+    puts "check_floorplan: $figure"
+}
+if {[llength $spread_faults] > 0} {
+    fail "flag registers: [join $spread_faults {, }]"
+} else {
+    pass "flag registers of every lane within $clock_cluster_diameter um of each other and $flag_register_reach um of their pins"
+}
+
 # Check the layers
 # Signals keep to M1 to M7, supplies to M9.
 set high_pins [lmap layer [dict keys $pin_layers] { if {$layer in {M8 M9 Pad}} { set layer } else continue }]
