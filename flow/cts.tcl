@@ -20,46 +20,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins taken off the tree"
 
-# Give each lane's flag registers a copy of the lane clock gate
-# The flag registers lie along the south edge, between their pins and the
-# rest of their lane. Behind the lane's own gate they hung on a long
-# gated branch, whose routing alone moved them by 30 ps against the other port
-# registers. A copy of the gate, with the same enable and test enable, is
-# placed among them and fed from the free tree there.
-set flag_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set flag_pins {}
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [string match $flag_register_pattern [[$iterm getInst] getName]]} {
-            lappend flag_pins $iterm
-        }
-    }
-    if {[llength $flag_pins] == 0} {
-        continue
-    }
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_flags"]
-    foreach pin_name {CLK ENA SE} {
-        [$copy findITerm $pin_name] connect [[$inst findITerm $pin_name] getNet]
-    }
-    set flag_net [odb::dbNet_create $block "[$gated_net getName]_flags"]
-    $flag_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $flag_net
-    foreach iterm $flag_pins {
-        $iterm disconnect
-        $iterm connect $flag_net
-    }
-    $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-    $copy setPlacementStatus PLACED
-    incr flag_gates
-    puts "cts: [$copy getName] clocks [llength $flag_pins] flag registers"
-}
-if {$flag_gates == 0} {
-    error "cts: no flag registers found behind a clock gate"
-}
 connect_supplies
 
 # Move each clock gate to the middle of its registers

@@ -106,6 +106,7 @@ set place_seed 1
 # Detailed placement and repair
 set port_buffer BUFx4_ASAP7_75t_L
 set place_setup_margin 15
+set repair_effort_stages {detail_place cts route eco}
 set store_select_patterns {u_store.read_lane*column_* u_store.read_lane*row_select*}
 set lane_input_pattern lane_slice*u_align.port_?_s5*
 
@@ -129,8 +130,6 @@ set route_setup_margin 5
 # ECO
 set eco_setup_margin 8
 set eco_hold_margin 14
-set eco_port_skew 28
-set eco_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # Finish
 set fill_cells {}
