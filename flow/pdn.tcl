@@ -28,6 +28,48 @@ add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
     -pitch [dict get $m6_strap pitch] -offset [dict get $m6_strap offset]
 
+# Feed both ends of the short row pieces
+# A row piece in a channel between two macro columns is about 8 um long and
+# meets one or two of the regular M5 straps of each net. Cells at its far end
+# drew their current over up to 5 um of the thin M1 and M2 rails, and the
+# worst static drop sat there. A pair of M5 straps is added near each end of
+# such a piece that has no strap pair within reach.
+set m5_offset [dict get $m5_strap offset]
+set m5_pitch [dict get $m5_strap pitch]
+set m5_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set pieces [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    if {$x1 - $x0 < $short_piece_length} {
+        dict set pieces [format "%.3f %.3f" $x0 $x1] 1
+    }
+}
+set end_straps 0
+foreach piece [dict keys $pieces] {
+    lassign $piece x0 x1
+    set first [expr {$x0 + $short_piece_inset}]
+    set last [expr {$x1 - $short_piece_inset - $m5_pair}]
+    set inside {}
+    for {set x [expr {$core_x0 + $m5_offset}]} {$x <= $last} {set x [expr {$x + $m5_pitch}]} {
+        if {$x >= $first} {
+            lappend inside $x
+        }
+    }
+    foreach end [list $first $last] {
+        set near [lmap x $inside { expr {abs($x - $end) < $short_piece_reach ? $x : [continue]} }]
+        if {[llength $near] > 0} {
+            continue
+        }
+        set offset [expr {$m5_offset + round(($end - $core_x0 - $m5_offset) / 0.048) * 0.048}]
+        add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+            -pitch $m5_pitch -offset $offset -number_of_straps 1
+        incr end_straps
+    }
+}
+puts "pdn: [dict size $pieces] row pieces under $short_piece_length um, $end_straps extra M5 strap pairs at their ends"
+
 # Draw the M7 straps
 # M7 joins every M6 strap to the M8 straps within a few microns, since the thin
 # M6 straps would otherwise carry the current of a whole bump cell.

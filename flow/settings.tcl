@@ -86,6 +86,9 @@ set bump_pad 16.0
 set bump_feed_step 4.0
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set short_piece_length 14.0
+set short_piece_inset 0.3
+set short_piece_reach 1.5
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
 set m7_strap {width 0.544 pitch 10.0}
 set top_strap_width 2.0
