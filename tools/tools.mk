@@ -24,3 +24,6 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --ver
 # Simulation command lines for the project's own checks
 SIM_RUN = $(SIM_TOOL) sim --threads 4 --build-threads 4
 SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
+
+# Netlist run that dumps every signal of the design as VCD into file $(1)
+SIM_NETLIST_WAVE_RUN = $(SIM_NETLIST_RUN) -vcd $(1)
