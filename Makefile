@@ -202,7 +202,8 @@ check-route: eco
 SIGNOFF_ARGS ?=
 signoff: finish views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew || status=1; \
+	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew \
+	        power-ss || status=1; \
 	    exit $$status
 
 # Bench, mutants and coverage of the sign-off, on the RTL alone
@@ -216,7 +217,8 @@ ci: function-checks xcheck check-scripts check-floorplan check-route early
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
 
-.PHONY: scan-check xcheck scan-hold check-scan-scripts function-checks clock-skew vt-mix store-slack timing-paths
+.PHONY: scan-check xcheck scan-hold check-scan-scripts function-checks clock-skew vt-mix store-slack timing-paths \
+        power-ss
 
 # Scan shift through every chain of the final netlist
 scan-check: $(FINISH_ODB)
@@ -259,6 +261,36 @@ store-slack: $(FINISH_ODB)
 	        echo "store_slack: FAIL, the session stopped (exit $$status), see $(BUILD)/checks/store_slack.log"; \
 	    fi; exit $$status
 
+# Workload power at SS and TT from one dump of the workload on the final netlist
+# The two router sessions read the same dump side by side, because reading it
+# takes most of their time. The TT session is compared with the power that the
+# last recorded sign-off measured.
+POWER_DIR := $(BUILD)/power_ss
+POWER_DUMP := $(POWER_DIR)/workload.vcd
+SIGNOFF_POWER_MW = $(shell awk -F, '$$1 == "$(DESIGN)" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+
+power-ss: $(FINISH_ODB)
+	@mkdir -p $(POWER_DIR)
+	@DDC_SIM="$(call SIM_NETLIST_WAVE_RUN,$(POWER_DUMP))" tclsh scripts/power_workload.tcl \
+	    $(BUILD)/finish/$(DESIGN).v $(POWER_DIR) $(POWER_DUMP)
+	@pids=""; for corner in SS TT; do \
+	    DDC_CORNER=$$corner DDC_VCD=$(POWER_DUMP) DDC_REPORT=$(POWER_DIR)/power_$$corner.txt \
+	        DDC_SIGNOFF_MW=$(SIGNOFF_POWER_MW) $(CHECK_RUN) scripts/power_ss.tcl > $(POWER_DIR)/power_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in SS TT; do \
+	    log=$(POWER_DIR)/power_$$corner.log; \
+	    grep -h "^power_ss: " $$log; \
+	    grep -q "^power_ss: $$corner \(PASS\|FAIL\)" $$log || { status=1; echo "power_ss: $$corner FAIL, the session stopped, see $$log"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	    paste $(POWER_DIR)/power_SS.figures $(POWER_DIR)/power_TT.figures | awk '$$1 ~ /_total_mw$$/ { \
+	        group = $$1; sub(/_total_mw$$/, "", group); if (group == "macro") group = "SRAM (estimate)"; \
+	        printf "power_ss: SS/TT %-16s %8.2f / %8.2f mW = %.3f\n", group, $$2, $$4, $$2 / $$4 }'; \
+	    echo "power_ss: PASS"; \
+	fi; exit $$status
+
 # Worst setup and hold paths of a sign-off run, for the run records
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
@@ -271,6 +303,7 @@ check-scan-scripts: $(FINISH_ODB)
 	$(call expect_failure,scan_shift_swap,DDC_SIM="$(SIM_NETLIST_RUN)" tclsh scripts/scan_shift.tcl $(BUILD)/finish/$(DESIGN).v $(BUILD)/scan_stitch/chains.txt $(BUILD)/checks/scan_shift --swap)
 	$(call expect_failure,scan_hold_cut,DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef DDC_CUT_CLOCK=1 DDC_REPORT=$(BUILD)/checks/scan_hold_cut.txt $(CHECK_RUN) scripts/scan_hold.tcl)
 	$(call expect_failure,xcheck_drop_reset,DDC_SIM="$(SIM_RUN)" tclsh scripts/xcheck.tcl $(BUILD)/checks/xcheck --drop-reset reset_mid)
+	$(call expect_failure,power_ss_ports_only,DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef DDC_VCD=tests/cases/ports_only.vcd DDC_REPORT=$(BUILD)/checks/power_ss_ports_only.txt $(CHECK_RUN) scripts/power_ss.tcl)
 
 clean:
 	rm -rf $(BUILD)
