@@ -105,6 +105,7 @@ set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set placed_utilization_max 75.0
 set place_density 0.70
 set place_seed 1
+set reset_register_inset 6.0
 
 # Detailed placement and repair
 set port_buffer BUFx4_ASAP7_75t_L
@@ -131,8 +132,8 @@ set route_iterations 64
 set route_setup_margin 5
 
 # ECO
-set eco_setup_margin 8
-set eco_hold_margin 14
+set eco_setup_margin 11
+set eco_hold_margin 17
 
 # Finish
 set fill_cells {}
