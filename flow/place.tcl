@@ -38,6 +38,43 @@ if {![$register isFixed]} {
     error "place: no row at the east end under rst_n"
 }
 
+# Keep each lane's flag registers over its pins
+# Left free, the flag registers of lane 0 settled in the channel beside the
+# macro that stands over their pins, 21.6 um from the pins' centre. Each
+# lane's registers go into a region as wide as its pins, from the core's
+# south edge up to flag_region_height, which other cells may share.
+set dbu [$block getDbUnitsPerMicron]
+set core_y0 [[$block getCoreArea] yMin]
+set lane_pins [dict create]
+foreach bterm [$block getBTerms] {
+    if {[regexp {^m_flag_tdata\[(\d+)\]$} [$bterm getName] -> bit]} {
+        set box [$bterm getBBox]
+        dict lappend lane_pins [expr {$bit / $lane_flag_bits}] [$box xMin] [$box xMax]
+    }
+}
+set lane_registers [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match $flag_register_pattern $name] && [regexp {^lane_slice\\?\[(\d+)\\?\]} $name -> lane]} {
+        dict lappend lane_registers $lane $inst
+    }
+}
+set half_pitch [expr {round($flag_pin_pitch * $dbu / 2)}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set edges [dict get $lane_pins $lane]
+    set x0 [expr {[tcl::mathfunc::min {*}$edges] - $half_pitch}]
+    set x1 [expr {[tcl::mathfunc::max {*}$edges] + $half_pitch}]
+    set y1 [expr {$core_y0 + round($flag_region_height * $dbu)}]
+    set region [odb::dbRegion_create $block "flags_lane$lane"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $core_y0 $x1 $y1
+    set group [odb::dbGroup_create $region "flags_lane$lane"]
+    foreach inst [dict get $lane_registers $lane] {
+        $group addInst $inst
+    }
+}
+puts "place: flag registers of $lane_count lanes in regions up to [format %.1f $flag_region_height] um above the core edge"
+
 # Place the cells
 # Placement is timing driven on the flow constraints. Pins and macros are
 # fixed by the floorplan.

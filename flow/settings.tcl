@@ -79,6 +79,7 @@ set lane_flag_bits 26
 set flag_pin_pitch 0.48
 set flag_register_pattern {lane_slice*.u_compare.lane_data_s11*}
 set flag_register_reach 20.0
+set flag_region_height 14.0
 
 # Power grid
 set bump_pitch 40.0
