@@ -139,8 +139,9 @@ change.
 Closure review
 --------------
 
-The first routed slice was reviewed against its sign-off run S3. Each row
-gives the finding, the change and the run that shows it (``runs/``).
+The routed slice was reviewed against its sign-off runs S3 (C1 to C7) and S4
+(C8). Each row gives the finding, the change and the run that shows it
+(``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +169,13 @@ gives the finding, the change and the run that shows it (``runs/``).
    * - C3
      - Two lane 0 flag registers were 37.4 ps after the mean arrival of the
        port registers (limit 33.3 ps).
-     - :doc:`specification` says how the port registers are clocked. Each
-       lane's flag registers get a copy of the lane clock gate beside them,
-       and the ECO gives a late flag gate one drive step. The flag registers
-       of lanes 0 and 2, spread over 275 and 185 um, still miss by up to
-       2.1 ps at SS (35.4 ps) and stay in ``signoff/pending`` after three
-       attempts.
-     - ``runs/003_clock_closure.rst``, ``make clock-skew``
+     - A copy of the lane clock gate among each lane's flag registers and
+       a drive step of a late gate in the ECO left the flag registers of
+       lanes 0 and 2, spread over 275 and 185 um, 2.1 ps over the limit at
+       SS in S4. The cause was the pin plan (C8). Once the flag registers
+       stood over their pins, the gate copies and the drive step no longer
+       helped and were removed.
+     - ``runs/003_clock_closure.rst``, ``runs/004_flag_pins.rst``
    * - C4
      - The static drop of 13.1 mV exceeded the derived 10 mV, leaving 1 mV
        of margin, on typical-only SRAM views.
@@ -202,3 +203,18 @@ gives the finding, the change and the run that shows it (``runs/``).
      - ``runs/README.rst`` gives the duration of ``.ci/run`` from a clean
        checkout with an empty build folder.
      - ``runs/README.rst``
+   * - C8
+     - The flag pins were split evenly along the south edge, four lanes west
+       of the store and four east, as if each lane were a slice of the strip.
+       The placer groups the units by type instead, and the compare stages
+       settle at 293 to 350 um, so the flag registers of lanes 0 to 3 were
+       strung over 136 to 275 um between their pins and their lane.
+     - The flag pins stand together under the compare stages, lane by lane,
+       0.48 um apart (:doc:`specification`, floorplan). The floorplan check
+       fails a lane whose flag registers span more than 40 um or whose
+       centre lies more than 20 um from its pins. On the placement of
+       release 1.0 it fails seven lanes, and the cut-down case
+       ``tests/cases/spread_flags.def`` keeps that failure in
+       ``make check-scripts``.
+     - ``make check-floorplan``, ``clocks`` in S5 (``runs/004_flag_pins.rst``):
+       14.0 ps at SS

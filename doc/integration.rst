@@ -7,8 +7,8 @@ The slice is delivered as a hard macro, ``ddc_slice``, of 466.992 x 92.880 um.
 ``func`` and ``shift`` from the finished layout. The LEF and the two Liberty
 files are also kept in ``views/`` (see ``views/README.rst``). This page tells
 you what the chip top must provide around the macro and what it may assume.
-Figures come from sign-off run S4 (``runs/003_clock_closure.rst``) on the
-layout of commit 401ed5f, unless a row names another source.
+Figures come from sign-off run S5 (``runs/004_flag_pins.rst``) on the
+layout of commit c6eeb75, unless a row names another source.
 
 Placement and pins
 ------------------
@@ -27,9 +27,28 @@ group                                  edge    layer  note
 ``clk``                                north   M5     centre of the edge
 ``s_capt_*``, ``s_capr_*``             north   M5     around the centre
 ``s_ref_*``, ``sts_*``                 west    M6
-``m_flag_*``                           south   M5     lane by lane, lane 0 west
+``m_flag_*``                           south   M5     274.9 to 376.2 um, see below
 ``rst_n``, ``scan_en``, ``scan_*``     east    M6
 =====================================  ======  =====  ===========================
+
+The flag pins stand together on the south edge under the slice's compare
+stages, 0.48 um apart, lane by lane with lane 0 west. The x positions below
+are pin centres from the die's lower left corner in R0.
+
+=====================================  =========================
+pins                                   x (um)
+=====================================  =========================
+``m_flag_tdata[25:0]`` (lane 0)        275.148 to 287.148
+``m_flag_tdata[51:26]`` (lane 1)       287.628 to 299.628
+``m_flag_tdata[77:52]`` (lane 2)       300.108 to 312.108
+``m_flag_tdata[103:78]`` (lane 3)      312.588 to 324.588
+``m_flag_tvalid``, ``m_flag_tlast``,   325.068, 325.548, 326.028
+``m_flag_tuser``
+``m_flag_tdata[129:104]`` (lane 4)     326.508 to 338.508
+``m_flag_tdata[155:130]`` (lane 5)     338.988 to 350.988
+``m_flag_tdata[181:156]`` (lane 6)     351.468 to 363.468
+``m_flag_tdata[207:182]`` (lane 7)     363.948 to 375.948
+=====================================  =========================
 
 Timing at the boundary
 ----------------------
@@ -61,20 +80,20 @@ Clock
 
 Drive ``clk`` at the north centre, 666.7 ps in mode ``func`` and 5 ns in mode
 ``shift``. The slice's own tree gives the register clock pins these arrivals
-from the pin, with the 5% derate of the sign-off (S4):
+from the pin, with the 5% derate of the sign-off (S5):
 
 =======  ==============================  ==================================
 corner   mean arrival at port registers  spread of the port registers
 =======  ==============================  ==================================
-SS       287.8 ps                     35.4 ps from the mean
-TT       216.5 ps                     33.4 ps
-FF       176.0 ps                     32.4 ps
+SS       292.8 ps                        14.0 ps from the mean
+TT       219.6 ps                        12.4 ps
+FF       178.4 ps                        12.7 ps
 =======  ==============================  ==================================
 
 The Liberty models carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk``. Balance the top's tree to the mean
-arrival. The flag registers of each lane have a clock gate of their own,
-which is open whenever the lane holds a beat.
+arrival. The flag registers of each lane are clocked by the lane's clock
+gate, which is open whenever the lane holds a beat.
 
 Reset
 -----
@@ -118,12 +137,12 @@ VSS    x = 25.5 + 40 k, y = 24.4, 64.4       330
 
 Sign-off feeds each rail at points every 4 um along the M9 straps under each
 pad, which ``signoff/ddc_slice.power.toml`` lists. The static drop within the
-slice on this map is 1.86% (13.1 mV) on VDD and 1.68% (11.8 mV) on VSS of the 2% limit
-(S4), so the top's own drop to the pads must stay within the rest. A top with
+slice on this map is 1.02% (7.1 mV) on VDD and 1.69% (11.8 mV) on VSS of the
+2% limit (S5), so the top's own drop to the pads must stay within the rest. A top with
 another bump map must check the drop again.
 
-The power of the workload is 136.0 mW at TT (S4), of which the 16 SRAMs
-take 67.7 mW. The SRAM figure comes from the clock energy of their
+The power of the workload is 134.6 mW at TT (S5) and 123.3 mW at SS
+(``make power-ss``, same activity), of which the 16 SRAMs take 67.7 mW. The SRAM figure comes from the clock energy of their
 typical-only Liberty and is an estimate. It lies above the specification's
 model of 44.5 mW, which a sign-off goal holds as the floor.
 
@@ -131,24 +150,26 @@ Hand-off figures
 ----------------
 
 =================================  ===============================================
-figure                             value (S4 unless named)
+figure                             value (S5 unless named)
 =================================  ===============================================
-cells                              57,529 synthesized, 78,063 placed without taps,
+cells                              57,529 synthesized, 82,169 placed without taps,
                                    fillers and decaps; the difference is the clock
                                    tree, the hold buffers and the timing repair,
                                    which the plan's estimate of about 80,000 held
 SRAM macros                        16
 die, core                          466.992 x 92.880 um (43,374 um2), core
                                    462.672 x 88.560 um (40,974 um2)
-utilization                        61.0% at the floorplan, 66.1% placed
-Vt mix                             17.0% SLVT of the final netlist (``make vt-mix``)
-window store read                  +11.0 ps worst read-port slack at SS, routed and
+utilization                        61.0% at the floorplan, 67.1% placed
+Vt mix                             10.0% SLVT of the final netlist (``make vt-mix``)
+window store read                  +39.9 ps worst read-port slack at SS, routed and
                                    extracted by the router (``make store-slack``)
-power at TT                        136.0 mW, of which SRAMs 67.7 mW (estimate)
-power at SS                        not measured; the sign-off power check runs at TT
-static drop                        1.86% on VDD, 1.68% on VSS
-clock arrival at port registers    287.8, 216.5 and 176.0 ps at SS, TT and FF
-port register spread               35.4, 33.4 and 32.4 ps at SS, TT and FF
+power at TT                        134.6 mW, of which SRAMs 67.7 mW (estimate)
+power at SS                        123.3 mW with the workload's activity, of which
+                                   SRAMs 67.75 mW (estimate, typical-only views
+                                   that do not scale) (``make power-ss``)
+static drop                        1.02% on VDD, 1.69% on VSS
+clock arrival at port registers    292.8, 219.6 and 178.4 ps at SS, TT and FF
+port register spread               14.0, 12.4 and 12.7 ps at SS, TT and FF
 latency and throughput             L = 12 cycles, 8 pixels a cycle (bench)
 =================================  ===============================================
 
@@ -160,7 +181,7 @@ figure                             source
 =================================  =========================================
 outline, pins, keep-outs           ``flow/settings.tcl``, ``views/ddc_slice.lef``
 port budgets                       ``signoff/ddc_slice.limits.toml``
-clock arrival and spread           S4 ``clocks``; ``make clock-skew``
-drop per rail, power               S4 ``ir`` and ``power``
-scan chains                        ``make scan-check`` on the layout of S4
+clock arrival and spread           S5 ``clocks``; ``make clock-skew``
+drop per rail, power               S5 ``ir`` and ``power``; ``make power-ss``
+scan chains                        ``make scan-check`` on the layout of S5
 =================================  =========================================

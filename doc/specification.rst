@@ -225,26 +225,19 @@ The port registers are the first register behind each input and the last
 before each output, 585 in all. Those of the captured, reference, status,
 reset and scan ports are on the free clock. The flag outputs leave from the
 last compare stage of each lane (``lane_data_s11``), 26 registers a lane,
-which the placer strings along the south edge between their pins and the
-rest of their lane. In S4 those of lanes 0 and 2 spread over 275 and 185 um,
-those of lanes 5 and 7 over 35 and 77 um. Each lane has a second copy of its
-clock gate among
-its flag registers, with the same enable and test enable, fed from the free
-tree beside them. Without it the flag registers hung on a gated branch of
-over 400 um of wire, whose routing alone moved them by 30 ps.
+behind the lane's clock gate. The flag pins stand under the compare stages
+(see the floorplan below), so each lane's flag registers gather over their
+pins within 10 to 17 um and take one or two leaves of the lane's gated tree.
 
 The tree builder bounds every leaf cluster to a span of 40 um and aims at
 65 ps of pin slew at SS (about 59 ps at TT). Without the bound, gated leaves
 took registers from far apart: one leaf of lane 6 ran 183 um of wire and left
 four clock pins at 71 ps of slew at TT. After the tree is built, every tree
 buffer and clock gate is moved, by at most 10 um, onto a pair of VDD and VSS
-via stacks of its own (see the static drop below). The ECO then gives a
-clock gate ahead of any port register more than 28 ps late at SS one drive
-step. ``make clock-skew`` reports the insertion delay, the pin slew and the
-spread of each port group at SS, TT and FF. The limit on the spread is 5% of
-the period (33.3 ps) from the mean arrival. The flag registers of lanes 0
-and 2, whose copied gates drive the widest trees, break it by up to 2.1 ps at
-SS in S4.
+via stacks of its own (see the static drop below). ``make clock-skew``
+reports the insertion delay, the pin slew and the spread of each port group
+at SS, TT and FF. The limit on the spread is 5% of the period (33.3 ps) from
+the mean arrival of the port registers.
 
 Reset
 -----
@@ -289,36 +282,83 @@ corner, so every figure that rests on them is an estimate.
 Floorplan
 ---------
 
-The core is sized from the synthesized area with scan flip-flops (9,589 um2)
-and the macros (15,401 um2) at 61% utilization, 40,974 um2, in a 5:1 strip:
-a core of 462.67 x 88.56 um in a die of 466.99 x 92.88 um. The floorplan
-script computes this from the synthesis figures and finds every object by
-query.
+The outline is fixed as numbers in ``flow/settings.tcl``: a die of
+466.992 x 92.880 um with a core margin of 2.16 um, so a core of
+462.67 x 88.56 um (40,974 um2) in a 5:1 strip. It was sized from the
+synthesized area with scan flip-flops (9,589 um2) and the macros
+(15,401 um2) at 61% utilization. The floorplan stage prints the starting
+utilization of the netlist in that core and stops above 70%. The floorplan
+script finds every macro and pin group by query.
 
 ASAP7 is a FinFET process, so macros are placed in R0, R180, MX or MY only,
 never turned by 90 degrees. An upright ``fakeram_256x128`` is 84 um tall, so
 the macros stand as full-height columns between groups of logic, flush with
-the core's south edge, and a pair of ``fakeram7_256x32`` stacks into one
-column. All SRAM pins lie on one edge on M4, so each column faces its pins to
-a channel of logic.
+the core's north edge, and a pair of ``fakeram7_256x32`` stacks into one
+column. Nine rows of cells run under the macros along the south edge. All
+SRAM pins lie on one edge on M4, so each column faces its pins to a channel
+of logic.
 
 =================================  ======================  ================================
-group                              place                   reason
+group                              place (x, um)           reason
 =================================  ======================  ================================
-reference buffer (3 + 3)           west end                the reference pins are on the
+reference buffer (3 + 3)           18.4 to 117.4           the reference pins are on the
                                                            west edge
-captured buffer (4 + 4)            two groups around the   the captured pins are at the
-                                   centre                  north centre, and the window
-                                                           store sits between them
-class tables (2)                   east of the captured    keeps the window store at the
-                                   groups, upright         centre of the strip
+captured buffer (4 + 4)            147.7 to 213.6 and      the captured pins are at the
+                                   253.6 to 319.6          north centre, and the window
+                                                           store sits between the groups
+class tables (2)                   331.6 to 402.2          keeps the window store at the
+                                                           centre of the strip
 =================================  ======================  ================================
 
-The window store is 202 um from the flag pins of lanes 0 and 7, and its
-routed read path has +34.6 ps of slack. Signals use M2 to M7 and cross the
-macros on M5 to M7. Captured pins lie on the north edge around the centre,
-reference and status pins on the west edge, flag pins on the south edge
-under their lanes, and reset and scan pins on the east edge.
+A lane is not a slice of the strip. The placer groups the units by data
+flow, and in the layout of release 1.1 the middle 80% of each unit's cells
+lie as follows (``u_compare``: medians):
+
+=========================  ==========================  ==============================
+unit                       x, middle 80% (um)          why it sits there
+=========================  ==========================  ==============================
+context delay line         102 to 135                  between the reference rows and
+                                                       the window store
+window store               168 to 241                  in and beside the store gap
+``u_align`` of each lane   109 to 268                  between the context line and
+                                                       the window store
+``u_filter`` of each lane  299 to 458                  beside the class tables and in
+                                                       the east logic column
+``u_compare`` of each      271 to 347                  where the aligned pixels and
+lane                                                   the filter results meet
+flag registers             275 to 371, in the rows     over their pins, in a region
+                           under the macros and the    for each lane
+                           channels
+=========================  ==========================  ==============================
+
+The flag pins stand together on the south edge under the compare stages,
+centred on the channel between the east captured group and the tables
+(325.6 um). The 208 data pins and the three stream controls are spaced
+0.48 um apart (ten M5 tracks), lane by lane with lane 0 west and the
+controls between lanes 3 and 4, and cover 274.9 to 376.2 um. A lane's 26
+pins then span 12.5 um, which holds its 26 flag registers (1.35 um each) and
+their output buffers in about four of the nine rows under the macros. Each
+lane's flag registers must lie within one leaf cluster of the tree (a span of
+40 um), and their centre within half of that (20 um) of their pins' centre,
+so that a single leaf can clock them. Left free, the placer put those of
+lane 0 in the channel beside the macro that stands over their pins, 21.6 um
+from the pins' centre, so each lane's flag registers are kept in a region as
+wide as its pins (12.5 um) that reaches 14 um above the core's south edge and
+that other cells may share. A register centre in it lies at most
+17.3 um from the pins' centre, and two registers at most 18.8 um apart. The
+floorplan check fails a placement that breaks either figure. The previous plan split the south edge evenly,
+four lanes west of the store and four east, and the placer then strung the
+flag registers of lane 0 over 275 um of the south edge.
+
+The register that samples ``rst_n`` is fixed on the row under its pin at
+the east edge before placement (see Reset). Left to the placer, it joined
+the control logic 320 um away, and the input path to it set the worst setup
+slack.
+
+Signals use M2 to M7 and cross the macros on M5 to M7. Captured pins lie on
+the north edge around the centre, reference and status pins on the west edge,
+flag pins on the south edge under the compare stages, and reset and scan pins
+on the east edge.
 
 Power and static drop
 ---------------------
@@ -376,9 +416,12 @@ SRAM supply pins               each macro draws 4.2 to 4.4 mW (6 mA) through  up
                                east of the window store
 =============================  ============================================  ==========
 
-The rails of a row piece are therefore counted as fed from one via pair
-where the piece holds fewer than two, and the clock tree puts its cells on a
-via pair of their own (:ref:`clocking`). In sign-off run S4 the worst drop is
-13.1 mV on VDD (1.86%) at the first buffer behind a lane clock gate, where several
-gated roots stand close together, and 11.8 mV on VSS (1.68%) at an SRAM
-supply pin, against the 14 mV limit.
+The clock tree puts its cells on a via pair of their own (:ref:`clocking`).
+That was not enough once the flag pins moved: the far ends of the 8 um pieces
+in the channels between macro columns, up to 5 um from the nearest via
+stack, reached 15.6 mV on VDD and 14.3 mV on VSS at a gated clock root and
+repair buffers. The grid therefore adds a pair of M5 straps near each end of
+a row piece shorter than 14 um that has no strap pair within 1.5 um of that
+end (8 pairs in the 7 such pieces). With them the worst drop lies at the SRAM
+supply pins. The figures of the present layout are in the README and in
+``runs/004_flag_pins.rst``.

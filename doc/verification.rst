@@ -80,7 +80,8 @@ four-state reset check             ``make xcheck``: the bench in the four-state 
                                    control output is unknown after the first reset
 scan shift                         ``make scan-check``: shifts a pattern through all 16 chains of
                                    the stitched netlist and compares every flip-flop
-floorplan and scan targets         ``make check-floorplan``: frozen die, macros, starting utilization
+floorplan and scan targets         ``make check-floorplan``: frozen die, macros, starting utilization,
+                                   flag register span and reach per lane
 Vt mix                             ``make vt-mix``: SLVT share of the final netlist
 window store read-port slack       ``make store-slack``: routed and extracted read at SS
 clock skew and insertion delay     ``make clock-skew``: insertion, slew and port group spread at

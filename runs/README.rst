@@ -26,13 +26,33 @@ B      M5 every 2.7 um      GDS             -30.2     -540       +14.1     0    
 19     flag gate one step   GDS             +8.5      0          +13.9     0         0
 23     ECO slew repair      GDS             +8.5      0          +13.9     0         0
 S4     run 23, clean        full            +16.0     0          +11.7      0         0      11,482
+24     flag pins moved      GDS             -3.9      -8         +14.0     0         0
+25     24, no gate copies   GDS             -14.5     -657       +12.0     0         0
+26     area price 10        GDS             -24.5     -1,424     +14.4     0         0
+27     area price 30        GDS             -74.9     -1,316     +14.1     0         0
+28     high effort, late    GDS             +1.1      0          +14.1     0         0
+29     high effort, all     GDS             +6.4      0          +14.0     0         0
+30     29, 3 ECO rounds     GDS             +6.6      0          +14.4     0         0
+31     29, no gate copies   GDS             +10.1     0          +14.1     0         0
+32     piece end straps     GDS             -52.7     -2,062     +13.8     0         0
+33     routed repair        GDS             +9.7      0          +14.1     0         0
+34     ECO 14 / 20 ps       GDS             +15.8     0          +4.3      0         0
+35     ECO 11 / 17 ps       GDS             +11.6     0          +17.0     0         0
+36     reset reg. at pin    GDS             +11.8     0          +17.0     0         0
+37     flag regions         GDS             +14.8     0          +17.1     0         0
+S5     run 37, clean        full            +19.9     0          +11.2     0         0      11,864    57,529
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
+
+Runs 24 to 37 and S5 are described in ``004_flag_pins.rst``. S5 is
+``make signoff`` with ``--record`` on an empty build folder of a clean
+checkout of commit c6eeb75, which wrote the present ``runs/signoff.csv`` and
+gave SIGNOFF PASS with every project check passing.
 
 S3 is the same layout as run 3, rebuilt from the committed files with an
 identical DEF, signed off with ``--record``; it left only the two clock items
 open. Runs 5 to 23 and S4 are described in ``003_clock_closure.rst``. S4 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean
-checkout; it wrote the present ``runs/signoff.csv``. The partial sign-off
+checkout; it wrote the ``runs/signoff.csv`` of release 1.0. The partial sign-off
 runs between them are quoted in that record.
 
 The release run (``signoff run --release``) on the build of S4 gave SIGNOFF
