@@ -192,8 +192,11 @@ bounds that the closure set against S4 (3 ps and 0.05 points): hold is
 0.5 ps and the VSS drop 0.01 points thinner, setup 3.9 ps and the VDD drop
 0.84 points better.
 
-Not run on S5: CI (``.ci/run``) and the ``--release`` run, which
-``runs/README.rst`` records.
+The ``--release`` run on the same build passed (SIGNOFF PASS, 30 checks),
+and ``runs/README.rst`` records it with the CI run. The SS power of release
+1.0 in the table was measured afterwards with ``make power-ss`` on that
+release rebuilt from its tag (125.2 mW, against 136.5 mW at TT from the same
+activity).
 
 Which runs were made
 --------------------

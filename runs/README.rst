@@ -48,6 +48,20 @@ Runs 24 to 37 and S5 are described in ``004_flag_pins.rst``. S5 is
 checkout of commit c6eeb75, which wrote the present ``runs/signoff.csv`` and
 gave SIGNOFF PASS with every project check passing.
 
+The release run (``signoff run --release``) on the build of S5, at commit
+3de86cd, whose only change from c6eeb75 is the ``runs/signoff.csv`` that S5
+wrote, gave::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ddc_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run``, which calls ``make ci``) took 406 s (7 minutes) from a
+clean checkout of commit 8154f3c with an empty build folder and an empty
+``HOME``, alone on the machine, and passed. Its equivalence proof of the
+routed netlist took about 20 s, with registers free and ``scan_en`` held at
+0, and needs neither cloned gates nor a reset sequence now that the flag
+clock gate copies are gone.
+
 S3 is the same layout as run 3, rebuilt from the committed files with an
 identical DEF, signed off with ``--record``; it left only the two clock items
 open. Runs 5 to 23 and S4 are described in ``003_clock_closure.rst``. S4 is
@@ -59,7 +73,7 @@ The release run (``signoff run --release``) on the build of S4 gave SIGNOFF
 FAIL: 29 checks passed, ``record`` among them, and ``clocks`` failed on the
 port register skew that S4 lists as open.
 
-CI (``.ci/run``, which calls ``make ci``) took 1,509 s (25 minutes) from a clean checkout
+For release 1.0, CI (``.ci/run``, which calls ``make ci``) took 1,509 s (25 minutes) from a clean checkout
 of commit d225598 with an empty build folder and an empty ``HOME``, beside
 the release run for its first ten minutes. Its equivalence proof of the
 routed netlist took 14 minutes of that and passed, with registers free,
