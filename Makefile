@@ -168,7 +168,8 @@ check-scripts: eco
 	$(call expect_failure,vt_mix,tclsh scripts/vt_mix.tcl tests/cases/slvt_heavy.v)
 	$(call expect_failure,utilization,DDC_INPUT=tests/cases/sparse_floorplan.def $(CHECK_RUN) scripts/utilization.tcl)
 	$(call expect_failure,check_floorplan,DDC_INPUT=tests/cases/bad_floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl)
-	$(call expect_failure,check_floorplan_flags,DDC_INPUT=tests/cases/spread_flags.def $(CHECK_RUN) scripts/check_floorplan.tcl)
+	@python3 tests/flag_case.py $(BUILD)/checks/spread_flags.def > /dev/null
+	$(call expect_failure,check_floorplan_flags,DDC_INPUT=$(BUILD)/checks/spread_flags.def $(CHECK_RUN) scripts/check_floorplan.tcl)
 	@grep -q "FAIL, flag registers" $(BUILD)/checks/check_floorplan_flags.log \
 	    || (echo "check-scripts: check_floorplan_flags failed for another reason than the flag registers"; exit 1)
 	$(call expect_failure,store_slack,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/slow_store_read.sdc DDC_SPEF=tests/cases/slow_store_read.spef DDC_REPORT=$(BUILD)/checks/store_slack_slow.txt $(CHECK_RUN) scripts/store_slack.tcl)

@@ -213,8 +213,8 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7) and S4
        0.48 um apart (:doc:`specification`, floorplan). The floorplan check
        fails a lane whose flag registers span more than 40 um or whose
        centre lies more than 20 um from its pins. On the placement of
-       release 1.0 it fails seven lanes, and the cut-down case
-       ``tests/cases/spread_flags.def`` keeps that failure in
-       ``make check-scripts``.
+       release 1.0 it fails seven lanes, and ``make check-scripts`` keeps
+       that failure on a case that ``tests/flag_case.py`` writes from the
+       extents of that placement.
      - ``make check-floorplan``, ``clocks`` in S5 (``runs/004_flag_pins.rst``):
        14.0 ps at SS

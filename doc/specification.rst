@@ -227,7 +227,8 @@ reset and scan ports are on the free clock. The flag outputs leave from the
 last compare stage of each lane (``lane_data_s11``), 26 registers a lane,
 behind the lane's clock gate. The flag pins stand under the compare stages
 (see the floorplan below), so each lane's flag registers gather over their
-pins within 10 to 17 um and take one or two leaves of the lane's gated tree.
+pins within 10 to 17 um, well inside the 40 um span of one leaf cluster of
+the lane's gated tree.
 
 The tree builder bounds every leaf cluster to a span of 40 um and aims at
 65 ps of pin slew at SS (about 59 ps at TT). Without the bound, gated leaves

@@ -16,8 +16,8 @@ set hold_short [expr {[sta::worst_slack -min] < $eco_hold_margin}]
 # Mend the last misses and thin margins
 # Sign-off's own extraction read hold up to 6.5 ps tighter than this one,
 # where a lane's gated tree captures from the store's, and setup up to 2 ps
-# tighter, so the round repairs to margins of its own. It legalizes the changed cells and routes again only
-# the nets it touched.
+# tighter, so the round repairs to margins of its own. It legalizes the
+# changed cells and routes again only the nets it touched.
 if {($setup_short || $hold_short) && [info commands ::flow_hook::repair_routed] ne ""} {
     puts "eco: repairing setup to $eco_setup_margin ps and hold to $eco_hold_margin ps in rounds"
     ::flow_hook::repair_routed

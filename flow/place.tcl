@@ -9,6 +9,7 @@ open_stage scan_swap ss
 # register joined the control logic 320 um away, and the input path to it
 # set the worst setup slack. It is fixed on the row under the pin instead.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reset_net [[$block findBTerm rst_n] getNet]
 set pin_box [[$block findBTerm rst_n] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -26,12 +27,12 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     if {$pin_y >= [$box yMin] && $pin_y < [$box yMax] && [$box xMax] > [[$block getCoreArea] xMax] - 1000} {
         set site [$row getSpacing]
-        set x [expr {[$box xMax] - round($reset_register_inset * [$block getDbUnitsPerMicron] / $site) * $site}]
+        set x [expr {[$box xMax] - round($reset_register_inset * $dbu / $site) * $site}]
         $register setOrient [$row getOrient]
         $register setLocation $x [$box yMin]
         $register setPlacementStatus FIRM
         puts [format "place: %s fixed at (%.2f, %.2f) beside rst_n" [$register getName] \
-            [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
+            [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     }
 }
 if {![$register isFixed]} {
@@ -43,7 +44,6 @@ if {![$register isFixed]} {
 # macro that stands over their pins, 21.6 um from the pins' centre. Each
 # lane's registers go into a region as wide as its pins, from the core's
 # south edge up to flag_region_height, which other cells may share.
-set dbu [$block getDbUnitsPerMicron]
 set core_y0 [[$block getCoreArea] yMin]
 set lane_pins [dict create]
 foreach bterm [$block getBTerms] {

@@ -22,9 +22,10 @@ from tag ``v1.0``)::
     check_floorplan: lane 7 span 77.4 um, 20.9 um from its pins
     check_floorplan: FAIL, flag registers: lane 0 flag registers span 274.8 um, over 40.0, ...
 
-``tests/cases/spread_flags.def`` keeps that placement's macros, flag
-registers and flag pins, and ``make check-scripts`` requires the check to
-fail on it for the flag registers.
+``tests/flag_case.py`` writes a case with the flag pins and flag registers
+spread evenly over the extents that this placement gave each lane, and
+``make check-scripts`` requires the check to fail on it for the flag
+registers.
 
 Pin plan and the clock tree
 ---------------------------
@@ -52,8 +53,8 @@ At normal repair effort the copies still helped, at high effort they cost
 3.5 ps of setup and 4 ps of skew at SS. With the flag registers in one or
 two leaves, the lane's own gated tree reaches them, so the copies were
 removed, and with them the ECO's drive step of a late gate, which had
-nothing left to act on (no port register more than 28 ps late in any of
-these runs). The equivalence job then no longer needs cloned gates or a
+nothing left to act on (no port register more than 28 ps late in runs 24
+to 29). The equivalence job then no longer needs cloned gates or a
 reset sequence.
 
 Repair
@@ -61,8 +62,8 @@ Repair
 
 At normal effort the ECO stopped 12 ps short of its setup margin with a
 fifth of the row area free. Runs 26 and 27 lowered the router's price of
-area and ended at -24.5 and -74.9 ps, because the ECO's rerouting moved
-critical nets around the crowded store gap, so that was dropped. Runs 28
+area and ended at -24.5 and -74.9 ps, so that was dropped. Run 27 lost
+46 ps in the ECO's own reroute (from -28.9 ps on the extracted wires). Runs 28
 and 29 raised the repair effort in the route and ECO stages (+1.1 ps), and
 then in every repair stage (+6.4 ps), which was kept. Three plain ECO rounds
 instead of one (run 30) gained 0.3 ps and were not kept.
@@ -200,6 +201,10 @@ activity).
 
 Which runs were made
 --------------------
+
+The partial sign-offs of runs 33 to 36 ran in work copies that still held
+the two rows of ``signoff/pending``, so ``clocks`` failed there only because
+nothing failed under the port skew row; every port skew item passed.
 
 The layout runs were made with 8 threads from the working scripts of each
 step. Runs 24 to 36 were judged by the flow's timing and, where named, by a

@@ -1,6 +1,7 @@
 # Workload power at one corner
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] routed_corner.tcl]
 set_thread_count 4
 
 proc fail {message} {
@@ -40,19 +41,9 @@ foreach path [list $input_path $dump_path] {
 }
 file mkdir [file dirname $report_path]
 
-# List the typical Liberty files
-# The flow's settings name SS and FF only. The TT views have the same names
-# with _TT_, and the SRAM views are typical-only, so they serve every corner.
-set corner_libs(tt) [string map {_SS_ _TT_} $corner_libs(ss)]
-foreach lib $corner_libs([string tolower $corner]) {
-    if {![file exists $lib]} {
-        fail "no Liberty file $lib"
-    }
-}
-
 # Read the layout in mode func with the built tree
 puts "power_ss: $corner, reading $input_path"
-if {[catch {read_routed_func $input_path [string tolower $corner] [file rootname $report_path].spef} source]} {
+if {[catch {read_routed_corner $input_path $corner [file rootname $report_path].spef} source]} {
     fail $source
 }
 puts "power_ss: $corner, $source"

@@ -15,30 +15,9 @@ proc fail {message} {
     exit 1
 }
 
-set project_dir [file dirname [file dirname [file normalize [info script]]]]
-if {![info exists ::env(FLOW_HOME)]} {
-    fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
-}
-set model_dir $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
-if {![info exists ::env(DDC_SIM)] || $::env(DDC_SIM) eq ""} {
-    fail "DDC_SIM names no simulator"
-}
+source [file join [file dirname [file normalize [info script]]] netlist_sim.tcl]
+set model_dir [simulation_setup]
 file mkdir $work_dir
-
-proc read_file {path} {
-    if {[catch {open $path} channel]} {
-        fail "cannot read $path"
-    }
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-proc write_file {path text} {
-    set channel [open $path w]
-    puts -nonewline $channel $text
-    close $channel
-}
 
 # Read the chains
 set chains {}
@@ -60,10 +39,7 @@ if {$chain_count != 16} {
 puts "scan_shift: $chain_count chains from $chains_path"
 
 # Map the three thresholds onto the kit models
-# The kit ships behavioural models of the RVT cells only, and the LVT and
-# SLVT cells have the same function.
-set netlist [read_file $netlist_path]
-set netlist [regsub -all {_ASAP7_75t_(SL|L)\M} $netlist {_ASAP7_75t_R}]
+set netlist [rvt_netlist [read_file $netlist_path]]
 
 # Match every scan flop of the netlist with one chain position
 set in_chain {}
@@ -119,35 +95,7 @@ if {$swap} {
 }
 
 # Delay every flop output by 1 ps
-# Without SDF the clock tree has no delay, so a flop behind more clock
-# buffers than its neighbour could take the neighbour's new value on the same
-# edge, depending on how the simulator orders the events.
-set lines {}
-set delays {}
-set first_instance -1
-set in_flop 0
-foreach line [split $netlist \n] {
-    if {$first_instance < 0 && [regexp {^\s*\w+_ASAP7_75t_R\s} $line]} {
-        set first_instance [llength $lines]
-    }
-    if {[regexp {^\s*SDFH\w+\s} $line]} {
-        set in_flop 1
-    }
-    if {$in_flop && [regexp {^(.*?\.QN\()([^()]+)(\).*)$} $line -> head net tail]} {
-        set wire flop_qn_[expr {[llength $delays] / 2}]
-        lappend delays "wire $wire;" "assign #0.001 $net = $wire;"
-        set line $head$wire$tail
-    }
-    if {[string match "*);*" $line]} {
-        set in_flop 0
-    }
-    lappend lines $line
-}
-if {[llength $delays] != 2 * $flop_count || $first_instance < 0} {
-    fail "delayed [expr {[llength $delays] / 2}] of $flop_count flop outputs"
-}
-set lines [linsert $lines $first_instance {*}$delays]
-write_file $work_dir/ddc_slice.v "`timescale 1ns/1ps\n[join $lines \n]"
+write_file $work_dir/ddc_slice.v [lindex [delayed_netlist $netlist 0] 0]
 
 # Write the chain lengths and flop taps for the bench
 set lengths [lmap chain [lsort -integer [dict keys $chains]] { llength [dict get $chains $chain] }]
@@ -165,14 +113,7 @@ dict for {chain names} $chains {
 write_file $work_dir/scan_chains.svh $taps
 
 # List the sources
-# Cell and SRAM models are libraries, so that the bench is the only top.
-set sources "+incdir+$work_dir\n"
-foreach model [lsort [glob $model_dir/asap7sc7p5t_*_RVT_TT_*.v]] {
-    append sources "-v $model\n"
-}
-foreach sram {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
-    append sources "-v $project_dir/sim/$sram.v\n"
-}
+set sources "+incdir+$work_dir\n[model_sources $model_dir]"
 append sources "$work_dir/ddc_slice.v\n$project_dir/scripts/scan_shift_tb.sv\n"
 write_file $work_dir/sources.f $sources
 

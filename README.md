@@ -73,7 +73,10 @@ changes only an undefined cycle of `m_flag_tdata` and survives
 
 Release 1.1 is the commit that carries this section, tagged `v1.1`. Its
 layout, views and figures are those of commit c6eeb75, signed off as S5.
-Later commits change only documents and the run records. Against release
+Later commits change documents, run records, the project's check scripts
+and tests, and comments and variable handling in two flow scripts. A rebuild
+from them gives the same routed DEF byte for byte, and the project checks
+pass on it again (`runs/README.rst`). Against release
 1.0 it moves the flag pins under the compare stages (274.9 to 376.2 um on the
 south edge, `doc/integration.rst`), which changes the LEF and the Liberty
 models, keeps each lane's flag registers in a region over its pins, fixes
