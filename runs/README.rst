@@ -57,7 +57,13 @@ wrote, gave::
 
 CI (``.ci/run``, which calls ``make ci``) took 406 s (7 minutes) from a
 clean checkout of commit 8154f3c with an empty build folder and an empty
-``HOME``, alone on the machine, and passed. Its equivalence proof of the
+``HOME``, alone on the machine, and passed. After the check scripts were
+made to share their netlist preparation and the flag register case was
+generated instead of committed, it passed again in 403 s from a clean
+checkout of commit aa2b6b6. On that commit the rebuilt routed DEF equals
+S5's byte for byte, and ``scan-check``, ``clock-skew``,
+``check-scan-scripts``, ``check-scripts`` and ``power-ss`` pass on it with
+the figures of S5. Its equivalence proof of the
 routed netlist took about 20 s, with registers free and ``scan_en`` held at
 0, and needs neither cloned gates nor a reset sequence now that the flag
 clock gate copies are gone.
