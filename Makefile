@@ -177,6 +177,14 @@ check-scripts: eco
 	$(call expect_failure,timing_paths,python3 scripts/timing_paths.py tests/cases/cut_timing_report)
 	$(call expect_failure,feed_points,tclsh scripts/feed_points.tcl tests/cases/tiny_core_figures.tcl)
 	$(call expect_failure,check_route,DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=tests/cases/negative_slack.tcl $(CHECK_RUN) scripts/check_route.tcl)
+	@rm -rf $(BUILD)/checks/lib_without_buffers && mkdir -p $(BUILD)/checks/lib_without_buffers
+	@for lib in $(LIB_DIR)/*.lib*; do \
+	    case $$lib in *_INVBUF_RVT_SS_*) ;; *) ln -s $$lib $(BUILD)/checks/lib_without_buffers/ ;; esac; \
+	done
+	$(call expect_failure,sram_factors_missing_cell,python3 scripts/sram_factors.py tests/cases/cell_ranges_small.txt --lib-dir $(BUILD)/checks/lib_without_buffers)
+	@grep -q "FAIL, cell BUFx2_ASAP7_75t_R is not in the RVT SS Liberty" $(BUILD)/checks/sram_factors_missing_cell.log \
+	    || (echo "check-scripts: sram_factors_missing_cell failed for another reason than the missing cell"; exit 1)
+	$(call expect_failure,sram_paths_no_sram,DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/sram_paths_no_sram.txt $(CHECK_RUN) scripts/sram_paths.tcl)
 
 # Feed points of the supply for sign-off
 feed-points: floorplan
@@ -204,7 +212,7 @@ SIGNOFF_ARGS ?=
 signoff: finish views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew \
-	        power-ss || status=1; \
+	        power-ss sram-factors sram-paths || status=1; \
 	    exit $$status
 
 # Bench, mutants and coverage of the sign-off, on the RTL alone
@@ -218,8 +226,50 @@ ci: function-checks xcheck check-scripts check-floorplan check-route early
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
 
+# Corner factors of the SRAM macros, measured on the kit's cells over the
+# design's own cells, slews and loads; the constraints' SRAM derates must
+# bound them
+SRAM_FACTOR_DIR := $(BUILD)/sram_factors
+
+sram-factors: $(FINISH_ODB)
+	@mkdir -p $(SRAM_FACTOR_DIR)
+	@DDC_REPORT=$(abspath $(SRAM_FACTOR_DIR))/cell_ranges.txt $(CHECK_RUN) scripts/cell_ranges.tcl \
+	    > $(SRAM_FACTOR_DIR)/cell_ranges.log 2>&1; status=$$?; grep -h "^cell_ranges: " $(SRAM_FACTOR_DIR)/cell_ranges.log; \
+	    if [ $$status -ne 0 ]; then echo "cell_ranges: FAIL (exit $$status), see $(SRAM_FACTOR_DIR)/cell_ranges.log"; exit 1; fi
+	@python3 scripts/sram_factors.py $(SRAM_FACTOR_DIR)/cell_ranges.txt --sdc $(SDC) \
+	    --report $(SRAM_FACTOR_DIR)/factors.rst > $(SRAM_FACTOR_DIR)/factors.log 2>&1; status=$$?; \
+	    grep -h "^sram_factors: \(FAIL\|PASS\|[0-9]* cells\|largest\|late\|the constraints\)" $(SRAM_FACTOR_DIR)/factors.log; \
+	    grep -q "^sram_factors: \(PASS\|FAIL\)" $(SRAM_FACTOR_DIR)/factors.log || echo "sram_factors: FAIL, stopped (exit $$status), see $(SRAM_FACTOR_DIR)/factors.log"; \
+	    exit $$status
+
+# Worst setup and hold slack of the paths from and to each SRAM kind, in both
+# modes at every corner, three sessions at a time
+SRAM_PATH_DIR := $(BUILD)/sram_paths
+SRAM_PATH_RUNS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+
+sram-paths: $(FINISH_ODB)
+	@mkdir -p $(SRAM_PATH_DIR)
+	@status=0; set -- $(SRAM_PATH_RUNS); while [ $$# -gt 0 ]; do \
+	    pids=""; runs=""; \
+	    for run in $$1 $$2 $$3; do \
+	        mode=$${run%%:*}; corner=$${run##*:}; runs="$$runs $$run"; \
+	        DDC_MODE=$$mode DDC_CORNER=$$corner DDC_REPORT=$(abspath $(SRAM_PATH_DIR))/sram_paths_$${mode}_$$corner.txt \
+	            $(CHECK_RUN) scripts/sram_paths.tcl > $(SRAM_PATH_DIR)/log_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for run in $$runs; do \
+	        mode=$${run%%:*}; corner=$${run##*:}; log=$(SRAM_PATH_DIR)/log_$${mode}_$$corner.txt; \
+	        grep -h "^sram_paths: $$mode $$corner \(PASS\|FAIL\)" $$log \
+	            || { status=1; echo "sram_paths: $$mode $$corner FAIL, the session stopped, see $$log"; }; \
+	    done; \
+	    shift 3; \
+	done; \
+	cat $(SRAM_PATH_DIR)/sram_paths_*.txt | grep -v "^#" | sort -k7 -g | awk '$$7 != "none"' | head -4 \
+	    | sed 's/^/sram_paths: worst: /'; \
+	exit $$status
+
 .PHONY: scan-check xcheck scan-hold check-scan-scripts function-checks clock-skew vt-mix store-slack timing-paths \
-        power-ss
+        power-ss sram-factors sram-paths
 
 # Scan shift through every chain of the final netlist
 scan-check: $(FINISH_ODB)

@@ -49,8 +49,13 @@ proc read_constraints {} {
 # constraints and of an extraction of their own. Returns where the
 # parasitics came from, and raises an error that the caller reports.
 proc read_routed_func {path corner scratch_spef} {
+    return [read_routed_mode $path $corner func $scratch_spef]
+}
+
+# The same in mode func or shift
+proc read_routed_mode {path corner mode scratch_spef} {
     global sdc_file rcx_rules
-    set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     read_layout $path
     read_libraries $corner
