@@ -93,7 +93,22 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM macros
-# The fakeram Liberty files are typical-only, so their arcs get a wider derate.
+# The SRAM Liberty files are typical-only (0.7 V, 25 C), so their arcs get the
+# factors by which the kit's own cells move away from TT: late 1.64, the
+# largest SS/TT delay ratio, and early 0.67, the smallest FF/TT ratio, over the
+# cells that the design uses most and those on its worst paths, within the
+# design's slews and loads (scripts/sram_factors.py; specification, SRAM
+# timing). One pair bounds every corner: the late factor exceeds what TT and
+# FF need, and the early one what SS and TT need.
+# The timing checks of the SRAM pins scale with the memory. Setup takes the
+# late factor. Hold takes it too, as its early derate (the timer derates a
+# hold check by the early value): a hold requirement grows as the memory
+# slows, so its bound over the corners is the SS one.
+# make sram-factors fails when these two values no longer bound the factors.
+set sram_late_derate 1.64
+set sram_early_derate 0.67
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -late $sram_late_derate -cell_delay $sram_cells
+set_timing_derate -early $sram_early_derate -cell_delay $sram_cells
+set_timing_derate -late $sram_late_derate -cell_check $sram_cells
+set_timing_derate -early $sram_late_derate -cell_check $sram_cells

@@ -75,6 +75,50 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 puts "place: flag registers of $lane_count lanes in regions up to [format %.1f $flag_region_height] um above the core edge"
 
+# Keep the window row registers beside their line buffers
+# The row registers of each line buffer take its SRAMs' read data through the
+# row multiplexers. Left free, those of the reference buffer settled among the
+# lanes, 250 um east of their SRAMs, and the read path, which starts with the
+# SRAMs' long clock to output, crossed that distance. The row registers of each
+# buffer in row_register_buffers go into a region over the span of its SRAMs,
+# which other cells may share; the long wires then run from those registers,
+# with a whole cycle. The regions start above the flag registers' regions,
+# which they would otherwise overlap. The captured buffer's row registers
+# settle within its span by themselves, and a region for them crowded the
+# captured group until global routing overflowed there.
+set core [$block getCoreArea]
+foreach buffer $row_register_buffers {
+    set x0 ""
+    set x1 ""
+    set registers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock] && [string match $buffer.buffer_row* $name]} {
+            set box [$inst getBBox]
+            if {$x0 eq "" || [$box xMin] < $x0} {
+                set x0 [$box xMin]
+            }
+            if {$x1 eq "" || [$box xMax] > $x1} {
+                set x1 [$box xMax]
+            }
+        } elseif {[string match $buffer.row* $name] && [string match SDF* [[$inst getMaster] getName]]} {
+            lappend registers $inst
+        }
+    }
+    if {$x0 eq "" || [llength $registers] == 0} {
+        error "place: line buffer $buffer has no SRAM or no row register"
+    }
+    set region [odb::dbRegion_create $block "rows_$buffer"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 [expr {[$core yMin] + round($flag_region_height * $dbu)}] $x1 [$core yMax]
+    set group [odb::dbGroup_create $region "rows_$buffer"]
+    foreach inst $registers {
+        $group addInst $inst
+    }
+    puts [format "place: %d row registers of %s between x %.1f and %.1f um" [llength $registers] $buffer \
+        [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+
 # Place the cells
 # Placement is timing driven on the flow constraints. Pins and macros are
 # fixed by the floorplan.

@@ -80,6 +80,8 @@ set flag_pin_pitch 0.48
 set flag_register_pattern {lane_slice*.u_compare.lane_data_s11*}
 set flag_register_reach 20.0
 set flag_region_height 14.0
+# Line buffers whose row registers stay over the span of their SRAMs
+set row_register_buffers {u_reference}
 
 # Power grid
 set bump_pitch 40.0

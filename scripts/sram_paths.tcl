@@ -2,7 +2,8 @@
 #
 # Times the routed layout and reports, for each SRAM kind, the worst setup and
 # hold slack of the paths that start at an SRAM output and of the paths that
-# end at an SRAM input (address, data and controls).
+# end at an SRAM input ("to"), and of the latter by the address, data and
+# control (write and chip enable) pins.
 #
 # Environment: DDC_CORNER (SS, TT, FF), DDC_MODE (func, shift), DDC_INPUT
 # (layout), DDC_REPORT (report file). With DDC_SRAM_FACTORS = "LATE EARLY" the
@@ -97,18 +98,29 @@ proc time_kinds {label} {
     global kinds mode corner out
     dict for {master instances} $kinds {
         set inputs [get_pins -of_objects $instances -filter "direction == input"]
-        set data_inputs {}
+        set groups [dict create to {} address {} data {} control {}]
         foreach pin $inputs {
-            if {[get_property $pin lib_pin_name] ne "clk"} {
-                lappend data_inputs $pin
+            set name [get_property $pin lib_pin_name]
+            if {$name eq "clk"} {
+                continue
+            }
+            dict lappend groups to $pin
+            if {[string match addr_in* $name]} {
+                dict lappend groups address $pin
+            } elseif {[string match wd_in* $name]} {
+                dict lappend groups data $pin
+            } else {
+                dict lappend groups control $pin
             }
         }
         foreach check {setup hold} delay {max min} {
-            foreach direction {from to} {
+            foreach direction {from to address data control} {
                 if {$direction eq "from"} {
                     set result [worst $delay -from $instances]
+                } elseif {[llength [dict get $groups $direction]] == 0} {
+                    set result none
                 } else {
-                    set result [worst $delay -to $data_inputs]
+                    set result [worst $delay -to [dict get $groups $direction]]
                 }
                 if {$result eq "none"} {
                     # Shift mode times only the chains and the SRAM enables;
