@@ -135,7 +135,7 @@ set route_iterations 64
 set route_setup_margin 5
 
 # ECO
-set eco_setup_margin 11
+set eco_setup_margin 14
 set eco_hold_margin 17
 
 # Finish
