@@ -41,7 +41,41 @@ S4     run 23, clean        full            +16.0     0          +11.7      0   
 36     reset reg. at pin    GDS             +11.8     0          +17.0     0         0
 37     flag regions         GDS             +14.8     0          +17.1     0         0
 S5     run 37, clean        full            +19.9     0          +11.2     0         0      11,864    57,529
+38     SRAM factors, two    route (stop)    -130.5    -165,643   -231.7    25% over
+       regions, SRAM taps
+39     reference region     GDS             +13.1     0          +17.0     0         0
+P39    partial, run 39      slack, clocks   +15.9     0          +13.3
+40     ECO setup 14 ps      GDS             +15.2     0          +17.0     0         0
+P40    partial, run 40      slack           +18.5     0          +13.3
+S6     run 40, clean        full            +18.5     0          +13.3     0         0      11,907    57,443
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
+
+Releases and their commits (a checkout may come without tags):
+
+=======  ========  ===========================================================
+release  commit    layout and sign-off
+=======  ========  ===========================================================
+1.2      b6ac948   sign-off S6 (SIGNOFF PASS) of this commit's layout; the
+                   commits after it, up to the one tagged ``v1.2``, change
+                   only documents and run records
+1.1      b8985ab   tagged ``v1.1``; sign-off S5 (SIGNOFF PASS) of the layout
+                   of commit c6eeb75, which b8985ab rebuilds byte for byte
+1.0      f25ad1d   tagged ``v1.0``; sign-off S4 (SIGNOFF OPEN) of the layout
+                   of commit 401ed5f
+=======  ========  ===========================================================
+
+Each builds from its commit with ``make signoff`` on an empty build folder.
+
+Runs 38 to 40 and S6 are described in ``005_sram_factors.rst``. S6 is
+``make signoff`` with ``--record`` on an empty build folder of a clean
+checkout of commit b6ac948, which wrote the present ``runs/signoff.csv`` and
+gave SIGNOFF PASS (29 checks) with every project check passing, the new
+``sram-factors`` and ``sram-paths`` among them. Its routed DEF equals run
+40's byte for byte (md5 9c3e6cf38dbd2484e02d9815a0a54d5f). P39 and P40 are
+partial sign-off runs (``--only``) on the builds of runs 39 and 40. Run 38
+stopped in global routing; its slack is the tree stage's.
+
+@RELEASE_RUN
 
 Runs 24 to 37 and S5 are described in ``004_flag_pins.rst``. S5 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean
