@@ -139,8 +139,8 @@ change.
 Closure review
 --------------
 
-The routed slice was reviewed against its sign-off runs S3 (C1 to C7) and S4
-(C8). Each row gives the finding, the change and the run that shows it
+The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
+(C8) and S5 (C9). Each row gives the finding, the change and the run that shows it
 (``runs/``).
 
 .. list-table::
@@ -218,3 +218,17 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7) and S4
        extents of that placement.
      - ``make check-floorplan``, ``clocks`` in S5 (``runs/004_flag_pins.rst``):
        14.0 ps at SS
+   * - C9
+     - The SRAM views are typical only, and their arcs were derated by 10%,
+       while the kit's own cells are 1.2 to 1.64 times slower at SS and down
+       to 0.68 times as fast at FF. Timed as such a memory would be, the S5
+       layout missed setup by 50 ps on the reference buffer's read paths and
+       hold by 14.5 ps on the write data at FF.
+     - The SRAM arcs take the kit's corner factors, measured on the design's
+       own cells (:doc:`specification`, SRAM timing): delays 1.64 late and
+       0.67 early, setup and hold 1.64. The reference row registers stay in
+       a region over their SRAMs. :doc:`integration` gives the budget for
+       real memory views.
+     - ``make sram-factors``, ``make sram-paths``; S6
+       (``runs/005_sram_factors.rst``): worst SRAM path +18.2 ps of setup,
+       +17.2 ps of hold

@@ -7,8 +7,8 @@ The slice is delivered as a hard macro, ``ddc_slice``, of 466.992 x 92.880 um.
 ``func`` and ``shift`` from the finished layout. The LEF and the two Liberty
 files are also kept in ``views/`` (see ``views/README.rst``). This page tells
 you what the chip top must provide around the macro and what it may assume.
-Figures come from sign-off run S5 (``runs/004_flag_pins.rst``) on the
-layout of commit c6eeb75, unless a row names another source.
+Figures come from sign-off run S6 (``runs/005_sram_factors.rst``) on the
+layout of commit b6ac948, unless a row names another source.
 
 Placement and pins
 ------------------
@@ -80,20 +80,76 @@ Clock
 
 Drive ``clk`` at the north centre, 666.7 ps in mode ``func`` and 5 ns in mode
 ``shift``. The slice's own tree gives the register clock pins these arrivals
-from the pin, with the 5% derate of the sign-off (S5):
+from the pin, with the 5% derate of the sign-off (S6):
 
 =======  ==============================  ==================================
 corner   mean arrival at port registers  spread of the port registers
 =======  ==============================  ==================================
-SS       292.8 ps                        14.0 ps from the mean
-TT       219.6 ps                        12.4 ps
-FF       178.4 ps                        12.7 ps
+SS       285.7 ps                        16.0 ps from the mean
+TT       214.8 ps                        13.2 ps
+FF       175.2 ps                        13.2 ps
 =======  ==============================  ==================================
 
 The Liberty models carry the tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk``. Balance the top's tree to the mean
 arrival. The flag registers of each lane are clocked by the lane's clock
 gate, which is open whenever the lane holds a beat.
+
+SRAM timing budget
+------------------
+
+The 16 SRAMs are the kit's ``fakeram`` macros, whose views are typical only
+(clock to output 218 ps, setup and hold 50 ps on every pin). The slice is
+closed with their arcs scaled as the kit's own cells scale between TT and the
+other corners (specification, Memories, SRAM timing): cell delays by 1.64
+late and 0.67 early, setup and hold requirements by 1.64. One pair holds at
+every corner, so a real memory view of any of the three kinds must meet this
+budget at SS and at FF (and at TT):
+
+====================================  ==========================
+SRAM arc                              the slice allows
+====================================  ==========================
+clock to output, latest               357.5 ps
+clock to output, earliest             146.1 ps
+setup of address, data and controls   82.0 ps at most
+hold of address, data and controls    82.0 ps at most
+====================================  ==========================
+
+Controls are the write enable ``we_in`` and chip enable ``ce_in``. The slack
+left against that budget, worst over all macros of a kind, mode ``func``, on
+the router's extraction of the layout of S6 (``make sram-paths``; mode
+``shift`` leaves the same hold slack and over 4 ns of setup slack):
+
+===================  ======  =====  ===========  =======  =======  ========
+SRAM                 corner  check  from output  address  data     controls
+===================  ======  =====  ===========  =======  =======  ========
+``fakeram_256x128``  SS      setup  21.6 ps      19.5 ps  33.1 ps  44.4 ps
+(3 + 4 macros)       FF      hold   134.7 ps     19.0 ps  17.2 ps  24.6 ps
+``fakeram7_256x32``  SS      setup  65.3 ps      34.6 ps  18.2 ps  24.8 ps
+(3 + 4 macros)       FF      hold   128.5 ps     19.1 ps  17.3 ps  17.8 ps
+``fakeram7_64x256``  SS      setup  116.9 ps     62.4 ps  34.2 ps  117.8 ps
+(2 macros)           FF      hold   129.7 ps     34.1 ps  19.3 ps  37.9 ps
+===================  ======  =====  ===========  =======  =======  ========
+
+Setup at FF and hold at SS have far more slack (at least 103.9 ps and
+104.9 ps). Where a real view misses the budget:
+
+- A later clock to output, or a longer setup time, takes its excess off the
+  setup slack of the same column at SS: a ``fakeram_256x128`` whose clock to
+  output is 20 ps later than 357.5 ps still closes, one 25 ps later does
+  not. A longer hold time takes its excess off the hold slack at FF, the
+  write data's 17.2 ps first. An earlier clock to output takes its deficit
+  off the 128.5 ps or more of hold from the outputs.
+- Where the excess is within the slack, the slice stands as delivered; time
+  the top with the real views to confirm it.
+- Where it is not, the slice must be closed again with the real views: put
+  their Liberty files in place of the ``fakeram`` views in
+  ``flow/settings.tcl``, replace the derates of the constraints' SRAM block
+  by what the views' own corners call for (at least 10% for a view that is
+  still typical only), and run the flow and the sign-off. The read paths
+  that bind first run from the captured and reference SRAMs to the row
+  registers beside them, and the holds that bind first are the write data
+  from the input registers.
 
 Reset
 -----
@@ -128,20 +184,20 @@ micro-bumps onto its M8 and M9 straps (2 um wide every 4 um, the two nets
 alternating). Each rail's bumps stand on a 40 um grid of 16 um pads, the two
 grids half a pitch apart:
 
-=====  ===================================  =======================
-rail   pad centres (um, from the die origin)  feed points in sign-off
-=====  ===================================  =======================
-VDD    x = 5.5 + 40 k, y = 4.4, 44.4, 84.4   420
-VSS    x = 25.5 + 40 k, y = 24.4, 64.4       330
-=====  ===================================  =======================
+====  =====================================  =======================
+rail  pad centres (um, from the die origin)  feed points in sign-off
+====  =====================================  =======================
+VDD   x = 5.5 + 40 k, y = 4.4, 44.4, 84.4    420
+VSS   x = 25.5 + 40 k, y = 24.4, 64.4        330
+====  =====================================  =======================
 
 Sign-off feeds each rail at points every 4 um along the M9 straps under each
 pad, which ``signoff/ddc_slice.power.toml`` lists. The static drop within the
-slice on this map is 1.02% (7.1 mV) on VDD and 1.69% (11.8 mV) on VSS of the
-2% limit (S5), so the top's own drop to the pads must stay within the rest. A top with
+slice on this map is 1.27% (8.9 mV) on VDD and 1.69% (11.8 mV) on VSS of the
+2% limit (S6), so the top's own drop to the pads must stay within the rest. A top with
 another bump map must check the drop again.
 
-The power of the workload is 134.6 mW at TT (S5) and 123.3 mW at SS
+The power of the workload is 136.3 mW at TT (S6) and 125.2 mW at SS
 (``make power-ss``, same activity), of which the 16 SRAMs take 67.7 mW. The SRAM figure comes from the clock energy of their
 typical-only Liberty and is an estimate. It lies above the specification's
 model of 44.5 mW, which a sign-off goal holds as the floor.
@@ -150,27 +206,30 @@ Hand-off figures
 ----------------
 
 =================================  ===============================================
-figure                             value (S5 unless named)
+figure                             value (S6 unless named)
 =================================  ===============================================
-cells                              57,529 synthesized, 82,169 placed without taps,
+cells                              57,443 synthesized, 83,303 placed without taps,
                                    fillers and decaps; the difference is the clock
                                    tree, the hold buffers and the timing repair,
                                    which the plan's estimate of about 80,000 held
 SRAM macros                        16
 die, core                          466.992 x 92.880 um (43,374 um2), core
                                    462.672 x 88.560 um (40,974 um2)
-utilization                        61.0% at the floorplan, 67.1% placed
-Vt mix                             10.0% SLVT of the final netlist (``make vt-mix``)
-window store read                  +39.9 ps worst read-port slack at SS, routed and
+utilization                        61.0% at the floorplan, 67.2% placed
+Vt mix                             14.9% SLVT of the final netlist (``make vt-mix``)
+window store read                  +16.7 ps worst read-port slack at SS, routed and
                                    extracted by the router (``make store-slack``)
-power at TT                        134.6 mW, of which SRAMs 67.7 mW (estimate)
-power at SS                        123.3 mW with the workload's activity, of which
-                                   SRAMs 67.75 mW (estimate, typical-only views
+power at TT                        136.3 mW, of which SRAMs 67.7 mW (estimate)
+power at SS                        125.2 mW with the workload's activity, of which
+                                   SRAMs 67.74 mW (estimate, typical-only views
                                    that do not scale) (``make power-ss``)
-static drop                        1.02% on VDD, 1.69% on VSS
-clock arrival at port registers    292.8, 219.6 and 178.4 ps at SS, TT and FF
-port register spread               14.0, 12.4 and 12.7 ps at SS, TT and FF
+static drop                        1.27% on VDD, 1.69% on VSS
+clock arrival at port registers    285.7, 214.8 and 175.2 ps at SS, TT and FF
+port register spread               16.0, 13.2 and 13.2 ps at SS, TT and FF
 latency and throughput             L = 12 cycles, 8 pixels a cycle (bench)
+SRAM timing                        closed against the budget above; worst SRAM
+                                   path +18.2 ps of setup at SS and +17.2 ps of
+                                   hold at FF (``make sram-paths``)
 =================================  ===============================================
 
 Figures and their sources
@@ -181,7 +240,9 @@ figure                             source
 =================================  =========================================
 outline, pins, keep-outs           ``flow/settings.tcl``, ``views/ddc_slice.lef``
 port budgets                       ``signoff/ddc_slice.limits.toml``
-clock arrival and spread           S5 ``clocks``; ``make clock-skew``
-drop per rail, power               S5 ``ir`` and ``power``; ``make power-ss``
-scan chains                        ``make scan-check`` on the layout of S5
+clock arrival and spread           S6 ``clocks``; ``make clock-skew``
+drop per rail, power               S6 ``ir`` and ``power``; ``make power-ss``
+scan chains                        ``make scan-check`` on the layout of S6
+SRAM budget and slack              ``constraints/ddc_slice.sdc``;
+                                   ``make sram-factors``, ``make sram-paths``
 =================================  =========================================

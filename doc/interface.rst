@@ -209,16 +209,16 @@ table.
 Class table entry
 -----------------
 
-=============  =========================================================
-bits           field
-=============  =========================================================
-[31:0]         edge threshold ``E``
-[63:32]        corner threshold ``C``
-[95:64]        line-end threshold ``T``
-[127:96]       reserved, not read
+=================  ==============================================
+bits               field
+=================  ==============================================
+[31:0]             edge threshold ``E``
+[63:32]            corner threshold ``C``
+[95:64]            line-end threshold ``T``
+[127:96]           reserved, not read
 [32c+139:32c+128]  transmitted threshold of class ``c`` (12 bits)
 [32c+155:32c+144]  reflected threshold of class ``c`` (12 bits)
-=============  =========================================================
+=================  ==============================================
 
 The other bits of each 32-bit class field are not read.
 

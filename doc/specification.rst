@@ -266,19 +266,58 @@ paths then get hold repair in the flow.
 Memories
 --------
 
-=======================  =======================================  =====  ==========================
-memory                   macro                                    count  access
-=======================  =======================================  =====  ==========================
-captured rows            ``fakeram_256x128``, ``fakeram7_256x32``  4 + 4  one written, three read
-reference rows           ``fakeram_256x128``, ``fakeram7_256x32``  3 + 3  one written, two read
-class tables             ``fakeram7_64x256``                       2      active read, loading
-                                                                          written
-=======================  =======================================  =====  ==========================
+==============  ========================================  =====  =======================
+memory          macro                                     count  access
+==============  ========================================  =====  =======================
+captured rows   ``fakeram_256x128``, ``fakeram7_256x32``  4 + 4  one written, three read
+reference rows  ``fakeram_256x128``, ``fakeram7_256x32``  3 + 3  one written, two read
+class tables    ``fakeram7_64x256``                       2      active read, loading
+                                                                 written
+==============  ========================================  =====  =======================
 
 The kit ships no model of ``fakeram7_64x256``, and its models of the other two
 OR a write into the old word, so the project has its own models in ``sim/``.
-The SRAM Liberty files are typical only and are derated by 10% at every
-corner, so every figure that rests on them is an estimate.
+SRAM timing
+~~~~~~~~~~~
+
+The SRAM Liberty files are typical only (0.7 V, 25 C): clock to output
+218 ps, setup and hold 50 ps on every pin, for all three macros. A memory
+built in the kit slows and speeds up with the kit's own cells, so the
+constraints time the SRAM arcs by the factors that those cells show between
+TT and the other corners, not by a fixed 10%. ``make sram-factors`` measures
+them: ``scripts/cell_ranges.tcl`` reads the routed layout at SS for each
+cell's instance count and largest input slew and load, and
+``scripts/sram_factors.py`` reads the kit's SS, TT and FF Liberty for the
+flip-flops, buffers and inverters that make up 90% of their kind and for the
+cells on the 100 worst setup and hold paths. It compares every delay table
+point within the cell's slews and loads where the TT delay is at least half
+the input slew (where the input ramp dominates, the delay tends to zero and
+the ratio diverges; an SRAM's clock to output is a long intrinsic delay).
+On the layout of release 1.2 (sign-off S6) it read 104 cells, 77,988 of the
+83,303 cell instances (the whole table is in ``runs/s6_sram_factors.txt``):
+
+======================  =====  =========  ==============  ==============
+cells                   kinds  instances  SS/TT           FF/TT
+======================  =====  =========  ==============  ==============
+flip-flops              1      12,567     1.378 - 1.463   0.723 - 0.761
+buffers                 5      17,271     1.271 - 1.558   0.693 - 0.819
+inverters               6      16,147     1.262 - 1.592   0.676 - 0.810
+on the worst paths      92     32,003     1.210 - 1.640   0.678 - 0.891
+======================  =====  =========  ==============  ==============
+
+The late factor is the largest SS/TT ratio, 1.640 (``FAx1_ASAP7_75t_R``),
+rounded up to 1.64, and the early factor the smallest FF/TT ratio, 0.676
+(``INVx1_ASAP7_75t_R``), rounded down to 0.67. The constraints derate the
+SRAM cell delays by 1.64 late and 0.67 early, and their setup and hold checks
+by 1.64: a hold requirement grows as the memory slows, so the SS value bounds
+it. One pair serves every corner, so the slice is closed against a clock to
+output anywhere from 146 to 358 ps and setup and hold times of up to 82 ps at
+SS, TT and FF alike; at TT and FF the late side, and at SS and TT the early
+side, are more than the corner needs. ``make sram-factors`` fails when the
+constraints' two values no longer bound the measured factors, and
+``make sram-paths`` reports the slack left on each SRAM kind (see
+:doc:`integration`). Figures that rest on the SRAM views remain estimates
+until real memory views replace them.
 
 Floorplan
 ---------
@@ -351,6 +390,17 @@ floorplan check fails a placement that breaks either figure. The previous plan s
 four lanes west of the store and four east, and the placer then strung the
 flag registers of lane 0 over 275 um of the south edge.
 
+The row registers of the reference buffer (``u_reference.row*``, 320
+registers) are kept in a region over the reference group, from 18.4 to
+117.4 um and above the flag regions, which other cells may share. Left free,
+they settled among the lanes 250 um east of their SRAMs, and with the SRAM
+timing below the read path from the SRAMs missed setup at SS by 50 ps,
+because the read data crossed that distance after the SRAMs' clock to
+output. The long wires now run from those registers, with a whole cycle. The
+captured buffer's row registers settle within its group by themselves; a
+region for them as well crowded the captured group until global routing
+overflowed there.
+
 The register that samples ``rst_n`` is fixed on the row under its pin at
 the east edge before placement (see Reset). Left to the placer, it joined
 the control logic 320 um away, and the input path to it set the worst setup
@@ -403,19 +453,19 @@ every bump around it, where the table feeds it from one side of one bump. The
 worst drop of S3, 13.1 mV, came from two kinds of spot that the table leaves
 out:
 
-=============================  ============================================  ==========
-spot                           cause                                         drop (S3)
-=============================  ============================================  ==========
-short row piece between two    an 8 um piece has a single pair of M2 to M5   13.1 mV
+=============================  =============================================  ==========
+spot                           cause                                          drop (S3)
+=============================  =============================================  ==========
+short row piece between two    an 8 um piece has a single pair of M2 to M5    13.1 mV
 macros, with a strong clock    via stacks; a BUFx24 clock buffer (35 to 57
 buffer at its end              uA) 4 um from it drew its current over the
                                18 nm M1 and M2 rails, which alone dropped
                                about 6 mV
 SRAM supply pins               each macro draws 4.2 to 4.4 mW (6 mA) through  up to
-                               its M4 pins and the M5 straps over it; the     11.8 mV
+                               its M4 pins and the M5 straps over it; the      11.8 mV
                                worst are the two ``fakeram7_256x32`` macros
                                east of the window store
-=============================  ============================================  ==========
+=============================  =============================================  ==========
 
 The clock tree puts its cells on a via pair of their own (:ref:`clocking`).
 That was not enough once the flag pins moved: the far ends of the 8 um pieces

@@ -8,47 +8,49 @@ pixel whose difference exceeds the threshold of its class. It takes eight
 pixels a cycle at 1.5 GHz (12 Gpixel/s) and is hardened as one flat ASAP7
 macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
-![Routed slice of S5: reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge](doc/figures/ddc_slice_layout.png)
+![Routed slice of S6: reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
 
-**Status: release 1.1, signed off.** The whole sign-off run S5, made by
+**Status: release 1.2, signed off.** The whole sign-off run S6, made by
 `make signoff` on an empty build folder of a clean checkout of commit
-c6eeb75, gives SIGNOFF PASS at `ddc_slice`, and every project check passes.
-`signoff/pending` is empty. The `--release` run on the same build is
+b6ac948, gives SIGNOFF PASS at `ddc_slice`, and every project check passes.
+`signoff/pending` is empty. The SRAMs are timed by the kit's own corner
+factors (release 1.2 below). The `--release` run on the same build is
 recorded in `runs/README.rst`.
 
 ## Targets and results
 
-Figures come from sign-off run S5 on the layout of commit c6eeb75, unless
+Figures come from sign-off run S6 on the layout of commit b6ac948, unless
 the row names another source. The project checks ran on the same build.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | met: setup +19.9 ps at SS, 5% OCV, 20 ps uncertainty | S5 |
-| hold | SS and FF, 8 ps uncertainty | met: +11.2 ps | S5 |
-| scan shift mode | 200 MHz | met, both modes in the slack check | S5 |
-| scan input hold with scan_en free | FF | +17.1 ps on all 12,741 scan inputs | `make scan-hold` |
-| clock slew at TT | 60 ps | 44.5 ps | S5 |
-| port register skew | 5% of the period (33.3 ps) | 14.0 ps at SS, 12.4 at TT, 12.7 at FF | S5 |
-| clock insertion at the port registers | | 292.8 / 219.6 / 178.4 ps at SS / TT / FF | S5 |
+| clock | 1.5 GHz (666.7 ps) | met: setup +18.5 ps at SS, 5% OCV, 20 ps uncertainty | S6 |
+| hold | SS and FF, 8 ps uncertainty | met: +13.3 ps | S6 |
+| scan shift mode | 200 MHz | met, both modes in the slack check | S6 |
+| SRAM timing | typical-only views scaled as the kit's cells | cell delays x1.64 late, x0.67 early, setup and hold x1.64 at every corner; worst SRAM path +18.2 ps setup at SS, +17.2 ps hold at FF | S6, `make sram-factors`, `make sram-paths` |
+| scan input hold with scan_en free | FF | +17.0 ps on all 12,741 scan inputs | `make scan-hold` |
+| clock slew at TT | 60 ps | 52.7 ps at the registers (S6); 59.1 ps at one SRAM clock pin by the router's extraction (`make clock-skew`) | S6 |
+| port register skew | 5% of the period (33.3 ps) | 16.0 ps at SS, 13.2 at TT, 13.2 at FF | S6 |
+| clock insertion at the port registers | | 285.7 / 214.8 / 175.2 ps at SS / TT / FF | S6 |
 | throughput | 8 pixels per cycle | 8.00 | bench `workload` |
 | latency L | at most 14 cycles | 12, constant in every run | bench |
 | outline | 5:1 strip, 61% starting utilization | die 466.992 x 92.880 um (5.03:1), 61.0% | floorplan |
-| die area | at most 43,375 um2 | 43,374 um2 | S5 goal |
+| die area | at most 43,375 um2 | 43,374 um2 | S6 goal |
 | core area | | 40,974 um2 (462.672 x 88.560 um) | floorplan |
-| cells | about 80,000 planned | 57,529 synthesized, 82,169 placed without fillers: the clock tree, hold and repair buffers make the difference | S5, `make vt-mix` |
-| Vt mix | SLVT on at most 25% of cells | 10.0% of the final netlist | `make vt-mix` |
-| flag registers | one leaf cluster over their pins | every lane within 16.8 um, centres 3.4 to 15.5 um from their pins | `make check-floorplan` |
-| signal layers | M1 to M7 | M2 to M7 | S5 routing |
-| static IR drop | 2% per rail | 1.02% (7.1 mV) VDD, 1.69% (11.8 mV) VSS, both at SRAM pins; SRAM views are typical only | S5 |
-| power | | 134.6 mW at TT, of which SRAMs 67.7 mW (estimate) | S5 |
-| power at SS | | 123.3 mW with the workload's activity, of which SRAMs 67.75 mW (estimate, typical-only views) | `make power-ss` |
-| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | S5 goal |
-| window store read | one cycle | +39.9 ps worst read-port slack, routed, SS | `make store-slack` |
-| DRC | no class beyond a stock block's | 0 | S5 |
-| LVS, routing, antennas | clean | pass; the kit has no antenna rules | S5 |
+| cells | about 80,000 planned | 57,443 synthesized, 83,303 placed without fillers: the clock tree, hold and repair buffers make the difference | S6, `make vt-mix` |
+| Vt mix | SLVT on at most 25% of cells | 14.9% of the final netlist | `make vt-mix` |
+| flag registers | one leaf cluster over their pins | every lane within 12.9 um, centres 3.5 to 15.5 um from their pins | `make check-floorplan` |
+| signal layers | M1 to M7 | M2 to M7 | S6 routing |
+| static IR drop | 2% per rail | 1.27% (8.9 mV) VDD, 1.69% (11.8 mV) VSS at an SRAM pin; SRAM views are typical only | S6 |
+| power | | 136.3 mW at TT, of which SRAMs 67.7 mW (estimate) | S6 |
+| power at SS | | 125.2 mW with the workload's activity, of which SRAMs 67.74 mW (estimate, typical-only views) | `make power-ss` |
+| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | S6 goal |
+| window store read | one cycle | +16.7 ps worst read-port slack, routed, SS | `make store-slack` |
+| DRC | no class beyond a stock block's | 0 | S6 |
+| LVS, routing, antennas | clean | pass; the kit has no antenna rules | S6 |
 | scan chains | 16, full scan | 16 chains of 796 and 797 flip-flops, all shift | `make scan-check` |
-| coverage | 90% lines and branches | 100% and 100% | S5 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S5 |
+| coverage | 90% lines and branches | 100% and 100% | S6 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S6 |
 
 ## What is closed and what is open
 
@@ -59,19 +61,45 @@ on both rails, DRC, LVS, routing, placement, grid, power, crossings, the SDC
 checks, the goals and the hand-off views, which the `rebuilt` check holds
 equal to the committed ones), and every project check (scan shift, scan
 input hold, four-state reset, Vt mix, window store read, clock skew, power at
-SS, floorplan and scan targets). The RTL is frozen at commit c69ee80, and the
+SS, SRAM corner factors and SRAM path slack, floorplan and scan targets). The RTL is frozen at commit c69ee80, and the
 outline is fixed as numbers in `flow/settings.tcl`.
 
 Known limits: the SRAM timing and power views are typical only, so every
 figure that rests on them is an estimate, and the SS power does not scale
-the SRAM share. One mutant, a lost reset of the S3 slot-valid register,
+the SRAM share. Their timing is bounded by the kit's own corner factors, and
+`doc/integration.rst` gives the budget that real memory views must meet. One
+derate pair serves every corner, so the SRAM arcs are pessimistic at TT and
+FF on the late side (the hold requirement of 82 ps at FF is the SS value).
+The router's extraction reads one SRAM clock pin at 59.1 ps of slew at TT,
+0.9 ps under the limit (`runs/005_sram_factors.rst`). One mutant, a lost reset of the S3 slot-valid register,
 changes only an undefined cycle of `m_flag_tdata` and survives
 (`tb/README.rst`). The equivalence proof that CI runs leaves registers free
 (not paired one to one), with `scan_en` held at 0 (`runs/README.rst`).
 
+## Release 1.2
+
+Release 1.2 builds from commit b6ac948, signed off as S6; the commits after
+it, up to the one tagged `v1.2`, change only documents and run records
+(`runs/README.rst` lists each release's commit). Against release 1.1 it
+times the 16 SRAMs, whose views are typical only, by the factors that the
+kit's own cells show between TT and the other corners, measured on the cells
+that the design uses most and those on its worst paths (`make sram-factors`):
+their cell delays by 1.64 late and 0.67 early, and their setup and hold
+checks by 1.64, at every corner. Timed so, the S5 layout missed setup by
+50 ps on the read paths of the reference buffer, whose row registers had
+settled among the lanes 250 um from their SRAMs, and hold by 14.5 ps on the
+write data at FF. The place stage now keeps the reference row registers in a
+region over their SRAMs, and the routed repair works to 14 ps of setup.
+Setup at sign-off is 1.4 ps thinner than S5's and hold 2.1 ps better.
+`doc/integration.rst` states the SRAM timing that the slice is closed
+against, with the slack left on each macro kind and pin group, as a budget
+for real memory views. The LEF is unchanged, and the Liberty models carry
+the new clock arrivals. `runs/005_sram_factors.rst` records the evidence on
+S5, the runs and S6.
+
 ## Release 1.1
 
-Release 1.1 is the commit that carries this section, tagged `v1.1`. Its
+Release 1.1 is commit b8985ab, tagged `v1.1`, which carries this section. Its
 layout, views and figures are those of commit c6eeb75, signed off as S5.
 Later commits change documents, run records, the project's check scripts
 and tests, and comments and variable handling in two flow scripts. A rebuild
@@ -89,8 +117,8 @@ top must provide.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` (commit f25ad1d) and stays buildable from its
-tag. Its layout, views and figures are those of commit 401ed5f. Its
+Release 1.0 is commit f25ad1d, tagged `v1.0`, and stays buildable from it.
+Its layout, views and figures are those of commit 401ed5f. Its
 sign-off S4 was SIGNOFF OPEN and its release run SIGNOFF FAIL, both on the
 port register skew of the flag registers of lanes 0 and 2 (35.4 ps at SS
 against 33.3 ps), so it was not signed off. Release 1.1 replaces it.
@@ -102,6 +130,8 @@ make synth | floorplan | place | cts | route | finish   # the layout flow, one d
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
 make update-views # copy the LEF and Liberty into views/
 make signoff      # views, the whole sign-off, then every project check
+make sram-factors # the SRAM corner factors from the kit's cells, against the constraints
+make sram-paths   # SRAM path slack by kind and pin group, both modes, SS, TT and FF
 make ci           # the test command that CI runs
 ```
 
