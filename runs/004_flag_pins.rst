@@ -108,27 +108,27 @@ inclusive region as wide as its pins and 14 um high at the south core edge.
 Its partial sign-off passed ``clocks``, ``slack`` and ``ir`` with setup
 +19.9 ps, hold +11.2 ps and a drop of 1.02% on VDD and 1.69% on VSS.
 
-==========================================================  ==========  ===========
-figure                                                      S4          S5
-==========================================================  ==========  ===========
-setup slack, SS                                             +16.0 ps    +19.9 ps
-hold slack, FF                                              +11.7 ps    +11.2 ps
-port register skew, SS / TT / FF                            35.4 / 33.4 / 32.4  14.0 / 12.4 / 12.7
-port registers over 33.3 ps                                 24          0
-clock slew at TT                                            49.2 ps     44.5 ps
-clock arrival, SS / TT / FF                                 287.8 / 216.5 / 176.0  292.8 / 219.6 / 178.4
-IR drop, VDD                                                1.86% (13.1 mV)  1.02% (7.1 mV)
-IR drop, VSS                                                1.68% (11.8 mV)  1.69% (11.8 mV)
-power at TT (sign-off)                                      136.0 mW    134.6 mW
-power at SS (``make power-ss``)                             125.2 mW    123.3 mW
-SRAM power at TT (estimate)                                 67.7 mW     67.7 mW
-window store read slack (``make store-slack``)              +11.0 ps    +39.9 ps
-widest flag register span                                   274.8 um    16.8 um
-farthest flag register centre from its pins                 110.9 um    15.5 um
-cell area                                                   11,482 um2  11,864 um2
-placed cells                                                78,063      82,169
-SLVT share                                                  17.0%       10.0%
-==========================================================  ==========  ===========
+==============================================  =====================  =====================
+figure                                          S4                     S5
+==============================================  =====================  =====================
+setup slack, SS                                 +16.0 ps               +19.9 ps
+hold slack, FF                                  +11.7 ps               +11.2 ps
+port register skew, SS / TT / FF                35.4 / 33.4 / 32.4     14.0 / 12.4 / 12.7
+port registers over 33.3 ps                     24                     0
+clock slew at TT                                49.2 ps                44.5 ps
+clock arrival, SS / TT / FF                     287.8 / 216.5 / 176.0  292.8 / 219.6 / 178.4
+IR drop, VDD                                    1.86% (13.1 mV)        1.02% (7.1 mV)
+IR drop, VSS                                    1.68% (11.8 mV)        1.69% (11.8 mV)
+power at TT (sign-off)                          136.0 mW               134.6 mW
+power at SS (``make power-ss``)                 125.2 mW               123.3 mW
+SRAM power at TT (estimate)                     67.7 mW                67.7 mW
+window store read slack (``make store-slack``)  +11.0 ps               +39.9 ps
+widest flag register span                       274.8 um               16.8 um
+farthest flag register centre from its pins     110.9 um               15.5 um
+cell area                                       11,482 um2             11,864 um2
+placed cells                                    78,063                 82,169
+SLVT share                                      17.0%                  10.0%
+==============================================  =====================  =====================
 
 Flag registers of S5 (``make check-floorplan``)::
 

@@ -199,5 +199,9 @@ Weaknesses
   of ``u_reference.buffer_row[2].u_low.u_macro``, under the 60 ps limit by
   0.9 ps (``make clock-skew``). Sign-off judges the register clock pins,
   whose worst is 52.7 ps.
+- Routing got harder: global routing finds 10% of the die over 115% of
+  capacity, up to 138% at (210.9, 44.5) um beside the window store gap, and
+  the router's stage takes 323 s in CI against 38 s for release 1.1. Its
+  cause is not shown.
 - Clocking the SRAMs a stage ahead of their registers (run 38) was not
   pursued further; it would need a branch of the tree of its own for them.

@@ -75,7 +75,22 @@ gave SIGNOFF PASS (29 checks) with every project check passing, the new
 partial sign-off runs (``--only``) on the builds of runs 39 and 40. Run 38
 stopped in global routing; its slack is the tree stage's.
 
-@RELEASE_RUN
+The release run (``signoff run --release``) on the build of S6, at commit
+26431b7, whose changes from b6ac948 are the ``runs/signoff.csv`` that S6
+wrote and documents, took 12.7 minutes and gave::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ddc_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run``, which calls ``make ci``) took 764 s (12.7 minutes) from a
+clean checkout of commit 26431b7 with an empty build folder and an empty
+``HOME``, alone on the machine, and passed, the two new bad-input cases of
+``check-scripts`` among its steps. It took 403 s for release 1.1. Most of the
+difference is the router's stage, now 323 s against 38 s: its global route
+finds 10% of the die over 115% of capacity, up to 138% at (210.9, 44.5) um
+beside the window store gap, and detailed routing needs eleven passes to
+clear its violations. The routing log of S5 was not kept, so the cause is
+not shown.
 
 Runs 24 to 37 and S5 are described in ``004_flag_pins.rst``. S5 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean
