@@ -393,7 +393,7 @@ flag registers of lane 0 over 275 um of the south edge.
 The row registers of the reference buffer (``u_reference.row*``, 320
 registers) are kept in a region over the reference group, from 18.4 to
 117.4 um and above the flag regions, which other cells may share. Left free,
-they settled among the lanes 250 um east of their SRAMs, and with the SRAM
+they settled among the lanes about 280 um east of their SRAMs, and with the SRAM
 timing below the read path from the SRAMs missed setup at SS by 50 ps,
 because the read data crossed that distance after the SRAMs' clock to
 output. The long wires now run from those registers, with a whole cycle. The

@@ -78,7 +78,7 @@ puts "place: flag registers of $lane_count lanes in regions up to [format %.1f $
 # Keep the window row registers beside their line buffers
 # The row registers of each line buffer take its SRAMs' read data through the
 # row multiplexers. Left free, those of the reference buffer settled among the
-# lanes, 250 um east of their SRAMs, and the read path, which starts with the
+# lanes, about 280 um east of their SRAMs, and the read path, which starts with the
 # SRAMs' long clock to output, crossed that distance. The row registers of each
 # buffer in row_register_buffers go into a region over the span of its SRAMs,
 # which other cells may share; the long wires then run from those registers,

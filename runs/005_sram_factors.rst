@@ -35,9 +35,9 @@ fail (``make check-scripts``)::
 Evidence on S5
 --------------
 
-``scripts/sram_paths.tcl`` timed the routed S5 database (rebuilt from
-commit b8985ab, DEF md5 5fdbe2b7e8a79c83d03bb042fe6d70f5), extracted with the
-kit's rules, in modes ``func`` and ``shift`` at SS, TT and FF: once with the
+``scripts/sram_paths.tcl`` timed the routed S5 database (release 1.1 as
+rebuilt from its committed files, DEF md5 5fdbe2b7e8a79c83d03bb042fe6d70f5),
+extracted with the kit's rules, in modes ``func`` and ``shift`` at SS, TT and FF: once with the
 constraints of S5, then with the SRAM cell delays derated by 1.64 late and
 0.67 early and their setup and hold checks by 1.64. Worst slack in ps, mode
 ``func``, SS / TT / FF:
@@ -66,13 +66,15 @@ Two findings:
 
 - The read path of the reference buffer failed by 50 ps at SS. Its worst
   path runs from ``u_reference.buffer_row[1].u_low.u_macro/rd_out[86]``
-  through the row multiplexer and four repeaters (195 ps of cells and wire)
-  to ``u_reference.row2_t_s3[46]`` at x = 337.6 um, 250 um east of its SRAM
-  (x = 39.1 um): the placer had put the reference row registers among the
-  lanes that read them. The captured buffer's worst read path (-27.5 ps)
-  ends at a row register within its group, 80 um from its SRAM.
+  through the row multiplexer and four repeaters, which with their wires
+  take 205 ps at SS, to ``u_reference.row2_t_s3[46]`` at x = 337.6 um,
+  about 280 um east of its SRAM (39.1 to 55.8 um): the placer had put the
+  reference row registers among the lanes that read them. The captured
+  buffer's worst read path (-27.5 ps) ends at a row register within its
+  group, 81 um west of and 71 um above its SRAM.
 - The hold of the write data at FF, which now asks for 82 ps, failed by up
-  to 14.5 ps, on 1,010 SRAM input pins with less than 10 ps; these are the
+  to 14.5 ps, and 1,010 SRAM input pins had less than 10 ps (counted on the
+  router's SPEF of S5); the worst are the
   direct paths from the input registers (``ref_data_s1``, ``capt_data_s1``,
   ``u_config.staging``) to ``wd_in``.
 
@@ -97,7 +99,8 @@ its nearest register leaf should have moved its clock one buffer stage
 (about 35 ps at SS) ahead of the registers, which helps the read paths and
 the write hold together. But the free register tree has only a dozen such
 nets, spread over the strip, so an SRAM hung at the end of up to 80 um of an
-upper net: its clock arrived 230 ps late with 520 ps of slew at FF, and the
+upper net: at FF, by the tree stage's own estimate, the clock reached one
+SRAM 239 ps after the register that feeds it, with 522 ps of slew, and the
 hold of the write data failed by 231 ps. The region for the captured row
 registers (147.7 to 319.6 um) crowded the captured group: global routing
 found 25% of the die over capacity, up to 275% at (316.9, 23.9) um, and
@@ -193,7 +196,7 @@ Weaknesses
   side and at SS and TT on the early side. The hold requirement of 82 ps at
   FF is the SS value; the FF value would be about 34 ps.
 - The window store read kept only 16.7 ps of its 39.9 ps, and the wire
-  length grew 8%: the reference row registers now drive their data 250 um
+  length grew 8%: the reference row registers now drive their data about 280 um
   east with a whole cycle, through the same channels.
 - The router's extraction reads 59.1 ps of clock slew at TT on the clock pin
   of ``u_reference.buffer_row[2].u_low.u_macro``, under the 60 ps limit by

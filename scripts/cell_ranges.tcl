@@ -15,18 +15,10 @@ proc fail {message} {
     exit 1
 }
 
-set input_path $build_dir/finish/$design.odb
-if {[info exists ::env(DDC_INPUT)]} {
-    set input_path $::env(DDC_INPUT)
+if {[catch {check_layout} input_path]} {
+    fail $input_path
 }
-if {![file exists $input_path]} {
-    fail "no layout $input_path"
-}
-set report_path $build_dir/sram_factors/cell_ranges.txt
-if {[info exists ::env(DDC_REPORT)]} {
-    set report_path $::env(DDC_REPORT)
-}
-file mkdir [file dirname $report_path]
+set report_path [check_report $build_dir/sram_factors/cell_ranges.txt]
 
 puts "cell_ranges: reading $input_path"
 if {[catch {read_routed_corner $input_path SS [file rootname $report_path].spef} source]} {

@@ -31,18 +31,10 @@ if {$corner ni {SS TT FF}} {
 }
 set slew_limit_ps [limit_from_env DDC_SLEW_LIMIT 60.0]
 set port_limit_ps [limit_from_env DDC_PORT_SKEW_LIMIT ""]
-set input_path $build_dir/finish/$design.odb
-if {[info exists ::env(DDC_INPUT)]} {
-    set input_path $::env(DDC_INPUT)
+if {[catch {check_layout} input_path]} {
+    fail $input_path
 }
-if {![file exists $input_path]} {
-    fail "no layout $input_path"
-}
-set report_path $build_dir/checks/clock_skew_$corner.txt
-if {[info exists ::env(DDC_REPORT)]} {
-    set report_path $::env(DDC_REPORT)
-}
-file mkdir [file dirname $report_path]
+set report_path [check_report $build_dir/checks/clock_skew_$corner.txt]
 
 # Read the layout in mode func with the built tree
 puts "clock_skew: $corner, reading $input_path"

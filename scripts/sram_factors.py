@@ -125,11 +125,13 @@ class Liberty:
         if not self.files:
             raise FactorError(f"no {vt} {corner} Liberty in {lib_dir}")
         self.texts = {}
+        self.templates = {}
 
     def text(self, path):
         if path not in self.texts:
             with open_text(path) as handle:
                 self.texts[path] = handle.read()
+            self.templates[path] = templates(self.texts[path])
         return self.texts[path]
 
     def cell(self, name):
@@ -139,7 +141,7 @@ class Liberty:
             match = head.search(text)
             if match:
                 body = group_body(text, match.end() - 1)
-                return path, body, templates(text)
+                return path, body, self.templates[path]
         return None, None, None
 
 

@@ -37,18 +37,10 @@ if {$corner ni {SS TT FF}} {
 if {$mode ni {func shift}} {
     fail "unknown mode $mode"
 }
-set input_path $build_dir/finish/$design.odb
-if {[info exists ::env(DDC_INPUT)]} {
-    set input_path $::env(DDC_INPUT)
+if {[catch {check_layout} input_path]} {
+    fail $input_path
 }
-if {![file exists $input_path]} {
-    fail "no layout $input_path"
-}
-set report_path $build_dir/sram_paths/sram_paths_${mode}_$corner.txt
-if {[info exists ::env(DDC_REPORT)]} {
-    set report_path $::env(DDC_REPORT)
-}
-file mkdir [file dirname $report_path]
+set report_path [check_report $build_dir/sram_paths/sram_paths_${mode}_$corner.txt]
 set factors {}
 if {[info exists ::env(DDC_SRAM_FACTORS)] && $::env(DDC_SRAM_FACTORS) ne ""} {
     set factors $::env(DDC_SRAM_FACTORS)

@@ -1,6 +1,7 @@
 # Window store read-port slack
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source [file join [file dirname [file normalize [info script]]] routed_corner.tcl]
 set_thread_count 4
 
 proc fail {message} {
@@ -9,18 +10,10 @@ proc fail {message} {
 }
 
 # Pick the layout
-set path $build_dir/finish/$design.odb
-if {[info exists ::env(DDC_INPUT)]} {
-    set path $::env(DDC_INPUT)
+if {[catch {check_layout} path]} {
+    fail $path
 }
-if {![file exists $path]} {
-    fail "no file $path"
-}
-set report $build_dir/checks/store_slack.txt
-if {[info exists ::env(DDC_REPORT)]} {
-    set report $::env(DDC_REPORT)
-}
-file mkdir [file dirname $report]
+set report [check_report $build_dir/checks/store_slack.txt]
 
 # Read the design at SS in mode func with the built tree
 puts "store_slack: reading $path"

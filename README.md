@@ -87,7 +87,7 @@ that the design uses most and those on its worst paths (`make sram-factors`):
 their cell delays by 1.64 late and 0.67 early, and their setup and hold
 checks by 1.64, at every corner. Timed so, the S5 layout missed setup by
 50 ps on the read paths of the reference buffer, whose row registers had
-settled among the lanes 250 um from their SRAMs, and hold by 14.5 ps on the
+settled among the lanes about 280 um from their SRAMs, and hold by 14.5 ps on the
 write data at FF. The place stage now keeps the reference row registers in a
 region over their SRAMs, and the routed repair works to 14 ps of setup.
 Setup at sign-off is 1.4 ps thinner than S5's and hold 2.1 ps better.
