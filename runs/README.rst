@@ -57,7 +57,8 @@ release  commit    layout and sign-off
 =======  ========  ===========================================================
 1.2      b6ac948   sign-off S6 (SIGNOFF PASS) of this commit's layout; the
                    commits after it, up to the one tagged ``v1.2``, change
-                   only documents and run records
+                   documents, run records, a comment of the place stage
+                   and five check scripts (no change of results)
 1.1      b8985ab   tagged ``v1.1``; sign-off S5 (SIGNOFF PASS) of the layout
                    of commit c6eeb75, which b8985ab rebuilds byte for byte
 1.0      f25ad1d   tagged ``v1.0``; sign-off S4 (SIGNOFF OPEN) of the layout
@@ -91,6 +92,14 @@ finds 10% of the die over 115% of capacity, up to 138% at (210.9, 44.5) um
 beside the window store gap, and detailed routing needs eleven passes to
 clear its violations. The routing log of S5 was not kept, so the cause is
 not shown.
+
+After a review, commit bff6fbf moved the layout and report arguments of the
+clock skew, store read, cell range and SRAM path scripts into shared
+procedures and corrected a distance in a comment of the place stage. A
+rebuild from it on an empty build folder gives S6's routed DEF byte for byte
+(md5 9c3e6cf38dbd2484e02d9815a0a54d5f), and ``check-scripts``,
+``store-slack``, ``clock-skew``, ``sram-factors`` and ``sram-paths`` give
+S6's results on that layout.
 
 Runs 24 to 37 and S5 are described in ``004_flag_pins.rst``. S5 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean

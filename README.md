@@ -78,9 +78,13 @@ changes only an undefined cycle of `m_flag_tdata` and survives
 
 ## Release 1.2
 
-Release 1.2 builds from commit b6ac948, signed off as S6; the commits after
-it, up to the one tagged `v1.2`, change only documents and run records
-(`runs/README.rst` lists each release's commit). Against release 1.1 it
+Release 1.2 builds from commit b6ac948, signed off as S6. The commits after
+it, up to the one tagged `v1.2`, change documents and run records, one
+comment of the place stage, and five check scripts (argument handling, and
+the factor script's reading of Liberty templates);
+a rebuild from commit bff6fbf gives S6's routed DEF byte for byte, and the
+changed checks give S6's results on it (`runs/README.rst`, which lists each
+release's commit). Against release 1.1 it
 times the 16 SRAMs, whose views are typical only, by the factors that the
 kit's own cells show between TT and the other corners, measured on the cells
 that the design uses most and those on its worst paths (`make sram-factors`):
