@@ -99,7 +99,8 @@ procedures and corrected a distance in a comment of the place stage. A
 rebuild from it on an empty build folder gives S6's routed DEF byte for byte
 (md5 9c3e6cf38dbd2484e02d9815a0a54d5f), and ``check-scripts``,
 ``store-slack``, ``clock-skew``, ``sram-factors`` and ``sram-paths`` give
-S6's results on that layout.
+S6's results on that layout. CI then passed again in 762 s from a clean
+checkout of commit 0030acc with an empty build folder and an empty ``HOME``.
 
 Runs 24 to 37 and S5 are described in ``004_flag_pins.rst``. S5 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean
