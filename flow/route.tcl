@@ -24,6 +24,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing ${stage}_repaired
 run_hook globally_routed
+# Keep the database that detailed routing starts from, for probes of the
+# router's iterations (scripts/route_violations.tcl)
+write_db $build_dir/${stage}_repaired/$design.odb
 
 # Route in detail
 detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
