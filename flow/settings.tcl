@@ -105,8 +105,16 @@ set scan_length_spread 2
 set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
+# The movable cells fill 51% of the free core at global placement, and the
+# repairs, the tree and the spares take that to about 67% when routed. At a
+# target density of 0.70 the placer packed the channels of the captured group
+# and the window store's gap to 70% before those repairs. With the reference
+# row registers held in the west, more wires cross the captured macros, where
+# M6 is the only layer that runs east and west, and the detailed router took
+# 295 s on the layout of release 1.2 and stopped with 46 violations once the
+# spare cells were added. At 0.62 it took 19 s with the spares.
 set placed_utilization_max 75.0
-set place_density 0.70
+set place_density 0.62
 set place_seed 1
 set reset_register_inset 6.0
 
