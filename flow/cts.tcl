@@ -133,9 +133,8 @@ foreach row [$block getRows] {
 }
 
 
-# Hang each SRAM on the nearest register leaf
-# A leaf is a net of the free clock, behind no clock gate, that drives register
-# clock pins.
+# Clock each SRAM at the depth of the register leaves
+# A net is gated when a clock gate lies between it and the clock pin.
 proc is_gated {net} {
     set seen 0
     while {$net ne "NULL" && [incr seen] < 64} {
@@ -162,6 +161,15 @@ proc is_gated {net} {
     return 0
 }
 
+# A register leaf is a net driven by a tree buffer that clocks registers. A
+# branch is a net of the free clock that feeds the buffers of register
+# leaves. Each SRAM gets a clock buffer of its own beside its clock pin, fed
+# from the branch that passes nearest to that pin, at the depth of the register
+# leaves. Hung on a register leaf instead, as in release 1.2, an SRAM at the
+# west end of the reference group had no free leaf within 38 um, so its pin
+# sat at the end of 72 um of leaf wire with 59.1 ps of slew at TT against
+# the 60 ps limit.
+set branches [dict create]
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
@@ -176,43 +184,134 @@ foreach net [$block getNets] {
             incr registers
         }
     }
-    if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]] || [is_gated $net]} {
+    if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
         continue
     }
     set box [$driver getBBox]
     lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[is_gated $net]} {
+        continue
+    }
+    set branch [[$driver findITerm A] getNet]
+    if {$branch eq "NULL"} {
+        continue
+    }
+    foreach iterm [$branch getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend branches [$branch getName] [list $x $y]
+    }
 }
-if {[llength $leaves] == 0} {
-    error "cts: no register leaf of the free clock found"
+if {[dict size $branches] == 0} {
+    error "cts: no branch of the free clock that feeds register leaves found"
 }
-# Each SRAM clock pin loads about 25 fF, as much as 50 flip-flops, so every
-# SRAM takes a leaf of its own and that leaf's buffer is made the strongest,
-# or the leaf's slew passes the 60 ps limit at TT.
-set used_leaves {}
-set strong_buffer [odb::dbDatabase_findMaster [ord::get_db] $clock_root_buffer]
+# Put a cell on the row site nearest to a point and hold it there (FIRM), so
+# that the legalizer of this and the later stages moves the others. Left to
+# the legalizer, the buffers of the two reference SRAMs whose pins face the
+# channel inside the row registers' region went 43 and 53 um from their
+# pins, out of the region, and those pins kept 55 to 59 ps of slew at TT.
+proc place_beside {inst x y} {
+    if {![info exists ::fixed_spans]} {
+        set ::fixed_spans [dict create]
+        foreach other [$::block getInsts] {
+            if {[$other isFixed] && ![[$other getMaster] isBlock]} {
+                set box [$other getBBox]
+                dict lappend ::fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_distance ""
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set site [$row getSpacing]
+        if {[$box xMax] - [$box xMin] < $width} {
+            continue
+        }
+        set left [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $site) * $site}]
+        set left [expr {max([$box xMin], min($left, [$box xMax] - $width))}]
+        # Step off fixed cells such as taps, toward the point
+        set spans {}
+        if {[dict exists $::fixed_spans [$box yMin]]} {
+            set spans [dict get $::fixed_spans [$box yMin]]
+        }
+        set free 0
+        for {set step 0} {$step < 40 && !$free} {incr step} {
+            foreach candidate [list [expr {$left + $step * $site}] [expr {$left - $step * $site}]] {
+                if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+                    continue
+                }
+                set clear 1
+                foreach span $spans {
+                    if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    set left $candidate
+                    set free 1
+                    break
+                }
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        set distance [expr {abs($left + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $left [$box yMin] [$row getOrient]]
+            set best_distance $distance
+        }
+    }
+    lassign $best left bottom orient
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    dict lappend ::fixed_spans $bottom [list $left [expr {$left + $width}]]
+}
+
+set sram_buffer [odb::dbDatabase_findMaster [ord::get_db] [lindex $clock_buffers 0]]
+set sram_buffers {}
+set sram_index 0
 foreach {pin old_net} $sram_pins {
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance ""
-    foreach leaf $leaves {
-        if {[lsearch -exact $used_leaves [[lindex $leaf 0] getName]] >= 0} {
-            continue
-        }
-        set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [lindex $leaf 0]
-            set best_distance $distance
-        }
-    }
-    lappend used_leaves [$best getName]
-    $pin connect $best
-    foreach iterm [$best getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            [$iterm getInst] swapMaster $strong_buffer
+    dict for {name points} $branches {
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
         }
     }
-    puts [format "cts: %s hung on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    set branch [$block findNet $best]
+    set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$sram_index"]
+    set net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    place_beside $buffer $x $y
+    lappend sram_buffers $buffer
+    incr sram_index
+    puts [format "cts: %s clocked by its own buffer from %s, %.1f um from the branch" \
+        [[$pin getInst] getName] $best [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
+set farthest 0
+foreach buffer $sram_buffers {
+    set box [$buffer getBBox]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            lassign [$iterm getAvgXY] found x y
+            set farthest [expr {max($farthest, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+        }
+    }
+}
+puts [format "cts: every SRAM clock buffer within %.1f um of its pin" [expr {double($farthest) / $dbu}]]
 
 # Note the fixed cells, taps and row ends
 set taken [dict create]
@@ -275,6 +374,7 @@ foreach inst $clock_cells {
         set x0 [expr {$site_x0 + round(double($x - $width / 2 - $site_x0) / $site_width) * $site_width}]
         set x1 [expr {$x0 + $width}]
         if {[span_free $y0 $x0 $x1]} {
+            $inst setPlacementStatus PLACED
             $inst setOrient $orient
             $inst setLocation $x0 $y0
             $inst setPlacementStatus FIRM
@@ -295,7 +395,7 @@ puts [format "cts: %d clock cells on via pairs of their own, moved %.1f um on av
     $moved [expr {$moved > 0 ? $distance_sum / $moved / $dbu : 0.0}] $unmoved]
 detailed_placement
 foreach inst $clock_cells {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] eq "FIRM" && $inst ni $sram_buffers} {
         $inst setPlacementStatus PLACED
     }
 }
