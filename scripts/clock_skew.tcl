@@ -30,6 +30,15 @@ if {$corner ni {SS TT FF}} {
     fail "unknown corner $corner"
 }
 set slew_limit_ps [limit_from_env DDC_SLEW_LIMIT 60.0]
+# Every clock pin, the SRAMs' included, must stay this far under the limit
+set slew_margin_ps 5.0
+if {[info exists ::env(DDC_SLEW_MARGIN)]} {
+    set slew_margin_ps $::env(DDC_SLEW_MARGIN)
+    if {![string is double -strict $slew_margin_ps] || $slew_margin_ps < 0} {
+        fail "DDC_SLEW_MARGIN is $slew_margin_ps, not a number of ps of at least 0"
+    }
+}
+set slew_bound_ps [expr {$slew_limit_ps - $slew_margin_ps}]
 set port_limit_ps [limit_from_env DDC_PORT_SKEW_LIMIT ""]
 if {[catch {check_layout} input_path]} {
     fail $input_path
@@ -106,13 +115,17 @@ set all_pins [concat $flop_pins $sram_pins]
 set by_slew [lsort -real -decreasing -index 1 [lmap name $all_pins { list $name [dict get $slew $name] }]]
 set slew_over 0
 foreach entry $by_slew {
-    if {[lindex $entry 1] <= $slew_limit_ps} {
+    if {[lindex $entry 1] <= $slew_bound_ps} {
         break
     }
     incr slew_over
 }
-puts [format "clock_skew: %s clock pin slew max %.1f ps, %d of %d pins over %.1f ps (judged at TT)" \
-    $corner [lindex $by_slew 0 1] $slew_over [llength $all_pins] $slew_limit_ps]
+puts [format "clock_skew: %s clock pin slew max %.1f ps, %d of %d pins over %.1f ps, the %.1f ps limit less %.1f ps (judged at TT)" \
+    $corner [lindex $by_slew 0 1] $slew_over [llength $all_pins] $slew_bound_ps $slew_limit_ps $slew_margin_ps]
+if {[llength $sram_pins] > 0} {
+    set sram_slews [lsort -real -decreasing -index 1 [lmap name $sram_pins { list $name [dict get $slew $name] }]]
+    puts [format "clock_skew: %s SRAM clock pin slew max %.1f ps at %s" $corner [lindex $sram_slews 0 1] [lindex $sram_slews 0 0]]
+}
 foreach entry [lrange $by_slew 0 [expr {max(3, $slew_over) - 1}]] {
     puts [format "clock_skew: %s   slew %.1f ps at %s" $corner [lindex $entry 1] [lindex $entry 0]]
 }
@@ -239,7 +252,7 @@ if {$over > 0} {
     lappend failures [format "%d port registers more than %.1f ps from the mean clock arrival" $over $port_limit_ps]
 }
 if {$corner eq "TT" && $slew_over > 0} {
-    lappend failures [format "%d clock pins over %.1f ps of slew" $slew_over $slew_limit_ps]
+    lappend failures [format "%d clock pins over %.1f ps of slew" $slew_over $slew_bound_ps]
 }
 if {[llength $failures] > 0} {
     fail [join $failures ", "]
