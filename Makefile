@@ -15,7 +15,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(wildcard $(PNR_HOOKS))
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish views check-floorplan check-scripts \
+.PHONY: all synth floorplan place cts route eco finish views check-floorplan check-spares check-scripts \
         equiv early signoff picture feed-points ci clean FORCE
 
 all: place
@@ -69,8 +69,9 @@ $(eval $(call stage_rules,pdn,$(BUILD)/floorplan/$(DESIGN).odb,flow/bumps.tcl))
 $(eval $(call stage_rules,scan_swap,$(BUILD)/pdn/$(DESIGN).odb))
 $(eval $(call stage_rules,place,$(BUILD)/scan_swap/$(DESIGN).odb))
 $(eval $(call stage_rules,scan_stitch,$(BUILD)/place/$(DESIGN).odb))
-$(eval $(call stage_rules,detail_place,$(BUILD)/scan_stitch/$(DESIGN).odb))
-$(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb))
+$(eval $(call stage_rules,spares,$(BUILD)/scan_stitch/$(DESIGN).odb,flow/spare_units.tcl))
+$(eval $(call stage_rules,detail_place,$(BUILD)/spares/$(DESIGN).odb))
+$(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_units.tcl))
 $(eval $(call stage_rules,route,$(BUILD)/cts/$(DESIGN).odb))
 $(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call stage_rules,finish,$(BUILD)/eco/$(DESIGN).odb,flow/merge_gds.py))
@@ -90,7 +91,8 @@ VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := ss ff
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
-VIEW_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
+VIEW_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_spares.txt
+VIEW_SPARES := $(VIEW_DIR)/$(DESIGN)_spares.txt
 
 # Run flow/views.tcl for one corner and view
 define run_view
@@ -100,7 +102,14 @@ define run_view
 	@grep -h "^views: " $(VIEW_DIR)/log_$(2)_$(1).txt
 endef
 
-views: $(VIEW_MODELS) $(VIEW_SDCS)
+views: $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_SPARES)
+
+# The spare cell list, written from the finished layout
+$(VIEW_SPARES): $(BUILD)/finish/$(DESIGN).odb scripts/spare_list.tcl flow/spare_units.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR)
+	@DDC_REPORT=$(abspath $@) $(CHECK_RUN) scripts/spare_list.tcl > $(VIEW_DIR)/log_spares.txt 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/log_spares.txt; echo "views: spare list failed, see $(VIEW_DIR)/log_spares.txt"; exit 1)
+	@grep -h "^spare_list: " $(VIEW_DIR)/log_spares.txt
 
 $(VIEW_MODELS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb flow/views.tcl $(FLOW_COMMON)
 	$(call run_view,$*,model)
@@ -153,6 +162,20 @@ check-floorplan: place
 	@DDC_INPUT=$(BUILD)/floorplan/$(DESIGN).def $(CHECK_RUN) scripts/utilization.tcl | grep "^utilization: "
 	@DDC_INPUT=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl | grep "^check_floorplan: "
 
+# Spare cell groups: census, ties, open outputs, clocks and reach
+# CI runs it on the routed layout of the ECO stage, make signoff on the
+# finished one.
+SPARE_STAGE ?= finish
+
+check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks
+	@DDC_INPUT=$(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb DDC_REPORT=$(abspath $(BUILD))/checks/spares_$(SPARE_STAGE).txt \
+	    $(CHECK_RUN) scripts/check_spares.tcl > $(BUILD)/checks/spares_$(SPARE_STAGE).log 2>&1; status=$$?; \
+	    grep -h "^check_spares: " $(BUILD)/checks/spares_$(SPARE_STAGE).log; \
+	    grep -q "^check_spares: \(PASS\|FAIL\)" $(BUILD)/checks/spares_$(SPARE_STAGE).log \
+	        || { status=1; echo "check_spares: FAIL, the session stopped, see $(BUILD)/checks/spares_$(SPARE_STAGE).log"; }; \
+	    exit $$status
+
 # Show that each check fails on its bad input
 # A check passes here only when it rejects the case.
 define expect_failure
@@ -184,6 +207,12 @@ check-scripts: eco
 	$(call expect_failure,sram_factors_missing_cell,python3 scripts/sram_factors.py tests/cases/cell_ranges_small.txt --lib-dir $(BUILD)/checks/lib_without_buffers)
 	@grep -q "FAIL, cell BUFx2_ASAP7_75t_R is not in the RVT SS Liberty" $(BUILD)/checks/sram_factors_missing_cell.log \
 	    || (echo "check-scripts: sram_factors_missing_cell failed for another reason than the missing cell"; exit 1)
+	@DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_OUTPUT=$(abspath $(BUILD))/checks/spares_dropped.def \
+	    $(CHECK_RUN) tests/drop_spare_group.tcl > $(BUILD)/checks/drop_spare_group.log 2>&1 \
+	    || (tail -5 $(BUILD)/checks/drop_spare_group.log; exit 1)
+	$(call expect_failure,check_spares_dropped,DDC_INPUT=$(BUILD)/checks/spares_dropped.def DDC_REPORT=$(BUILD)/checks/spares_dropped.txt $(CHECK_RUN) scripts/check_spares.tcl)
+	@grep -q "FAIL, 55 groups, not 56" $(BUILD)/checks/check_spares_dropped.log \
+	    || (echo "check-scripts: check_spares_dropped failed for another reason than the missing group"; exit 1)
 	$(call expect_failure,sram_paths_no_sram,DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/sram_paths_no_sram.txt $(CHECK_RUN) scripts/sram_paths.tcl)
 
 # Feed points of the supply for sign-off
@@ -212,7 +241,7 @@ SIGNOFF_ARGS ?=
 signoff: finish views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew \
-	        power-ss sram-factors sram-paths || status=1; \
+	        power-ss sram-factors sram-paths check-spares || status=1; \
 	    exit $$status
 
 # Bench, mutants and coverage of the sign-off, on the RTL alone
@@ -222,6 +251,7 @@ function-checks:
 # Checks for every landing: the function checks, the flow through detailed
 # routing, its equivalence, the project checks and the early sign-off
 ci: function-checks xcheck check-scripts check-floorplan check-route early
+	@$(MAKE) --no-print-directory check-spares SPARE_STAGE=eco
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=route
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb

@@ -1,6 +1,7 @@
 # Clock tree of ddc_slice
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join [file dirname [file normalize [info script]]] spare_units.tcl]
 set stage cts
 open_stage detail_place {ss ff}
 
@@ -312,6 +313,37 @@ foreach buffer $sram_buffers {
     }
 }
 puts [format "cts: every SRAM clock buffer within %.1f um of its pin" [expr {double($farthest) / $dbu}]]
+
+# Clock each spare flip-flop from the nearest register leaf
+# A spare flop then needs no clock edit when a change puts it to use. Its
+# data and scan inputs are tied, so it launches nothing. The leaf may be
+# gated: most of the logic lies behind the lanes' gates, and a flop added to
+# a lane's pipeline should be gated as the lane's own registers are. On the
+# free leaves alone, one spare flop hung 64.9 um from its leaf's buffer.
+set spare_flops 0
+set spare_reach_max 0
+foreach inst [$block getInsts] {
+    if {[spare_of $inst] eq "" || ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance ""
+    foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $leaf 0]
+            set best_distance $distance
+        }
+    }
+    [$inst findITerm CLK] connect $best
+    set spare_reach_max [expr {max($spare_reach_max, $best_distance)}]
+    incr spare_flops
+}
+puts [format "cts: %d spare flip-flops on their nearest register leaf, the farthest %.1f um from its buffer" \
+    $spare_flops [expr {double($spare_reach_max) / $dbu}]]
 
 # Note the fixed cells, taps and row ends
 set taken [dict create]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set stage detail_place
-open_stage scan_stitch ss
+open_stage spares ss
 
 # Legalize
 detailed_placement

@@ -118,6 +118,45 @@ set place_density 0.62
 set place_seed 1
 set reset_register_inset 6.0
 
+# Spare cells
+# Groups of spare cells let a late logic change be made in metal only. Each
+# group holds the mix below (cell, count), the gates' inputs and the flops'
+# data, scan and scan-enable inputs tied low by tie cells of at most
+# spare_tie_fanout inputs each, and the outputs open. The groups go where the
+# registers of the units in spare_units lie after global placement, as a
+# cover of spare_group_count points; every such register must then lie within
+# spare_reach um of a group. The specification (Spare cells) derives the
+# figures from the placement of release 1.2.
+set spare_mix {
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    INVx2_ASAP7_75t_R 2
+    AOI22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
+    XNOR2x2_ASAP7_75t_R 1
+    BUFx6f_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12
+set spare_group_count 56
+set spare_reach 25.0
+# unit name, then the patterns of its register instances
+set spare_units {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    lappend spare_units \
+        "lane$lane compare and flags" [list "lane_slice?$lane?.u_compare.magnitude*" "lane_slice?$lane?.u_compare.flag*" \
+            "lane_slice?$lane?.u_compare.lane_data_s11*"] \
+        "lane$lane classifier" [list "lane_slice?$lane?.u_filter.mag2_s8*" "lane_slice?$lane?.u_filter.det_s8*" \
+            "lane_slice?$lane?.u_filter.corner_parity_s8*" "lane_slice?$lane?.u_filter.class_s9*"] \
+        "lane$lane rounding" [list "lane_slice?$lane?.u_align.v_*_s7*" "lane_slice?$lane?.u_compare.diff_*_s8*"]
+}
+lappend spare_units \
+    "configuration and status" {u_config.*} \
+    "frame control" {u_frame.*} \
+    "reset fan-out" {u_reset.*}
+
 # Detailed placement and repair
 set port_buffer BUFx4_ASAP7_75t_L
 set place_setup_margin 15
