@@ -182,8 +182,13 @@ set route_iterations 64
 set route_setup_margin 5
 
 # ECO
+# Sign-off reads hold up to 7.6 ps tighter than the router's extraction on
+# paths from the store's gated tree into a lane's, so the ECO repairs hold
+# to 20 ps. Scan inputs that it leaves under 10 ps get buffers of their own.
 set eco_setup_margin 14
-set eco_hold_margin 17
+set eco_hold_margin 20
+set hold_mend_cell BUFx2_ASAP7_75t_R
+set hold_mend_floor 10
 
 # Finish
 set fill_cells {}

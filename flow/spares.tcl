@@ -1,15 +1,15 @@
 # Spare cell groups of ddc_slice
 #
 # Adds the groups of spare cells after global placement and scan stitching,
-# where the registers of the units in spare_units lie. The places are found
-# by query: every such register is a candidate, the first group goes to the
-# register nearest their centroid, and each next one to the register farthest
-# from every group so far, until spare_group_count groups stand. Each group's
-# cells are laid side by side on the rows around its place, and detailed
-# placement legalizes them in the next stage. Gates and tie cells are kept
-# from the optimizer; the spare flip-flops are left free, because the tree
-# builder stops on a flop that may not be touched, and they join the nearest
-# register leaf in the tree stage.
+# where the registers of the units in spare_units lie once legalized. The
+# places are found by query: every such register is a candidate, the first
+# group goes to the register nearest their centroid, and each next one to the
+# register farthest from every group so far, until spare_group_count groups
+# stand. Each group's cells are laid side by side on the nearest row that
+# holds them, and detailed placement legalizes them in the next stage. Gates
+# and tie cells are kept from the optimizer; the spare flip-flops are left
+# free, because the tree builder stops on a flop that may not be touched, and
+# they join the nearest register leaf in the tree stage.
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join [file dirname [file normalize [info script]]] spare_units.tcl]
@@ -18,6 +18,12 @@ open_stage scan_stitch ss
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Legalize first
+# Global placement leaves some registers over the macros, where no group can
+# stand. Found on those places, one group of the reference rows' frame
+# control went 85 um from its register, under the macro.
+detailed_placement
 
 # Find the registers of the listed units
 set points {}
@@ -71,7 +77,7 @@ while {[llength $places] < $spare_group_count} {
         expr {min($distance, abs([lindex $point 0] - [lindex $place 0]) + abs([lindex $point 1] - [lindex $place 1]))}
     }]
 }
-puts [format "spares: %d places, every listed register within %.1f um of one at global placement" \
+puts [format "spares: %d places, every listed register within %.1f um of one" \
     [llength $places] [expr {double([tcl::mathfunc::max {*}$nearest]) / $dbu}]]
 
 # The rows, to put each group's cells on
@@ -83,15 +89,16 @@ foreach row [$block getRows] {
 set site_width [[lindex [$block getRows] 0] getSpacing]
 set core_x0 [[$block getCoreArea] xMin]
 
-proc row_at {x y} {
+proc row_at {x y width} {
     set best ""
     set best_distance ""
     foreach row $::rows {
         lassign $row y0 y1 x0 x1 orient
-        if {$x < $x0 || $x > $x1} {
+        if {$x1 - $x0 < $width} {
             continue
         }
-        set distance [expr {abs(($y0 + $y1) / 2 - $y)}]
+        set near_x [expr {max($x0 + $width / 2, min($x, $x1 - $width / 2))}]
+        set distance [expr {abs($near_x - $x) + abs(($y0 + $y1) / 2 - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $row
             set best_distance $distance
@@ -150,9 +157,9 @@ foreach place $places {
     foreach inst $cells {
         incr width [[$inst getMaster] getWidth]
     }
-    set row [row_at $x $y]
+    set row [row_at $x $y $width]
     if {$row eq ""} {
-        error "spares: no row under [expr {double($x) / $dbu}], [expr {double($y) / $dbu}]"
+        error "spares: no row for a group near [expr {double($x) / $dbu}], [expr {double($y) / $dbu}]"
     }
     lassign $row y0 y1 x0 x1 orient
     set left [expr {$core_x0 + round(double($x - $width / 2 - $core_x0) / $site_width) * $site_width}]
