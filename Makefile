@@ -15,7 +15,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(wildcard $(PNR_HOOKS))
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish views check-floorplan check-spares check-scripts \
+.PHONY: all synth floorplan place cts route eco finish views check-floorplan check-spares eco-example check-scripts \
         equiv early signoff picture feed-points ci clean FORCE
 
 all: place
@@ -176,6 +176,24 @@ check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
 	        || { status=1; echo "check_spares: FAIL, the session stopped, see $(BUILD)/checks/spares_$(SPARE_STAGE).log"; }; \
 	    exit $$status
 
+# Example of a change in metal only on the finished layout
+# Copies the finished layout as the released one into build/ddc_slice_release,
+# moves one spare input to another tie of its group and routes the touched
+# nets again into build/ddc_slice_eco. signoff/ddc_slice_eco.toml then
+# judges it against the release (its [frozen] table keeps the base layers).
+ECO_RELEASE := build/ddc_slice_release
+ECO_BUILD := build/ddc_slice_eco
+
+eco-example: $(BUILD)/finish/$(DESIGN).odb
+	@rm -rf $(ECO_RELEASE) $(ECO_BUILD)
+	@mkdir -p $(ECO_RELEASE) $(ECO_BUILD)/finish $(ECO_BUILD)/synth
+	@cp $(BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).odb $(ECO_RELEASE)/
+	@cp $(NETLIST) $(ECO_BUILD)/synth/
+	@cp $(BUILD)/finish/$(DESIGN).gds $(ECO_BUILD)/finish/
+	@DDC_INPUT=$(BUILD)/finish/$(DESIGN).odb DDC_OUTPUT=$(abspath $(ECO_BUILD))/finish/$(DESIGN).def $(CHECK_RUN) scripts/eco_retie.tcl \
+	    > $(ECO_BUILD)/eco_retie.log 2>&1; status=$$?; grep -h "^eco_retie: " $(ECO_BUILD)/eco_retie.log; exit $$status
+	@echo "eco-example: judge it with: signoff run signoff/ddc_slice_eco.toml --only frozen --out build/signoff_eco"
+
 # Show that each check fails on its bad input
 # A check passes here only when it rejects the case.
 define expect_failure
@@ -219,10 +237,12 @@ check-scripts: eco
 feed-points: floorplan
 	@tclsh scripts/feed_points.tcl $(BUILD)/floorplan/figures.tcl
 
-# Picture of the placed design
-picture: finish
+# Picture of the placed design, with the spare groups framed
+# The frames need KLayout's Python module, which PYTHON_EXE names.
+picture: finish $(VIEW_SPARES)
 	@QT_QPA_PLATFORM=offscreen DDC_DEF=$(BUILD)/finish/$(DESIGN).def DDC_PICTURE=$(abspath $(BUILD))/finish/$(DESIGN).png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl
+	@$${PYTHON_EXE:-python3} scripts/mark_spares.py $(BUILD)/finish/$(DESIGN).png $(VIEW_SPARES) $(BUILD)/finish/$(DESIGN).def
 	@cp $(BUILD)/finish/$(DESIGN).png doc/figures/$(DESIGN)_layout.png
 
 # Sign-off

@@ -1,5 +1,6 @@
 # Layout picture
 # Run as: openroad -no_splash -exit scripts/layout_picture.tcl with DDC_DEF and DDC_PICTURE set
+# scripts/mark_spares.py then frames the spare groups on it (make picture).
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
