@@ -89,7 +89,13 @@ proc delayed_netlist {netlist delay_srams} {
             lappend lines $line
         }
     }
-    set flop_total [llength [regexp -all -inline -line {^\s*SDFH\w+\s} $netlist]]
+    # A spare flip-flop (spare_g*) has no output net, so it has none to delay
+    set flop_total 0
+    foreach {match name} [regexp -all -inline -line {^\s*SDFH\w+\s+\\?(\S+)\s*\(} $netlist] {
+        if {![string match spare_g* $name]} {
+            incr flop_total
+        }
+    }
     set sram_total [expr {$delay_srams ? [llength [regexp -all -inline -line {^\s*fakeram\w+\s} $netlist]] : 0}]
     if {$first_instance < 0 || $flop_count != $flop_total || $sram_count != $sram_total || $flop_count == 0} {
         fail "delayed $flop_count of $flop_total flop outputs and $sram_count of $sram_total SRAM outputs"

@@ -35,9 +35,20 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_propagated_clock [all_clocks]
 
 # Find the scan flops
-set flops [get_cells -filter "ref_name =~ SDFH*" *]
+# The spare flip-flops (spare_g*) are on no chain, and their scan inputs are
+# tied low, so they have no hold check; they are set aside and counted.
+# make check-spares checks their ties.
+set flops {}
+set spare_flops 0
+foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
+    if {[string match spare_g* [get_full_name $flop]]} {
+        incr spare_flops
+    } else {
+        lappend flops $flop
+    }
+}
 set si_pins [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
-puts "scan_hold: [llength $flops] scan flops, [llength $si_pins] scan inputs"
+puts "scan_hold: [llength $flops] scan flops, [llength $si_pins] scan inputs, $spare_flops spare flops set aside"
 if {[llength $flops] == 0 || [llength $si_pins] != [llength $flops]} {
     puts "scan_hold: FAIL, the scan flops or their scan inputs were not found"
     exit 1

@@ -51,8 +51,15 @@ dict for {chain names} $chains {
         dict set in_chain $name $chain
     }
 }
+# The spare flip-flops (spare_g*) are on no chain by design; they are set
+# aside and counted, and make check-spares checks that their inputs are tied.
 set flop_count 0
+set spare_count 0
 foreach {match name} [regexp -all -inline -line {^\s*SDFH\w+\s+\\?(\S+)\s*\(} $netlist] {
+    if {[string match spare_g* $name] && ![dict exists $in_chain $name]} {
+        incr spare_count
+        continue
+    }
     incr flop_count
     if {![dict exists $in_chain $name]} {
         fail "scan flop $name is in no chain"
@@ -61,7 +68,7 @@ foreach {match name} [regexp -all -inline -line {^\s*SDFH\w+\s+\\?(\S+)\s*\(} $n
 if {$flop_count != [dict size $in_chain]} {
     fail "the netlist has $flop_count scan flops and the chains list [dict size $in_chain]"
 }
-puts "scan_shift: every one of the $flop_count scan flops has one chain position"
+puts "scan_shift: every one of the $flop_count scan flops has one chain position, $spare_count spare flops set aside"
 
 # Swap the scan inputs of two flops for the bad-input test
 proc si_range {netlist name} {
