@@ -319,10 +319,17 @@ proc scan_successors {net} {
     return $found
 }
 
+# The spare flip-flops (spare_g*) are on no chain by design and are set
+# aside; make check-spares checks their ties.
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_g* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 set visited [dict create]
@@ -371,7 +378,7 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc:
 if {[llength $chain_faults] > 0} {
     fail "scan: [join [lrange $chain_faults 0 4] {; }]"
 } else {
-    pass "$scan_flops flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+    pass "$scan_flops flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $spare_flops spare flops set aside"
 }
 
 # Give the verdict
