@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_pins] / 2}] SRAM clock pins taken off the tree"
 
+# Take the spare flip-flops off the tree as well
+# The spare stage clocks them from the clock pin, so that they are timed
+# before the tree; after the tree they join the nearest register leaf.
+set spare_clock_pins 0
+foreach inst [$block getInsts] {
+    if {[spare_of $inst] ne "" && [string match SDF* [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm CLK]
+        if {[$pin getNet] ne "NULL"} {
+            $pin disconnect
+            incr spare_clock_pins
+        }
+    }
+}
+puts "cts: $spare_clock_pins spare flip-flop clock pins taken off the tree"
+
 connect_supplies
 
 # Move each clock gate to the middle of its registers

@@ -8,8 +8,9 @@
 # stand. Each group's cells are laid side by side on the nearest row that
 # holds them, and detailed placement legalizes them in the next stage. Gates
 # and tie cells are kept from the optimizer; the spare flip-flops are left
-# free, because the tree builder stops on a flop that may not be touched, and
-# they join the nearest register leaf in the tree stage.
+# free, because the tree builder stops on a flop that may not be touched.
+# They are clocked from the clock pin until the tree stage, so that every
+# register is timed before the tree, and then join the nearest register leaf.
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join [file dirname [file normalize [info script]]] spare_units.tcl]
@@ -119,6 +120,10 @@ proc master {name} {
 set group 0
 set cell_count 0
 set tie_master [master $spare_tie]
+set clock_net [[$block findBTerm clk] getNet]
+if {$clock_net eq "NULL"} {
+    error "spares: the clock pin clk has no net"
+}
 foreach place $places {
     set prefix [format "spare_g%02d" $group]
     set cells {}
@@ -134,6 +139,9 @@ foreach place $places {
                         && [$mterm getName] ne "CLK"} {
                     lappend inputs [$inst findITerm [$mterm getName]]
                 }
+            }
+            if {[string match SDF* $cell]} {
+                [$inst findITerm CLK] connect $clock_net
             }
         }
     }
