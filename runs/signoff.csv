@@ -1,15 +1,15 @@
 name,figure,value
 ddc_slice,bench_latency_cycles,12
 ddc_slice,bench_pixels_per_cycle,8
-ddc_slice,cell_area_um2,11907.1
+ddc_slice,cell_area_um2,12115.6
 ddc_slice,core_area_um2,40974.2
 ddc_slice,die_area_um2,43374.2
 ddc_slice,excepted_endpoints,0
 ddc_slice,exceptions,2
-ddc_slice,hold_slack_ns,0.013318
+ddc_slice,hold_slack_ns,0.01426
 ddc_slice,period_ns,0.6667
-ddc_slice,power_mw,136.315
-ddc_slice,setup_slack_ns,0.01845
+ddc_slice,power_mw,136.202
+ddc_slice,setup_slack_ns,0.022208
 ddc_slice,synth_cells,57443
 ddc_slice,timed_endpoints,54990
-ddc_slice,wire_length_um,822779
+ddc_slice,wire_length_um,850544
