@@ -140,7 +140,7 @@ Closure review
 --------------
 
 The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
-(C8) and S5 (C9). Each row gives the finding, the change and the run that shows it
+(C8), S5 (C9) and S6 (C10 to C12). Each row gives the finding, the change and the run that shows it
 (``runs/``).
 
 .. list-table::
@@ -232,3 +232,40 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
      - ``make sram-factors``, ``make sram-paths``; S6
        (``runs/005_sram_factors.rst``): worst SRAM path +18.2 ps of setup,
        +17.2 ps of hold
+   * - C10
+     - The layout had no spare cells, so any late logic change needed a new
+       placement and a whole new closure.
+     - 56 groups of 13 spare cells and three tie cells, 0.98% of the cell
+       area, stand where the registers of each lane's compare stage,
+       classifier and rounding, the configuration decoder, the frame control
+       and the reset fan-out lie (:doc:`specification`, Spare cells). Inputs
+       are tied, outputs open, spare flip-flops on the nearest register
+       leaf. The spare list is a committed view, and
+       ``signoff/ddc_slice_eco.toml`` judges a change in metal only against
+       the released base layers (:doc:`integration`).
+     - ``make check-spares`` (fails on a layout with one group removed,
+       ``make check-scripts``); ``rebuilt`` in S7 for the spare list
+       (``runs/006_spare_cells.rst``)
+   * - C11
+     - One SRAM clock pin read 59.1 ps of slew at TT against the 60 ps limit:
+       its register leaf ran 72 um of wire from its buffer, because no leaf
+       of the free clock lay near that pin. The sign-off's clock figure
+       counts the registers only.
+     - Each SRAM has a clock buffer of its own on the row site nearest its
+       pin, fed from the nearest branch of the free clock at the depth of
+       the register leaves. The project's clock check fails any clock pin,
+       an SRAM's included, within 5 ps of the limit; it fails the layout of
+       release 1.2.
+     - ``make clock-skew`` at TT on S7: largest clock pin slew 33.5 ps, SRAM
+       pins 23.5 ps at most
+   * - C12
+     - The detailed route of release 1.2 took 323 s in CI, against 38 s for
+       release 1.1, with no cause given.
+     - The reference row registers, held in the west since release 1.2, add
+       wires across the captured macros, where M6 is the only layer that
+       runs east and west, and the router spent ten rounds on M6 over the
+       east edge of the west captured group. Global placement now aims at a
+       density of 0.62 instead of 0.70, which leaves the channels there room:
+       the detailed route of S7 takes 31.1 s.
+     - ``scripts/route_violations.tcl``; run 41 without the region and the
+       route of S7 (``runs/006_spare_cells.rst``)

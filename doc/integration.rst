@@ -7,8 +7,8 @@ The slice is delivered as a hard macro, ``ddc_slice``, of 466.992 x 92.880 um.
 ``func`` and ``shift`` from the finished layout. The LEF and the two Liberty
 files are also kept in ``views/`` (see ``views/README.rst``). This page tells
 you what the chip top must provide around the macro and what it may assume.
-Figures come from sign-off run S6 (``runs/005_sram_factors.rst``) on the
-layout of commit b6ac948, unless a row names another source.
+Figures come from sign-off run S7 (``runs/006_spare_cells.rst``) on the
+layout of commit fdac2f8, unless a row names another source.
 
 Placement and pins
 ------------------
@@ -80,14 +80,14 @@ Clock
 
 Drive ``clk`` at the north centre, 666.7 ps in mode ``func`` and 5 ns in mode
 ``shift``. The slice's own tree gives the register clock pins these arrivals
-from the pin, with the 5% derate of the sign-off (S6):
+from the pin, with the 5% derate of the sign-off (S7):
 
 =======  ==============================  ==================================
 corner   mean arrival at port registers  spread of the port registers
 =======  ==============================  ==================================
-SS       285.7 ps                        16.0 ps from the mean
-TT       214.8 ps                        13.2 ps
-FF       175.2 ps                        13.2 ps
+SS       296.4 ps                        10.2 ps from the mean
+TT       223.1 ps                        9.5 ps
+FF       181.4 ps                        9.9 ps
 =======  ==============================  ==================================
 
 The Liberty models carry the tree as ``min_clock_tree_path`` and
@@ -117,22 +117,22 @@ hold of address, data and controls    82.0 ps at most
 
 Controls are the write enable ``we_in`` and chip enable ``ce_in``. The slack
 left against that budget, worst over all macros of a kind, mode ``func``, on
-the router's extraction of the layout of S6 (``make sram-paths``; mode
+the router's extraction of the layout of S7 (``make sram-paths``; mode
 ``shift`` leaves the same hold slack and over 4 ns of setup slack):
 
 ===================  ======  =====  ===========  =======  =======  ========
 SRAM                 corner  check  from output  address  data     controls
 ===================  ======  =====  ===========  =======  =======  ========
-``fakeram_256x128``  SS      setup  21.6 ps      19.5 ps  33.1 ps  44.4 ps
-(3 + 4 macros)       FF      hold   134.7 ps     19.0 ps  17.2 ps  24.6 ps
-``fakeram7_256x32``  SS      setup  65.3 ps      34.6 ps  18.2 ps  24.8 ps
-(3 + 4 macros)       FF      hold   128.5 ps     19.1 ps  17.3 ps  17.8 ps
-``fakeram7_64x256``  SS      setup  116.9 ps     62.4 ps  34.2 ps  117.8 ps
-(2 macros)           FF      hold   129.7 ps     34.1 ps  19.3 ps  37.9 ps
+``fakeram_256x128``  SS      setup  38.7 ps      39.8 ps  53.9 ps  59.2 ps
+(3 + 4 macros)       FF      hold   138.4 ps     24.0 ps  20.1 ps  20.6 ps
+``fakeram7_256x32``  SS      setup  50.1 ps      49.7 ps  58.1 ps  70.0 ps
+(3 + 4 macros)       FF      hold   126.5 ps     22.1 ps  20.4 ps  23.0 ps
+``fakeram7_64x256``  SS      setup  99.3 ps      85.2 ps  58.8 ps  131.6 ps
+(2 macros)           FF      hold   144.3 ps     28.3 ps  20.4 ps  26.6 ps
 ===================  ======  =====  ===========  =======  =======  ========
 
-Setup at FF and hold at SS have far more slack (at least 103.9 ps and
-104.9 ps). Where a real view misses the budget:
+Setup at FF and hold at SS have far more slack (at least 125.0 ps and
+103.5 ps). Where a real view misses the budget:
 
 - A later clock to output, or a longer setup time, takes its excess off the
   setup slack of the same column at SS: a ``fakeram_256x128`` whose clock to
@@ -193,42 +193,101 @@ VSS   x = 25.5 + 40 k, y = 24.4, 64.4        330
 
 Sign-off feeds each rail at points every 4 um along the M9 straps under each
 pad, which ``signoff/ddc_slice.power.toml`` lists. The static drop within the
-slice on this map is 1.27% (8.9 mV) on VDD and 1.69% (11.8 mV) on VSS of the
-2% limit (S6), so the top's own drop to the pads must stay within the rest. A top with
+slice on this map is 1.03% (7.2 mV) on VDD and 1.68% (11.8 mV) on VSS of the
+2% limit (S7), so the top's own drop to the pads must stay within the rest. A top with
 another bump map must check the drop again.
 
-The power of the workload is 136.3 mW at TT (S6) and 125.2 mW at SS
+The power of the workload is 136.2 mW at TT (S7) and 124.7 mW at SS
 (``make power-ss``, same activity), of which the 16 SRAMs take 67.7 mW. The SRAM figure comes from the clock energy of their
 typical-only Liberty and is an estimate. It lies above the specification's
 model of 44.5 mW, which a sign-off goal holds as the floor.
+
+Changes in metal only
+---------------------
+
+The base layers carry 56 groups of spare cells for a late change of the logic
+(specification, Spare cells). ``views/ddc_slice_spares.txt`` lists every spare
+cell of the released layout: instance, cell, the lower-left corner of its
+place in um, its orientation and its group. It is written by
+``scripts/spare_list.tcl`` from the finished database (``make views``), and the
+sign-off's ``rebuilt`` check holds it equal to a rebuild. A group holds two
+NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, an XNOR2, a
+BUFx6f and two scan flip-flops, with three tie cells (``spare_gNN_tie_I``)
+that hold every input low through the nets ``spare_gNN_low_I``. Outputs are
+open. The spare flip-flops are clocked from the nearest register leaf, which
+may be behind a lane's clock gate, and are on no scan chain. Every register
+of the compare stages, classifiers and rounding of each lane, the
+configuration decoder, the frame control and the reset fan-out lies within
+25 um of a whole group (``make check-spares``).
+
+A change in metal only is made on the released database, not by a new run
+of the flow, which would place everything again:
+
+1. Check out the release's commit and rebuild it (``make finish views``). The
+   views equal the committed ones, so the database is the released one. Copy
+   ``build/ddc_slice/finish`` to ``build/ddc_slice_release``: its DEF is the
+   start of the change.
+2. Change the RTL and synthesize it (``make synth``); copy the netlist to
+   ``build/ddc_slice_eco/synth/ddc_slice.synth.v``. No tool computes the
+   patch: compare the changed registers' fan-in cones with the old netlist
+   and map each new gate onto a spare of the same function in the nearest
+   group, and each new register onto a spare flip-flop.
+3. In a router session on the released database, take each used spare's
+   inputs off its tie net and connect them, connect its output, and leave
+   every cell where it is. Route only the touched nets: start an incremental
+   global route, destroy the wires of each net whose pins changed, end the
+   incremental route and route in detail. Then extract, time at SS and FF,
+   fill nothing new (the fill is part of the base layers) and write the DEF,
+   the GDS and the netlist into ``build/ddc_slice_eco/finish`` as the finish
+   stage does.
+4. Judge it with ``signoff run signoff/ddc_slice_eco.toml --out
+   build/signoff_eco``. That configuration shares the release's limits,
+   modes, macros and scan settings, reads the change's layout, proves its
+   final netlist equal to the new synthesized one, and its ``[frozen]`` table
+   keeps the base layers (the same cells in the same places, spares and fill
+   included), the ports, the pins, their order and the outline of
+   ``build/ddc_slice_release``. Only wiring may differ. ``make check-spares``
+   on the change's layout then reports the used spares as no longer tied,
+   which is expected; the census tells what is left.
+
+``make eco-example`` runs these steps on the finished layout for a change
+that keeps the logic: ``scripts/eco_retie.tcl`` moves input A of
+``spare_g00_NAND2x1_0`` from its tie net to another tie net of its group,
+destroys the wires of both nets and routes them again, and writes the DEF of
+the change; it copies the release into ``build/ddc_slice_release``. On the
+layout of commit c4ef5bd the ECO configuration's ``frozen`` check passed on it (5 of 5
+items: no cell added, removed, resized or moved, two nets rerouted;
+``runs/006_spare_cells.rst``). No functional change has been made this way,
+the rest of the ECO configuration has not been run, and the mapping of a
+real change onto spares (items 2 and 3) is not scripted in this project.
 
 Hand-off figures
 ----------------
 
 =================================  ===============================================
-figure                             value (S6 unless named)
+figure                             value (S7 unless named)
 =================================  ===============================================
-cells                              57,443 synthesized, 83,303 placed without taps,
-                                   fillers and decaps; the difference is the clock
-                                   tree, the hold buffers and the timing repair,
-                                   which the plan's estimate of about 80,000 held
+cells                              57,443 synthesized, 84,775 placed without taps,
+                                   fillers and decaps, 896 of them spares; the rest
+                                   of the difference is the clock tree, the hold
+                                   buffers and the timing repair
 SRAM macros                        16
 die, core                          466.992 x 92.880 um (43,374 um2), core
                                    462.672 x 88.560 um (40,974 um2)
-utilization                        61.0% at the floorplan, 67.2% placed
-Vt mix                             14.9% SLVT of the final netlist (``make vt-mix``)
-window store read                  +16.7 ps worst read-port slack at SS, routed and
+utilization                        61.0% at the floorplan, 67.7% placed
+Vt mix                             10.9% SLVT of the final netlist (``make vt-mix``)
+window store read                  +55.7 ps worst read-port slack at SS, routed and
                                    extracted by the router (``make store-slack``)
-power at TT                        136.3 mW, of which SRAMs 67.7 mW (estimate)
-power at SS                        125.2 mW with the workload's activity, of which
-                                   SRAMs 67.74 mW (estimate, typical-only views
+power at TT                        136.2 mW, of which SRAMs 67.7 mW (estimate)
+power at SS                        124.7 mW with the workload's activity, of which
+                                   SRAMs 67.77 mW (estimate, typical-only views
                                    that do not scale) (``make power-ss``)
-static drop                        1.27% on VDD, 1.69% on VSS
-clock arrival at port registers    285.7, 214.8 and 175.2 ps at SS, TT and FF
-port register spread               16.0, 13.2 and 13.2 ps at SS, TT and FF
+static drop                        1.03% on VDD, 1.68% on VSS
+clock arrival at port registers    296.4, 223.1 and 181.4 ps at SS, TT and FF
+port register spread               10.2, 9.5 and 9.9 ps at SS, TT and FF
 latency and throughput             L = 12 cycles, 8 pixels a cycle (bench)
 SRAM timing                        closed against the budget above; worst SRAM
-                                   path +18.2 ps of setup at SS and +17.2 ps of
+                                   path +38.7 ps of setup at SS and +20.1 ps of
                                    hold at FF (``make sram-paths``)
 =================================  ===============================================
 
@@ -240,9 +299,10 @@ figure                             source
 =================================  =========================================
 outline, pins, keep-outs           ``flow/settings.tcl``, ``views/ddc_slice.lef``
 port budgets                       ``signoff/ddc_slice.limits.toml``
-clock arrival and spread           S6 ``clocks``; ``make clock-skew``
-drop per rail, power               S6 ``ir`` and ``power``; ``make power-ss``
-scan chains                        ``make scan-check`` on the layout of S6
+clock arrival and spread           S7 ``clocks``; ``make clock-skew``
+drop per rail, power               S7 ``ir`` and ``power``; ``make power-ss``
+scan chains                        ``make scan-check`` on the layout of S7
+spare cells                        ``views/ddc_slice_spares.txt``; ``make check-spares``
 SRAM budget and slack              ``constraints/ddc_slice.sdc``;
                                    ``make sram-factors``, ``make sram-paths``
 =================================  =========================================

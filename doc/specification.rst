@@ -217,9 +217,17 @@ covers a beat, the slot after TLAST and the internal row. Control registers
 and the SRAM clocks are never gated.
 
 The tree enters at the north centre and runs as a balanced trunk east and west
-along the strip's centre line. The lane clock gates sit at their lanes, and
-the SRAM clock pins are hung on the register tree, so that the SRAMs are not
-clocked ahead of the flip-flops that feed them.
+along the strip's centre line. The lane clock gates sit at their lanes. The
+SRAM clock pins are taken off the tree builder, which would clock them ahead
+of the flip-flops that feed them, and each SRAM then gets a clock buffer of
+its own (``clkbuf_sram_N``, ``BUFx12_ASAP7_75t_L``) on the row site nearest its
+clock pin, fed from the branch of the free clock that passes nearest, at the
+depth of the register leaves. Release 1.2 hung each SRAM on the nearest
+register leaf instead; the two reference SRAMs whose pins face the channel at
+55.8 to 67.8 um have no free-clock leaf within 38 um, so one pin sat at the
+end of 72 um of leaf wire with 59.1 ps of slew at TT, 0.9 ps under the limit.
+With buffers of their own every SRAM clock pin is within 10 um of its
+buffer.
 
 The port registers are the first register behind each input and the last
 before each output, 585 in all. Those of the captured, reference, status,
@@ -238,7 +246,8 @@ buffer and clock gate is moved, by at most 10 um, onto a pair of VDD and VSS
 via stacks of its own (see the static drop below). ``make clock-skew``
 reports the insertion delay, the pin slew and the spread of each port group
 at SS, TT and FF. The limit on the spread is 5% of the period (33.3 ps) from
-the mean arrival of the port registers.
+the mean arrival of the port registers, and every clock pin, the SRAMs'
+included, must stay 5 ps under the 60 ps slew limit at TT.
 
 Reset
 -----
@@ -401,6 +410,20 @@ captured buffer's row registers settle within its group by themselves; a
 region for them as well crowded the captured group until global routing
 overflowed there.
 
+The row registers' outputs then cross the captured group on their way to the
+lanes. Over the captured macros, which block M1 to M4, M6 is the only layer
+that runs east and west (M5 and M7 run north and south, M8 and M9 carry
+power). In the layout of release 1.2 about 1,400 nets crossed the middle of
+the west captured group (x = 180 um), against about 1,320 without the
+region, and M6 has 1,451 tracks over the die's height, of which the supply
+straps take about 115. The detailed router needed 295 s and ten rounds of
+repair over the east edge of that group, where the wires come down into the
+store's gap. Global placement therefore aims at a density of 0.62, not 0.70:
+the movable cells fill 51% of the free core at that point and about 67% once
+routed, and at 0.70 the placer had packed the group's channels and the
+store's gap before the repairs added their cells. At 0.62 the detailed route
+takes under a minute (``runs/006_spare_cells.rst``).
+
 The register that samples ``rst_n`` is fixed on the row under its pin at
 the east edge before placement (see Reset). Left to the placer, it joined
 the control logic 320 um away, and the input path to it set the worst setup
@@ -410,6 +433,114 @@ Signals use M2 to M7 and cross the macros on M5 to M7. Captured pins lie on
 the north edge around the centre, reference and status pins on the west edge,
 flag pins on the south edge under the compare stages, and reset and scan pins
 on the east edge.
+
+Spare cells
+-----------
+
+A late change of the logic must be possible in metal only, on the released
+database, without a new placement and closure. The base layers therefore
+carry groups of spare cells, which the stage ``spares`` (``flow/spares.tcl``)
+adds after global placement and scan stitching, before detailed placement.
+The RTL and the outline stay frozen.
+
+**Mix.** Each group holds 13 cells and three tie cells, 7.72 um of row and
+2.09 um2, chosen for the small changes that a comparator slice most likely
+needs:
+
+===========================  =====  ==============================================
+cell                         count  covers
+===========================  =====  ==============================================
+``NAND2x1_ASAP7_75t_R``      2      decode terms, enables, a gated condition
+``NOR2x1_ASAP7_75t_R``       2      decode terms, a cleared condition
+``INVx2_ASAP7_75t_R``        2      a polarity, an inverted select
+``AOI22x1_ASAP7_75t_R``      1      a two-way select or a compare rule of two terms
+``OAI22x1_ASAP7_75t_R``      1      the same with the other polarity
+``XOR2x2_ASAP7_75t_R``       1      a compare bit, a parity, a conditional inversion
+``XNOR2x2_ASAP7_75t_R``      1      an equality bit of a compare or threshold rule
+``BUFx6f_ASAP7_75t_R``       1      a stronger driver, a split of a long net
+``SDFHx1_ASAP7_75t_L``       2      a pipeline stage or a status bit
+``TIELOx1_ASAP7_75t_R``      3      the tie-off of the other cells' inputs
+===========================  =====  ==============================================
+
+A compare or threshold rule of a class takes the XOR and XNOR cells with the
+AOI22 and OAI22; a decode term of the configuration decoder the NAND, NOR and
+inverters; a pipeline or status register a flip-flop; a stronger driver the
+buffer. The gates are RVT, as most of the logic, and the flip-flops are the
+design's own LVT scan flip-flop.
+
+**Tie-off, outputs and clock.** Every gate input and the D, SI and SE inputs of
+the flip-flops are tied low, at most 12 inputs to a tie cell, and every output
+is left open. The gates, the tie cells and their nets are kept from the
+optimizer (dont_touch). The flip-flops are left free, because the tree builder
+stops on a flip-flop that may not be touched; with their inputs tied they
+launch nothing. They are clocked from the clock pin until the tree stage, so
+that every register is timed before the tree, and the tree stage takes them
+off before it builds the tree and then connects each to the nearest register
+leaf, gated or free: most of the logic lies behind the lanes' clock gates,
+and a register added to a lane's pipeline should be gated as its neighbours
+are. With free leaves only, one spare flip-flop hung 64.9 um from its leaf's
+buffer; with all leaves the farthest is about 10 um away. A used flip-flop
+needs no clock edit, but it is on no scan chain.
+
+**Where.** The groups go next to the logic whose function is most likely to
+change, found by query from the units' registers after global placement,
+once the stage has legalized them (global placement leaves a few registers
+over the macros, where no group can stand):
+
+===================================  ===========================================  =========
+unit                                 registers (instance patterns)                count
+===================================  ===========================================  =========
+compare stage and flag registers,    ``lane_slice[i].u_compare.magnitude*``,      76 a lane
+each lane                            ``flag*``, ``lane_data_s11*``
+classifier, each lane                ``lane_slice[i].u_filter.mag2_s8*``,         52 a lane
+                                     ``det_s8*``, ``corner_parity_s8*``,
+                                     ``class_s9*``
+alignment rounding, each lane        ``lane_slice[i].u_align.v_*_s7*`` and        52 a lane
+                                     ``u_compare.diff_*_s8*``, the registers
+                                     on both sides of the rounding
+configuration decoder and status     ``u_config.*``                               150
+frame control                        ``u_frame.*``                                201
+reset fan-out                        ``u_reset.*``                                4
+===================================  ===========================================  =========
+
+These 1,795 registers are not grouped by lane: the placer orders the units by
+data flow (Floorplan above), so the compare stages of all lanes lie between
+the captured group and the tables, the classifiers in the east logic column,
+and the configuration decoder and frame control spread along the strip. The
+stage therefore places the groups as a cover of all these registers: the
+first group at the register nearest their centroid, and each next one at the
+register farthest from every group so far. On the placement of release 1.2
+(sign-off S6), 56 groups left every listed register within 18.5 um of a
+group (median of the units' largest distances 14.7 um); 40 groups would leave
+25.1 um and 24 groups 32.6 um. The 56 places of S6 fall by the data flow as
+follows:
+
+============================================  ===================  ======
+area (x, um)                                  registers served     groups
+============================================  ===================  ======
+context line and frame control (to 146)       frame, rounding,     11
+                                              configuration
+west captured group's channels (147 to 213)   rounding, frame      6
+window store's gap (214 to 253)               rounding, compare    8
+compare column, flag registers (254 to 331)   compare, rounding    11
+beside the class tables (332 to 402)          compare, rounding    5
+east logic column (403 to 462)                classifier,          15
+                                              configuration
+============================================  ===================  ======
+
+The largest distance of each unit on S6's placement was 13.6 to 17.9 um for
+the compare stages, 8.4 to 18.5 um for the classifiers, 10.7 to 16.0 um for
+the rounding, 17.8 um for the configuration decoder, 18.4 um for the frame
+control and 15.7 um for the reset fan-out. **The check (``make
+check-spares``) holds every listed register within 25 um of the centre of a
+group that holds every kind**, which leaves 6.5 um for legalization and for
+the registers that the repairs move.
+
+**Area and utilization.** The 56 groups take 116.8 um2, 0.98% of the cell
+area of S6 (11,907 um2), and 896 cells. The outline and the starting
+utilization (61%) are unchanged; the placed cells fill about 0.5 point more
+of the free core. The finish stage fills the rest of the rows with decap and
+filler cells as before, around the spares.
 
 Power and static drop
 ---------------------

@@ -48,6 +48,22 @@ P39    partial, run 39      slack, clocks   +15.9     0          +13.3
 40     ECO setup 14 ps      GDS             +15.2     0          +17.0     0         0
 P40    partial, run 40      slack           +18.5     0          +13.3
 S6     run 40, clean        full            +18.5     0          +13.3     0         0      11,907    57,443
+P41    route probe on S6    5 passes                                       489 left
+41     S6, no row region    route           -61.7     -19,606    -6.1      0         0
+42     spares, SRAM clock   route (stop)    -19.3     -70        -0.4                46
+       buffers, 0.70
+43     pipelines east       tree (stop)     -645.4    -110,600
+44     M6 straps 21.6 um    GDS             +14.6     0          +17.0     0         0
+45     density 0.62         GDS             +14.7     0          +17.0     0         0
+46     SRAM buffers held    GDS             +15.4     0          +17.0     0         0
+P46    all but views, 46    full            +19.9     0          +9.4      0         0      11,695
+47     groups legalized     GDS             +15.1     0          +4.7      0         0
+48     hold 20 ps, scan     ECO             +18.0     0          +12.2     0         0
+       inputs buffered
+49     scan input mend      GDS             +19.1     0          +20.1     0         0
+P49    partial, run 49      slack, clocks   +17.7     0          +13.4
+P50    clean, b07bd06       full            +17.7     0          +13.4     0         0      12,015
+S7     spare clocks, clean  full            +22.2     0          +14.3     0         0      12,116    57,443
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):
@@ -55,6 +71,8 @@ Releases and their commits (a checkout may come without tags):
 =======  ========  ===========================================================
 release  commit    layout and sign-off
 =======  ========  ===========================================================
+1.3      fdac2f8   sign-off S7 (SIGNOFF PASS) of this commit's layout; the
+                   commits after it change run records and documents
 1.2      b6ac948   sign-off S6 (SIGNOFF PASS) of this commit's layout; the
                    commits after it, up to the one tagged ``v1.2``, change
                    documents, run records, a comment of the place stage
@@ -66,6 +84,26 @@ release  commit    layout and sign-off
 =======  ========  ===========================================================
 
 Each builds from its commit with ``make signoff`` on an empty build folder.
+
+Runs 41 to 49, P50 and S7 are described in ``006_spare_cells.rst``. S7 is
+``make signoff`` with ``--record`` on an empty build folder of a clean
+checkout of commit fdac2f8, which wrote the present ``runs/signoff.csv`` and
+gave SIGNOFF PASS (29 checks) with every project check passing, the new
+``check-spares`` among them (routed DEF md5
+b32efa74e119f1a39a72ff00e9be8f68). P50, the same on commit b07bd06, passed
+the sign-off but failed four project checks on the spare flip-flops.
+Runs 41 to 49 ran the stages by hand on copies of the flow from the
+databases of an earlier stage; their slack is the flow's own at the last
+stage reached, and runs 42 and 43 stopped.
+
+The release run (``signoff run --release``) on the build of S7, at commit
+300ff94, whose changes from fdac2f8 are the ``runs/signoff.csv`` that S7
+wrote and run records, took 14.1 minutes and gave::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ddc_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+@CI@
 
 Runs 38 to 40 and S6 are described in ``005_sram_factors.rst``. S6 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean

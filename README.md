@@ -8,49 +8,52 @@ pixel whose difference exceeds the threshold of its class. It takes eight
 pixels a cycle at 1.5 GHz (12 Gpixel/s) and is hardened as one flat ASAP7
 macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
-![Routed slice of S6: reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
+![Routed slice of S7: reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the yellow frames are the 56 spare cell groups, and the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
 
-**Status: release 1.2, signed off.** The whole sign-off run S6, made by
+**Status: release 1.3, signed off.** The whole sign-off run S7, made by
 `make signoff` on an empty build folder of a clean checkout of commit
-b6ac948, gives SIGNOFF PASS at `ddc_slice`, and every project check passes.
-`signoff/pending` is empty. The SRAMs are timed by the kit's own corner
-factors (release 1.2 below). The `--release` run on the same build is
-recorded in `runs/README.rst`.
+fdac2f8, gives SIGNOFF PASS at `ddc_slice`, and every project check passes.
+`signoff/pending` is empty. Release 1.3 adds 56 groups of spare cells for
+changes in metal only, gives each SRAM a clock buffer of its own, and
+places at a lower density, which cuts the detailed route from 247 s to 31 s
+(release 1.3 below). The `--release` run on the same build is recorded in
+`runs/README.rst`.
 
 ## Targets and results
 
-Figures come from sign-off run S6 on the layout of commit b6ac948, unless
+Figures come from sign-off run S7 on the layout of commit fdac2f8, unless
 the row names another source. The project checks ran on the same build.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | met: setup +18.5 ps at SS, 5% OCV, 20 ps uncertainty | S6 |
-| hold | SS and FF, 8 ps uncertainty | met: +13.3 ps | S6 |
-| scan shift mode | 200 MHz | met, both modes in the slack check | S6 |
-| SRAM timing | typical-only views scaled as the kit's cells | cell delays x1.64 late, x0.67 early, setup and hold x1.64 at every corner; worst SRAM path +18.2 ps setup at SS, +17.2 ps hold at FF | S6, `make sram-factors`, `make sram-paths` |
-| scan input hold with scan_en free | FF | +17.0 ps on all 12,741 scan inputs | `make scan-hold` |
-| clock slew at TT | 60 ps | 52.7 ps at the registers (S6); 59.1 ps at one SRAM clock pin by the router's extraction (`make clock-skew`) | S6 |
-| port register skew | 5% of the period (33.3 ps) | 16.0 ps at SS, 13.2 at TT, 13.2 at FF | S6 |
-| clock insertion at the port registers | | 285.7 / 214.8 / 175.2 ps at SS / TT / FF | S6 |
+| clock | 1.5 GHz (666.7 ps) | met: setup +22.2 ps at SS, 5% OCV, 20 ps uncertainty | S7 |
+| hold | SS and FF, 8 ps uncertainty | met: +14.3 ps | S7 |
+| scan shift mode | 200 MHz | met, both modes in the slack check | S7 |
+| SRAM timing | typical-only views scaled as the kit's cells | cell delays x1.64 late, x0.67 early, setup and hold x1.64 at every corner; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | S7, `make sram-factors`, `make sram-paths` |
+| scan input hold with scan_en free | FF | met: +19.7 ps on all 12,741 chained scan inputs | `make scan-hold` |
+| clock slew at TT | 60 ps | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; the project check holds every pin 5 ps under the limit | S7, `make clock-skew` |
+| port register skew | 5% of the period (33.3 ps) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | `make clock-skew` |
+| clock insertion at the port registers | | 296.4 / 223.1 / 181.4 ps at SS / TT / FF | S7 |
 | throughput | 8 pixels per cycle | 8.00 | bench `workload` |
 | latency L | at most 14 cycles | 12, constant in every run | bench |
 | outline | 5:1 strip, 61% starting utilization | die 466.992 x 92.880 um (5.03:1), 61.0% | floorplan |
-| die area | at most 43,375 um2 | 43,374 um2 | S6 goal |
+| die area | at most 43,375 um2 | 43,374 um2 | S7 goal |
 | core area | | 40,974 um2 (462.672 x 88.560 um) | floorplan |
-| cells | about 80,000 planned | 57,443 synthesized, 83,303 placed without fillers: the clock tree, hold and repair buffers make the difference | S6, `make vt-mix` |
-| Vt mix | SLVT on at most 25% of cells | 14.9% of the final netlist | `make vt-mix` |
-| flag registers | one leaf cluster over their pins | every lane within 12.9 um, centres 3.5 to 15.5 um from their pins | `make check-floorplan` |
-| signal layers | M1 to M7 | M2 to M7 | S6 routing |
-| static IR drop | 2% per rail | 1.27% (8.9 mV) VDD, 1.69% (11.8 mV) VSS at an SRAM pin; SRAM views are typical only | S6 |
-| power | | 136.3 mW at TT, of which SRAMs 67.7 mW (estimate) | S6 |
-| power at SS | | 125.2 mW with the workload's activity, of which SRAMs 67.74 mW (estimate, typical-only views) | `make power-ss` |
-| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | S6 goal |
-| window store read | one cycle | +16.7 ps worst read-port slack, routed, SS | `make store-slack` |
-| DRC | no class beyond a stock block's | 0 | S6 |
-| LVS, routing, antennas | clean | pass; the kit has no antenna rules | S6 |
-| scan chains | 16, full scan | 16 chains of 796 and 797 flip-flops, all shift | `make scan-check` |
-| coverage | 90% lines and branches | 100% and 100% | S6 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S6 |
+| cells | about 80,000 planned | 57,443 synthesized, 84,775 placed without fillers, 896 of them spares | S7, `make vt-mix` |
+| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | `make check-spares` |
+| Vt mix | SLVT on at most 25% of cells | 10.9% of the final netlist | `make vt-mix` |
+| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds | `make check-floorplan` |
+| signal layers | M1 to M7 | M2 to M7 | S7 routing |
+| static IR drop | 2% per rail | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS at an SRAM pin; SRAM views are typical only | S7 |
+| power | | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | S7 |
+| power at SS | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate, typical-only views) | `make power-ss` |
+| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | S7 goal |
+| window store read | one cycle | +55.7 ps worst read-port slack, routed, SS | `make store-slack` |
+| DRC | no class beyond a stock block's | 0 | S7 |
+| LVS, routing, antennas | clean | pass; the kit has no antenna rules | S7 |
+| scan chains | 16, full scan | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | `make scan-check` |
+| coverage | 90% lines and branches | 100% and 100% | S7 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S7 |
 
 ## What is closed and what is open
 
@@ -59,10 +62,11 @@ runs, equivalence, RTL match, coverage, mutants, setup and hold in both modes
 at SS, TT and FF, clock tree, slew and port register skew, the static drop
 on both rails, DRC, LVS, routing, placement, grid, power, crossings, the SDC
 checks, the goals and the hand-off views, which the `rebuilt` check holds
-equal to the committed ones), and every project check (scan shift, scan
-input hold, four-state reset, Vt mix, window store read, clock skew, power at
-SS, SRAM corner factors and SRAM path slack, floorplan and scan targets). The RTL is frozen at commit c69ee80, and the
-outline is fixed as numbers in `flow/settings.tcl`.
+equal to the committed ones, the spare list among them), and every project
+check (scan shift, scan input hold, four-state reset, Vt mix, window store
+read, clock skew and slew, power at SS, SRAM corner factors and SRAM path
+slack, spare cells, floorplan and scan targets). The RTL is frozen at commit
+c69ee80, and the outline is fixed as numbers in `flow/settings.tcl`.
 
 Known limits: the SRAM timing and power views are typical only, so every
 figure that rests on them is an estimate, and the SS power does not scale
@@ -70,11 +74,43 @@ the SRAM share. Their timing is bounded by the kit's own corner factors, and
 `doc/integration.rst` gives the budget that real memory views must meet. One
 derate pair serves every corner, so the SRAM arcs are pessimistic at TT and
 FF on the late side (the hold requirement of 82 ps at FF is the SS value).
-The router's extraction reads one SRAM clock pin at 59.1 ps of slew at TT,
-0.9 ps under the limit (`runs/005_sram_factors.rst`). One mutant, a lost reset of the S3 slot-valid register,
-changes only an undefined cycle of `m_flag_tdata` and survives
-(`tb/README.rst`). The equivalence proof that CI runs leaves registers free
-(not paired one to one), with `scan_en` held at 0 (`runs/README.rst`).
+No functional change has yet been made in metal only: the ECO sign-off
+configuration has run only its `frozen` check, on an example change that
+keeps the logic, and the mapping of a change onto spares is not scripted.
+The spare flip-flops are on no scan chain. One mutant, a lost reset of the
+S3 slot-valid register, changes only an undefined cycle of `m_flag_tdata`
+and survives (`tb/README.rst`). The equivalence proof that CI runs leaves
+registers free (not paired one to one), with `scan_en` held at 0
+(`runs/README.rst`).
+
+## Release 1.3
+
+Release 1.3 builds from commit fdac2f8, signed off as S7; the commits after
+it change run records and documents. Against release 1.2 it:
+
+- adds 56 groups of spare cells after global placement (specification,
+  Spare cells): two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an
+  XOR2, an XNOR2, a BUFx6f and two scan flip-flops each, inputs tied low,
+  outputs open, flip-flops on the nearest register leaf, placed as a cover
+  of the registers of the compare stages, classifiers and rounding of every
+  lane, the configuration decoder, the frame control and the reset fan-out.
+  `make check-spares` checks them; `views/ddc_slice_spares.txt` lists them;
+  `signoff/ddc_slice_eco.toml` judges a change in metal only against the
+  released base layers, and `make eco-example` shows the steps
+  (`doc/integration.rst`, Changes in metal only);
+- clocks each SRAM from a buffer of its own beside its pin. One SRAM pin
+  read 59.1 ps of slew at TT; the largest SRAM clock pin slew is now
+  23.5 ps, and the clock check fails any pin within 5 ps of the limit;
+- places at a target density of 0.62 instead of 0.70. The reference row
+  registers, held in the west since release 1.2, add wires across the
+  captured macros, where only M6 runs east and west, and the detailed route
+  had grown to 247 s (323 s in CI); it now takes 31 s;
+- buffers the scan inputs that the routed repair leaves under 10 ps of hold
+  and repairs hold to 20 ps in the ECO stage.
+
+Setup at sign-off is +22.2 ps (S6 +18.5) and hold +14.3 ps (S6 +13.3);
+latency stays 12 cycles and nothing is loosened. `runs/006_spare_cells.rst`
+records the runs, the router's log and S7 beside S6.
 
 ## Release 1.2
 
@@ -132,7 +168,9 @@ against 33.3 ps), so it was not signed off. Release 1.1 replaces it.
 ```
 make synth | floorplan | place | cts | route | finish   # the layout flow, one database a stage
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
-make update-views # copy the LEF and Liberty into views/
+make update-views # copy the LEF, Liberty and spare list into views/
+make check-spares # spare cell census, ties, clocks and reach
+make eco-example  # an example change in metal only, for signoff/ddc_slice_eco.toml
 make signoff      # views, the whole sign-off, then every project check
 make sram-factors # the SRAM corner factors from the kit's cells, against the constraints
 make sram-paths   # SRAM path slack by kind and pin group, both modes, SS, TT and FF
@@ -141,7 +179,7 @@ make ci           # the test command that CI runs
 
 `make ci` runs the sign-off's lock, design, bench, mutant and coverage
 checks, the four-state reset check, the project's check scripts on their bad
-inputs, the floorplan and scan check (flag register span per lane included), the flow through detailed routing, the
+inputs, the floorplan and scan check (flag register span per lane included), the flow through detailed routing, the spare cell check, the
 early sign-off on the placed design and the equivalence proof of the routed
 netlist against the RTL.
 
