@@ -255,7 +255,7 @@ that keeps the logic: ``scripts/eco_retie.tcl`` moves input A of
 ``spare_g00_NAND2x1_0`` from its tie net to another tie net of its group,
 destroys the wires of both nets and routes them again, and writes the DEF of
 the change; it copies the release into ``build/ddc_slice_release``. On the
-layout of commit c4ef5bd the ECO configuration's ``frozen`` check passed on it (5 of 5
+layout of S7 (commit fdac2f8) the ECO configuration's ``frozen`` check passed on it (5 of 5
 items: no cell added, removed, resized or moved, two nets rerouted;
 ``runs/006_spare_cells.rst``). No functional change has been made this way,
 the rest of the ECO configuration has not been run, and the mapping of a

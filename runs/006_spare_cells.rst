@@ -235,13 +235,13 @@ then 20.4 um (lane 2's compare stage) and 18.3 um (the configuration
 decoder). The layout picture (``doc/figures/ddc_slice_layout.png``, from
 S7's build) frames each group in yellow.
 
-**Change in metal only.** ``make eco-example`` on the layout of commit
-c4ef5bd (DEF md5 ae514257683eec7156cbba01dfda6145) moved
-``spare_g00_NAND2x1_0/A`` from ``spare_g00_low_0`` to ``spare_g00_low_2`` in
-5.9 s with no router violation, and ``signoff run signoff/ddc_slice_eco.toml
---only frozen`` passed on it: 5 of 5 items, ``cells_added`` 0,
-``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
-``nets_rerouted`` 2. Run on the release against itself, the check refuses
+**Change in metal only.** ``make eco-example`` on the build of S7 (commit
+fdac2f8) moved ``spare_g00_NAND2x1_0/A`` from ``spare_g00_low_0`` to
+``spare_g00_low_2`` with no router violation, and ``signoff run
+signoff/ddc_slice_eco.toml --only frozen`` passed on it in 119 s: 5 of 5
+items, ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0, ``nets_rerouted`` 2. It gave the same on the layout of
+commit c4ef5bd. Run on the release against itself, the check refuses
 (``frozen.start is the final layout itself``). The other checks of the ECO
 configuration were not run.
 

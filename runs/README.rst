@@ -103,7 +103,12 @@ wrote and run records, took 14.1 minutes and gave::
     PASS  record       16 of 16 items passed
     SIGNOFF PASS ddc_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
-@CI@
+CI (``.ci/run``, which calls ``make ci``) took 457 s (7.6 minutes) from a
+clean checkout of commit 7500915 with an empty build folder and an empty
+``HOME``, and passed, ``check-spares`` on the ECO stage and the dropped-group
+case of ``check-scripts`` among its steps. For its first two minutes the
+example ECO's ``frozen`` check ran beside it. It took 764 s for release 1.2;
+the router's stage took 51 s (323 s for release 1.2).
 
 Runs 38 to 40 and S6 are described in ``005_sram_factors.rst``. S6 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean
