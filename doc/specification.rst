@@ -509,9 +509,10 @@ the captured group and the tables, the classifiers in the east logic column,
 and the configuration decoder and frame control spread along the strip. The
 stage therefore places the groups as a cover of all these registers: the
 first group at the register nearest their centroid, and each next one at the
-register farthest from every group so far. On the placement of release 1.2
-(sign-off S6), 56 groups left every listed register within 18.5 um of a
-group (median of the units' largest distances 14.7 um); 40 groups would leave
+register farthest from every group so far. Applied by a one-off query (not
+kept in the project) to the finished placement of release 1.2 (sign-off
+S6), the same rule with 56 groups left every listed register within 18.5 um
+of a group (median of the units' largest distances 14.7 um); 40 groups would leave
 25.1 um and 24 groups 32.6 um. The 56 places of S6 fall by the data flow as
 follows:
 

@@ -95,9 +95,10 @@ from the same netlist:
 
 The flow takes the second. In S7 the detailed route takes 31.1 s (9
 passes, 0 violations: 9,406, 3,853, 2,544, 965, 668, 43, 1, 1, 0) and the
-route stage 54 s, against 246.8 s and 315.6 s in S6; global routing puts
-6,418 edges over capacity by 6,597 tracks, 2,275 tracks over 115% (S6:
-5,026), up to 134%. CI's figure is below.
+route stage 54 s, against 246.8 s and 315.6 s in S6. Global routing puts
+6,307 edges over capacity by 6,507 tracks, 2,275 tracks over 115% (S6:
+5,026), up to 134%, and 6,418 edges by 6,597 tracks after the setup repair.
+CI's figure is in ``runs/README.rst``.
 Run 43, which held the lanes' reference pipelines (``u_filter.ref_*``) east
 of the store so that the rows would cross once, was dropped: its placement
 missed setup by 645 ps and the tree stage stopped in detailed placement
