@@ -4,8 +4,9 @@
 # and checks the spare groups against the flow's settings, which the
 # specification (Spare cells) states:
 #   - spare_group_count groups, each with every kind of the mix in its count;
-#   - every input of a spare gate or flop tied to a spare tie cell, every
-#     tie cell driving spare inputs only, every spare output open;
+#   - every input of a free spare gate or flop tied to a spare tie cell,
+#     every tie cell driving spare inputs only, every free spare output open;
+#   - every input of a used spare driven, and its output loaded;
 #   - every spare flip-flop clocked from a buffer that also clocks the
 #     design's registers, that is from a register leaf of the tree;
 #   - every register of the units in spare_units within spare_reach um of the
@@ -15,6 +16,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow spare_units.tcl]
 source [file join [file dirname [file normalize [info script]]] routed_corner.tcl]
+source [file join [file dirname [file normalize [info script]]] spare_use.tcl]
 
 proc fail {message} {
     puts "check_spares: FAIL, $message"
@@ -78,15 +80,47 @@ puts "check_spares: [llength $groups] groups, [llength $whole] whole, [dict size
 puts "check_spares: by kind: [join [lmap kind [dict keys $wanted] { format "%s %d" $kind [expr {[dict exists $kinds_total $kind] ? [dict get $kinds_total $kind] : 0}] }] {, }]"
 
 # Ties, open outputs and clocks
+# A used spare is part of the logic, so its inputs must be driven and its
+# output loaded.
 set tied 0
 set open 0
 set clocked 0
+set used {}
 set bad_connections {}
 foreach group $groups {
     foreach inst [dict get $members $group] {
         set kind [lindex [spare_of $inst] 1]
         if {![$inst isPlaced]} {
             lappend bad_connections "[$inst getName] is not placed"
+        }
+        if {[spare_use $inst] eq "used"} {
+            lappend used [$inst getName]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[$mterm getName]"
+                set drivers 0
+                set loads 0
+                if {$net ne "NULL"} {
+                    set drivers [llength [$net getBTerms]]
+                    foreach other [$net getITerms] {
+                        if {$other eq $iterm} {
+                            continue
+                        } elseif {[$other getIoType] eq "OUTPUT"} {
+                            incr drivers
+                        } else {
+                            incr loads
+                        }
+                    }
+                }
+                if {[$iterm getIoType] eq "OUTPUT" ? $loads == 0 : $drivers == 0} {
+                    lappend bad_connections "$pin of a used spare is open"
+                }
+            }
+            continue
         }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -154,6 +188,7 @@ foreach group $groups {
     }
 }
 puts "check_spares: $tied inputs tied, $open outputs open, $clocked flip-flops on register leaves"
+puts "check_spares: [llength $used] spares used[expr {[llength $used] ? ": [join [lsort $used]]" : ""}]"
 if {[llength $bad_connections] > 0} {
     lappend failures "[llength $bad_connections] connections wrong, first: [lindex $bad_connections 0]"
 }

@@ -49,7 +49,7 @@ def main(picture, spare_list, def_path):
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            name, cell, x, y, orient, group = line.split()
+            name, cell, x, y, orient, group = line.split()[:6]
             box = groups.setdefault(group, [float(x), float(y), float(x), float(y)])
             box[0] = min(box[0], float(x))
             box[1] = min(box[1], float(y))
