@@ -15,7 +15,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(wildcard $(PNR_HOOKS))
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish views check-floorplan check-spares eco-example check-scripts \
+.PHONY: all synth floorplan place cts route repair finish views check-floorplan check-spares check-scripts \
         equiv early signoff picture feed-points ci clean FORCE
 
 all: place
@@ -41,8 +41,12 @@ define run_stage
 endef
 
 # Synthesis
+# A sub-make with ECO_CHECKS set runs the checks and views on the layout of a
+# change in metal only (BUILD names its folder), so it defines no rule that
+# builds a stage.
 synth: $(NETLIST)
 
+ifndef ECO_CHECKS
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
@@ -75,12 +79,13 @@ $(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_uni
 $(eval $(call stage_rules,route,$(BUILD)/cts/$(DESIGN).odb))
 $(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call stage_rules,finish,$(BUILD)/eco/$(DESIGN).odb,flow/merge_gds.py))
+endif
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/detail_place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
-eco: $(BUILD)/eco/$(DESIGN).odb
+repair: $(BUILD)/eco/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 # Hand-off views, one session a corner
@@ -105,7 +110,7 @@ endef
 views: $(VIEW_MODELS) $(VIEW_SDCS) $(VIEW_SPARES)
 
 # The spare cell list, written from the finished layout
-$(VIEW_SPARES): $(BUILD)/finish/$(DESIGN).odb scripts/spare_list.tcl flow/spare_units.tcl $(FLOW_COMMON)
+$(VIEW_SPARES): $(BUILD)/finish/$(DESIGN).odb scripts/spare_list.tcl scripts/spare_use.tcl flow/spare_units.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR)
 	@DDC_REPORT=$(abspath $@) $(CHECK_RUN) scripts/spare_list.tcl > $(VIEW_DIR)/log_spares.txt 2>&1 \
 	    || (tail -20 $(VIEW_DIR)/log_spares.txt; echo "views: spare list failed, see $(VIEW_DIR)/log_spares.txt"; exit 1)
@@ -176,23 +181,99 @@ check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
 	        || { status=1; echo "check_spares: FAIL, the session stopped, see $(BUILD)/checks/spares_$(SPARE_STAGE).log"; }; \
 	    exit $$status
 
-# Example of a change in metal only on the finished layout
-# Copies the finished layout as the released one into build/ddc_slice_release,
-# moves one spare input to another tie of its group and routes the touched
-# nets again into build/ddc_slice_eco. signoff/ddc_slice_eco.toml then
-# judges it against the release (its [frozen] table keeps the base layers).
-ECO_RELEASE := build/ddc_slice_release
-ECO_BUILD := build/ddc_slice_eco
+# Change in metal only of release 1.4
+# The sources of the release stay as they are. eco-source applies the
+# change's patch to a copy of the RTL, model, bench and cases, synthesis
+# builds the copy's netlist, and the ECO stage rewires spare cells of the
+# finished layout of the release from the connection table.
+# signoff/ddc_slice_eco.toml judges the result against that layout.
+ECO := class_order
+ECO_DIR := build/$(DESIGN)_eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/$(ECO).patch
+ECO_CONNECTIONS := eco/$(ECO)_connections.txt
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).synth.v
+ECO_ODB := $(ECO_DIR)/finish/$(DESIGN).odb
+ECO_SOURCES := $(RTL) $(sort $(shell find tb model tests/cases -type f)) design.json
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_VIEWS := $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_spares.txt $(DESIGN)_gds_layers.txt
 
-eco-example: $(BUILD)/finish/$(DESIGN).odb
-	@rm -rf $(ECO_RELEASE) $(ECO_BUILD)
-	@mkdir -p $(ECO_RELEASE) $(ECO_BUILD)/finish $(ECO_BUILD)/synth
-	@cp $(BUILD)/finish/$(DESIGN).def $(BUILD)/finish/$(DESIGN).odb $(ECO_RELEASE)/
-	@cp $(NETLIST) $(ECO_BUILD)/synth/
-	@cp $(BUILD)/finish/$(DESIGN).gds $(ECO_BUILD)/finish/
-	@DDC_INPUT=$(BUILD)/finish/$(DESIGN).odb DDC_OUTPUT=$(abspath $(ECO_BUILD))/finish/$(DESIGN).def $(CHECK_RUN) scripts/eco_retie.tcl \
-	    > $(ECO_BUILD)/eco_retie.log 2>&1; status=$$?; grep -h "^eco_retie: " $(ECO_BUILD)/eco_retie.log; exit $$status
-	@echo "eco-example: judge it with: signoff run signoff/ddc_slice_eco.toml --only frozen --out build/signoff_eco"
+.PHONY: eco-source eco-synth eco eco-views eco-checks eco-update-views class-paths eco-ci check-eco-scripts eco-cones
+
+ifndef ECO_CHECKS
+$(ECO_DIR)/src.sha: $(ECO_SOURCES) $(ECO_PATCH) scripts/relocate_design.py FORCE
+	$(stamp)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb model design.json $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
+	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@python3 scripts/relocate_design.py $(ECO_SRC) $@
+
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+$(ECO_DIR)/synth/inputs.sha: $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
+	@echo "synthesis: $(words $(ECO_RTL)) RTL files of the change"
+	@/usr/bin/time -f "%e s, peak %M kB" -o $(ECO_DIR)/synth/time.txt \
+	    $(SYNTH_RUN) $(ECO_DIR)/synth $(SDC) $(ECO_RTL) > $(ECO_DIR)/synth/log.txt 2>&1 \
+	    || (tail -30 $(ECO_DIR)/synth/log.txt; exit 1)
+	@grep -h "^synthesis: \|FLOW-040" $(ECO_DIR)/synth/log.txt
+	@echo "synthesis: took $$(tail -1 $(ECO_DIR)/synth/time.txt)"
+
+$(ECO_DIR)/finish/inputs.sha: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/metal_eco.tcl \
+        $(ECO_CONNECTIONS) $(FLOW_COMMON) flow/spare_units.tcl flow/merge_gds.py FORCE
+	$(stamp)
+
+# The scan chains are those of the release, and the checks read them here.
+$(ECO_ODB): $(ECO_DIR)/finish/inputs.sha
+	@mkdir -p $(ECO_DIR)/scan_stitch
+	@cp $(BUILD)/scan_stitch/chains.txt $(ECO_DIR)/scan_stitch/
+	@echo "flow: running the change $(ECO) in metal only"
+	@DDC_BUILD=$(abspath $(ECO_DIR)) DDC_BASE=$(BUILD)/finish/$(DESIGN).odb DDC_CONNECTIONS=$(ECO_CONNECTIONS) \
+	    DDC_FLOW_HOOKS=$(PNR_HOOKS) /usr/bin/time -f "%e s, peak %M kB" -o $(ECO_DIR)/finish/time.txt \
+	    $(PNR_RUN) flow/metal_eco.tcl > $(ECO_DIR)/finish/log.txt 2>&1 \
+	    || (tail -30 $(ECO_DIR)/finish/log.txt; echo "flow: the change failed, see $(ECO_DIR)/finish/log.txt"; exit 1)
+	@grep -h "^flow: \|^metal_eco: " $(ECO_DIR)/finish/log.txt
+	@echo "flow: the change took $$(tail -1 $(ECO_DIR)/finish/time.txt)"
+
+# The list of GDS layers that differ from the release's
+$(ECO_DIR)/views/$(DESIGN)_gds_layers.txt: $(ECO_ODB) $(BUILD)/finish/$(DESIGN).odb scripts/gds_layers.py
+	@mkdir -p $(@D)
+	@$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/finish/$(DESIGN).gds $(ECO_DIR)/finish/$(DESIGN).gds $@
+endif
+
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_NETLIST)
+eco: $(ECO_ODB) $(ECO_NETLIST)
+
+# Hand-off views and project checks of the change, on its own folder
+eco-views: eco $(ECO_DIR)/views/$(DESIGN)_gds_layers.txt
+	@$(MAKE) --no-print-directory ECO_CHECKS=1 BUILD=$(ECO_DIR) views
+
+eco-checks: eco
+	@$(MAKE) --no-print-directory -k ECO_CHECKS=1 BUILD=$(ECO_DIR) scan-check scan-hold vt-mix store-slack \
+	    clock-skew sram-paths check-spares class-paths
+
+eco-update-views: eco-views
+	@mkdir -p views/eco
+	@for file in $(ECO_VIEWS); do cp $(ECO_DIR)/views/$$file views/eco/$$file; echo "views: updated views/eco/$$file"; done
+
+# Slack of every lane's class registers at SS and FF
+class-paths: $(BUILD)/finish/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks
+	@status=0; for corner in SS FF; do \
+	    log=$(BUILD)/checks/class_paths_$$corner.log; \
+	    DDC_CORNER=$$corner $(CHECK_RUN) scripts/class_paths.tcl > $$log 2>&1 || status=1; \
+	    grep -h "^class_paths: " $$log; \
+	    grep -q "^class_paths: $$corner \(PASS\|FAIL\)" $$log || { status=1; echo "class_paths: $$corner FAIL, the session stopped, see $$log"; }; \
+	done; exit $$status
 
 # Show that each check fails on its bad input
 # A check passes here only when it rejects the case.
@@ -204,7 +285,7 @@ define expect_failure
 	fi
 endef
 
-check-scripts: eco
+check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	@mkdir -p $(BUILD)/checks
 	$(call expect_failure,vt_mix,tclsh scripts/vt_mix.tcl tests/cases/slvt_heavy.v)
 	$(call expect_failure,utilization,DDC_INPUT=tests/cases/sparse_floorplan.def $(CHECK_RUN) scripts/utilization.tcl)
@@ -233,6 +314,42 @@ check-scripts: eco
 	    || (echo "check-scripts: check_spares_dropped failed for another reason than the missing group"; exit 1)
 	$(call expect_failure,sram_paths_no_sram,DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/sram_paths_no_sram.txt $(CHECK_RUN) scripts/sram_paths.tcl)
 
+# Show that the checks of a change in metal only fail on their bad inputs
+ECO_CONE_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+                 $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(sram).lib)
+ECO_CLASS_BITS := $(foreach lane,0 1 2 3 4 5 6 7,lane_slice[$(lane)].u_filter.class_s9[1])
+
+check-eco-scripts: eco
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,class_paths_margin,DDC_SDC=tests/cases/class_paths_margin.sdc DDC_REPORT=$(abspath $(BUILD))/checks/class_paths_margin.txt $(CHECK_RUN) scripts/class_paths.tcl)
+	@DDC_INPUT=$(ECO_ODB) DDC_OUTPUT=$(abspath $(BUILD))/checks/spare_opened.def \
+	    $(CHECK_RUN) tests/open_used_spare.tcl > $(BUILD)/checks/open_used_spare.log 2>&1 \
+	    || (tail -5 $(BUILD)/checks/open_used_spare.log; exit 1)
+	$(call expect_failure,check_spares_opened,DDC_INPUT=$(BUILD)/checks/spare_opened.def DDC_REPORT=$(BUILD)/checks/spare_opened.txt $(CHECK_RUN) scripts/check_spares.tcl)
+	@grep -q "FAIL, 1 connections wrong, first: spare_g34_NAND2x1_0/Y of a used spare is open" $(BUILD)/checks/check_spares_opened.log \
+	    || (echo "check-eco-scripts: check_spares_opened failed for another reason than the open spare"; exit 1)
+	@$${PYTHON_EXE:-python3} tests/gds_layer_case.py $(BUILD)/checks/layers_base.gds $(BUILD)/checks/layers_changed.gds > /dev/null
+	$(call expect_failure,gds_layers_base,$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/checks/layers_base.gds $(BUILD)/checks/layers_changed.gds $(BUILD)/checks/layers_case.txt)
+	$(call expect_failure,eco_cones_released,python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_CONE_LIBS)) $(addprefix --same ,$(ECO_CLASS_BITS)))
+	@grep -q "FAIL, lane_slice.0..u_filter.class_s9.1.: next state changed" $(BUILD)/checks/eco_cones_released.log \
+	    || (echo "check-eco-scripts: eco_cones_released failed for another reason than the changed next state"; exit 1)
+
+# Cone comparison of the class registers and the arrivals of their nets, the
+# findings behind the connection table
+ECO_CONES_DIR := $(ECO_DIR)/cones
+
+eco-cones: $(BUILD)/finish/$(DESIGN).odb $(ECO_NETLIST)
+	@mkdir -p $(ECO_CONES_DIR)
+	@python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_CONE_LIBS)) \
+	    $(foreach lane,0 1 2 3 4 5 6 7,--register lane_slice[$(lane)].u_filter.class_s9[1] --same lane_slice[$(lane)].u_filter.class_s9[0]) \
+	    --nets $(ECO_CONES_DIR)/nets.txt > $(ECO_CONES_DIR)/first.log
+	@DDC_NETS=$(ECO_CONES_DIR)/nets.txt DDC_REPORT=$(abspath $(ECO_CONES_DIR))/arrivals.txt $(CHECK_RUN) scripts/net_arrivals.tcl \
+	    > $(ECO_CONES_DIR)/arrivals.log 2>&1 || (tail -5 $(ECO_CONES_DIR)/arrivals.log; exit 1)
+	@python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_CONE_LIBS)) \
+	    $(foreach lane,0 1 2 3 4 5 6 7,--register lane_slice[$(lane)].u_filter.class_s9[1] --same lane_slice[$(lane)].u_filter.class_s9[0]) \
+	    --arrivals $(ECO_CONES_DIR)/arrivals.txt --forms 5 | tee $(ECO_CONES_DIR)/forms.txt | grep -v "form "
+	@echo "eco-cones: forms in $(ECO_CONES_DIR)/forms.txt"
+
 # Feed points of the supply for sign-off
 feed-points: floorplan
 	@tclsh scripts/feed_points.tcl $(BUILD)/floorplan/figures.tcl
@@ -251,17 +368,20 @@ early: place
 
 # Gate the routed design: router violations, open nets, macros, supplies
 # and slack that signoff/pending does not list
-check-route: eco
+check-route: $(BUILD)/eco/$(DESIGN).odb
 	@DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=$(BUILD)/eco/slack.tcl \
 	    $(CHECK_RUN) scripts/check_route.tcl | grep "^check_route: "; exit $${PIPESTATUS[0]}
 
-# Whole sign-off of the finished layout, then the project's own checks
-# Every project check runs, whatever the verdict, and the target fails if any did.
+# Whole sign-off of release 1.3 and of the change of release 1.4, each
+# followed by the project's own checks on its layout
+# Every check runs, whatever the verdicts, and the target fails if any did.
 SIGNOFF_ARGS ?=
-signoff: finish views
+signoff: finish views eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew \
 	        power-ss sram-factors sram-paths check-spares || status=1; \
+	    signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory eco-checks || status=1; \
 	    exit $$status
 
 # Bench, mutants and coverage of the sign-off, on the RTL alone
@@ -273,6 +393,13 @@ function-checks:
 ci: function-checks xcheck check-scripts check-floorplan check-route early
 	@$(MAKE) --no-print-directory check-spares SPARE_STAGE=eco
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=route
+	@$(MAKE) --no-print-directory eco-ci
+
+# The change of release 1.4 on the finished layout: its frozen base layers
+# and the equivalence of its netlist with the changed RTL, and the bench on
+# that RTL
+eco-ci: eco check-eco-scripts
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,frozen,equiv --out $(ECO_DIR)/signoff_ci
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
 

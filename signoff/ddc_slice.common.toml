@@ -1,6 +1,5 @@
 # Euphorbia-DDC slice: settings that the sign-off of the release and the
 # sign-off of a change in metal only share
-design = "design.json"
 patience = 3
 
 # functional mode, scan_en held at 0

@@ -1,5 +1,6 @@
 # Euphorbia-DDC slice: sign-off configuration
 include = ["signoff/ddc_slice.limits.toml", "signoff/ddc_slice.power.toml", "signoff/ddc_slice.common.toml"]
+design = "design.json"
 
 [vars]
 synth_dir = "build/ddc_slice/synth"
