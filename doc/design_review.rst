@@ -140,7 +140,7 @@ Closure review
 --------------
 
 The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
-(C8), S5 (C9) and S6 (C10 to C12). Each row gives the finding, the change and the run that shows it
+(C8), S5 (C9), S6 (C10 to C12) and S7 (F1 to F3). Each row gives the finding, the change and the run that shows it
 (``runs/``).
 
 .. list-table::
@@ -269,3 +269,33 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
        the detailed route of S7 takes 31.1 s.
      - ``scripts/route_violations.tcl``; run 41 without the region and the
        route of S7 (``runs/006_spare_cells.rst``)
+   * - F1
+     - The path for a change in metal only had never carried a change. The
+       example change only moved one spare input to another tie, only the
+       ``frozen`` check of the change's configuration had run, the mapping
+       of a change onto spares was not scripted, and the integration notes
+       rebuilt the base from the release's commit, which needs git history.
+     - Release 1.4 makes the class order change in metal only on the
+       finished layout of release 1.3. The change of the sources is a patch
+       that make applies to a copy, so one checkout builds both releases.
+       ``scripts/eco_cones.py`` compares the cones of the old and the new
+       netlist, the connection table is committed, and ``make eco`` rewires
+       the layout and routes only the touched nets (:doc:`integration`).
+     - S8, both configurations (``runs/007_class_order.rst``);
+       ``make check-eco-scripts``; CI (``eco-ci``)
+   * - F2
+     - The lower-left corners of the cells of spare group 30 span 25.5 x
+       17.0 um, and those of every other group at most 7.7 x 3.5 um. The spare
+       check measures reach from a group's centre and so hides how far the
+       members of a spread group are.
+     - None in release 1.4, since moving the group changes the base layers.
+       The specification (Spare cells) lists it, to be placed again at the
+       next change of the base.
+     - ``views/ddc_slice_spares.txt``
+   * - F3
+     - The post-route repair buffers scan inputs for hold, because the scan
+       stitching by location chains flip-flops of different gated trees.
+     - None in release 1.4, since it changes the base. It is left for a
+       later change of the base, which should stitch each chain within one
+       gated tree.
+     - ``make scan-hold`` (S7 and S8)

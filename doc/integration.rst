@@ -208,58 +208,72 @@ Changes in metal only
 The base layers carry 56 groups of spare cells for a late change of the logic
 (specification, Spare cells). ``views/ddc_slice_spares.txt`` lists every spare
 cell of the released layout: instance, cell, the lower-left corner of its
-place in um, its orientation and its group. It is written by
-``scripts/spare_list.tcl`` from the finished database (``make views``), and the
-sign-off's ``rebuilt`` check holds it equal to a rebuild. A group holds two
-NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, an XNOR2, a
-BUFx6f and two scan flip-flops, with three tie cells (``spare_gNN_tie_I``)
-that hold every input low through the nets ``spare_gNN_low_I``. Outputs are
-open. The spare flip-flops are clocked from the nearest register leaf, which
-may be behind a lane's clock gate, and are on no scan chain. Every register
-of the compare stages, classifiers and rounding of each lane, the
-configuration decoder, the frame control and the reset fan-out lies within
-25 um of a whole group (``make check-spares``).
+place in um, its orientation, its group and its use (``free``, ``used`` or
+``tie``). It is written by ``scripts/spare_list.tcl`` from the finished
+database (``make views``), and the sign-off's ``rebuilt`` check holds it equal
+to a rebuild. A group holds two NAND2, two NOR2, two inverters, an AOI22, an
+OAI22, an XOR2, an XNOR2, a BUFx6f and two scan flip-flops, with three tie
+cells (``spare_gNN_tie_I``) that hold every input low through the nets
+``spare_gNN_low_I``. Outputs are open. The spare flip-flops are clocked from
+the nearest register leaf, which may be behind a lane's clock gate, and they
+carry no scan: a flip-flop that a change takes into use is on no chain, and
+the chip's test must allow for it. Every register of the compare stages,
+classifiers and rounding of each lane, the configuration decoder, the frame
+control and the reset fan-out lies within 25 um of a whole group
+(``make check-spares``).
 
 A change in metal only is made on the released database, not by a new run
-of the flow, which would place everything again:
+of the flow, which would place everything again. The sources of the release
+stay as they are, so one checkout builds both the release and the change,
+without its git history:
 
-1. Check out the release's commit and rebuild it (``make finish views``). The
-   views equal the committed ones, so the database is the released one. Copy
-   ``build/ddc_slice/finish`` to ``build/ddc_slice_release``: its DEF is the
-   start of the change.
-2. Change the RTL and synthesize it (``make synth``); copy the netlist to
-   ``build/ddc_slice_eco/synth/ddc_slice.synth.v``. No tool computes the
-   patch: compare the changed registers' fan-in cones with the old netlist
-   and map each new gate onto a spare of the same function in the nearest
-   group, and each new register onto a spare flip-flop.
-3. In a router session on the released database, take each used spare's
-   inputs off its tie net and connect them, connect its output, and leave
-   every cell where it is. Route only the touched nets: start an incremental
-   global route, destroy the wires of each net whose pins changed, end the
-   incremental route and route in detail. Then extract, time at SS and FF,
-   fill nothing new (the fill is part of the base layers) and write the DEF,
-   the GDS and the netlist into ``build/ddc_slice_eco/finish`` as the finish
-   stage does.
-4. Judge it with ``signoff run signoff/ddc_slice_eco.toml --out
-   build/signoff_eco``. That configuration shares the release's limits,
-   modes, macros and scan settings, reads the change's layout, proves its
-   final netlist equal to the new synthesized one, and its ``[frozen]`` table
-   keeps the base layers (the same cells in the same places, spares and fill
-   included), the ports, the pins, their order and the outline of
-   ``build/ddc_slice_release``. Only wiring may differ. ``make check-spares``
-   on the change's layout then reports the used spares as no longer tied,
-   which is expected; the census tells what is left.
+1. Build the release (``make finish views``). The views equal the committed
+   ones, so ``build/ddc_slice/finish`` holds the released database, and its
+   DEF is the start of the change.
+2. Put the change of the RTL, model, bench and cases into a patch under
+   ``eco/``. ``make eco-source`` applies it to a copy of the sources in
+   ``build/ddc_slice_eco/src`` and writes the copy's design description
+   ``build/ddc_slice_eco/design.json``; ``make eco-synth`` synthesizes the
+   copy's RTL.
+3. Map the change onto spares. No tool computes the patch: ``make
+   eco-cones`` compares the changed registers' cones in the released netlist
+   and in the new one, and lists the forms that give each new next state
+   from nets of the released cone, with their arrivals at SS. Write the
+   connections into a table under ``eco/`` (instance, pin, net). A pin of a
+   spare may take any net, and an input of another cell may move to another
+   net; no cell is added, moved, resized or removed.
+4. ``make eco`` runs ``flow/metal_eco.tcl`` on the released database: it
+   makes the connections, routes only the touched nets (an incremental global
+   route, then a detailed route), extracts, and writes the DEF, GDS, netlist
+   and SPEF into ``build/ddc_slice_eco/finish``. Cells that the change leaves
+   without a load stay in place, and the stage lists them.
+5. ``make eco-views`` writes the change's views into
+   ``build/ddc_slice_eco/views``, with the spare list and
+   ``ddc_slice_gds_layers.txt``, the GDS layers that differ from the
+   release's (``scripts/gds_layers.py``, which fails on any base layer).
+   ``make eco-update-views`` copies the Liberty files, the spare list and the
+   layer list into ``views/eco``.
+6. Judge the change with ``signoff run signoff/ddc_slice_eco.toml``. That
+   configuration shares the release's limits, modes, macros and scan
+   settings, reads the copy's design and the change's layout, proves its
+   final netlist equal to the new synthesized one, and its ``[frozen]``
+   table keeps the base layers (the same cells in the same places, spares
+   and fill included), the ports, the pins, their order and the outline of
+   the released DEF. ``make eco-checks`` runs the project's own checks on
+   the change's layout, and ``make signoff`` runs both sign-offs with their
+   checks.
 
-``make eco-example`` runs these steps on the finished layout for a change
-that keeps the logic: ``scripts/eco_retie.tcl`` moves input A of
-``spare_g00_NAND2x1_0`` from its tie net to another tie net of its group,
-destroys the wires of both nets and routes them again, and writes the DEF of
-the change; it copies the release into ``build/ddc_slice_release``. On the
-layout of S7 (commit fdac2f8) the ECO configuration's ``frozen`` check passed on it (5 of 5
-items: no cell added, removed, resized or moved, two nets rerouted;
-``runs/006_spare_cells.rst``). No functional change has been made this way,
-the rest of the ECO configuration has not been run, and the mapping of a
-real change onto spares (items 2 and 3) is not scripted in this project.
+Release 1.4 is such a change: the class order (:doc:`interface`,
+Classification, and the specification, Class order change), in
+``eco/class_order.patch`` and ``eco/class_order_connections.txt``. It takes
+13 spare cells of groups 05, 13, 17, 34 and 51 (marked ``used`` in
+``views/eco/ddc_slice_spares.txt``) and moves the B2 input of two AO32 cells
+of the release. Only metal 2 to metal 7 and vias 1 to 6 differ from the GDS
+of release 1.3 (``views/eco/ddc_slice_gds_layers.txt``); the LEF is that of
+release 1.3, and the Liberty files of release 1.4 are in ``views/eco``.
+Five of the spares are BUFx6f cells that delay the clock pin of the class
+register of lanes 0, 3, 5, 6 and 7, which moves the insertion delay of those
+five registers only and none at the ports.
 
 Hand-off figures
 ----------------

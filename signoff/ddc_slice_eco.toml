@@ -46,6 +46,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# only the touched nets are routed again, with few neighbours
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
 # the latency stays 12 cycles
 [[goal]]
 figure = "bench_latency_cycles"
