@@ -44,6 +44,29 @@ run               what it exercises                                             
 Every run asserts that each steady flag beat leaves exactly L = 12 cycles
 after its reference beat and prints ``FIGURE latency_cycles``.
 
+Class order of release 1.4
+--------------------------
+
+The class order change of release 1.4 is verified on the patched copy of the
+sources that ``make eco-source`` writes (``eco/class_order.patch``). Its model
+tests the corner rule first, and its cases are generated again with that
+model, so the nine runs above expect the classes of release 1.4. A tenth run,
+``class_order``, puts pixels at every boundary of the rules, with the table
+entry of each set from the pixel's own ``det`` and ``mag2``: ``det > C`` with
+``mag2 <= E`` (the changed case, in three forms), ``det = C`` with
+``mag2 <= E``, ``det > C`` and ``det = C`` with ``mag2 > E``, ``-det > T``
+with ``mag2 <= E`` and ``mag2 > E``, and ``-det = T`` with both. The flag
+thresholds of each entry make every class give its own pair of flags, and
+the case generator asserts the intended class and flags of each pixel.
+The patched bench reads its cases from the folder that ``+cases=`` names.
+The copy's ``model/README.rst`` and ``tb/README.rst`` give the pixels.
+
+On the RTL of release 1.3, every one of the ten runs of the patched bench
+fails, on flag bits only; the first miss of ``class_order`` is a pixel that
+changes class. The bench of release 1.3 is unchanged and passes on the base.
+``signoff run signoff/ddc_slice_eco.toml`` runs the bench, coverage, mutants
+and the gate-level runs on the copy (S8 in ``runs/007_class_order.rst``).
+
 Reset tests
 -----------
 
@@ -90,4 +113,8 @@ worst paths of a sign-off run      ``make timing-paths SIGNOFF_OUT=...``
 scan input hold, ``scan_en`` free  ``make scan-hold``: every scan input has a hold check at FF
 routed design gate                 ``make check-route``: router violations, open nets, slack,
                                    unless ``signoff/pending`` lists them
+class register paths               ``make class-paths``: setup and hold into and out of every
+                                   ``class_s9`` bit at SS and FF
+checks of a change in metal only   ``make eco-checks``: the checks above that judge a layout, on
+                                   the layout of release 1.4
 =================================  ================================================================

@@ -64,6 +64,20 @@ P46    all but views, 46    full            +19.9     0          +9.4      0    
 P49    partial, run 49      slack, clocks   +17.7     0          +13.4
 P50    clean, b07bd06       full            +17.7     0          +13.4     0         0      12,015
 S7     spare clocks, clean  full            +22.2     0          +14.3     0         0      12,116    57,443
+51     1.4: OR behind the   ECO             -71.6     -286.9     +20.0               0
+       old next state
+52     1.4: one AOI22       ECO             -30.7     -126.3     +20.0               0
+53     1.4: OAI22, arrival  ECO             -49.8     -112.0     +20.0               0
+54     1.4: clock buffers   ECO             -17.9     -22.3      +10.1               0
+55     1.4: lane 7 NAND2    ECO             +1.5      0          +10.2               0
+56     1.4: lanes 2, 6      ECO             +2.9      0          +10.0               0
+       NAND2
+E1     sign-off of run 56   full            +14.5     0          +9.7      0         0      12,116    57,527
+57     1.4: stimulus fixed  ECO             -22.6     -37.2      +10.0               0
+58     1.4: AO32 inputs     ECO             +3.6      0          +10.0               0
+       moved
+E2     sign-off of run 58   full            +14.9     0          +10.0     0         0      12,116    57,527
+S8     1.3 and 1.4, clean   full            +14.9     0          +10.0     0         0      12,116    57,527
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):
@@ -71,6 +85,11 @@ Releases and their commits (a checkout may come without tags):
 =======  ========  ===========================================================
 release  commit    layout and sign-off
 =======  ========  ===========================================================
+1.4      a3a178a   sign-off S8 (SIGNOFF PASS at ``ddc_slice`` and
+                   ``ddc_slice_eco``): the layout of release 1.3, rebuilt
+                   from this commit, with the class order change in metal
+                   only; the commits after it change run records and
+                   documents
 1.3      fdac2f8   sign-off S7 (SIGNOFF PASS) of this commit's layout; the
                    commits after it change run records and documents
 1.2      b6ac948   sign-off S6 (SIGNOFF PASS) of this commit's layout; the
@@ -84,6 +103,18 @@ release  commit    layout and sign-off
 =======  ========  ===========================================================
 
 Each builds from its commit with ``make signoff`` on an empty build folder.
+
+Runs 51 to 58, E1, E2 and S8 are described in ``007_class_order.rst``. Runs
+51 to 58 are layouts of the change in metal only, each made by ``make eco``
+(or its script by hand) on the finished database of release 1.3; their
+slack is the flow's own after the change. E1 and E2 are
+``signoff run signoff/ddc_slice_eco.toml`` on runs 56 and 58. S8 is
+``make signoff`` with ``--record`` on an empty build folder of a clean
+checkout of commit a3a178a: SIGNOFF PASS at ``ddc_slice`` (29 checks, the
+figures of S7) and at ``ddc_slice_eco`` (30 checks), with every project
+check passing on both layouts, in 49 minutes. Its rebuilt DEF of release 1.3
+equals S7's byte for byte (SHA-256 9025f5f2...69f23d4). The row gives the
+figures of release 1.4.
 
 Runs 41 to 49, P50 and S7 are described in ``006_spare_cells.rst``. S7 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean

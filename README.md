@@ -8,65 +8,78 @@ pixel whose difference exceeds the threshold of its class. It takes eight
 pixels a cycle at 1.5 GHz (12 Gpixel/s) and is hardened as one flat ASAP7
 macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
-![Routed slice of S7: reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the yellow frames are the 56 spare cell groups, and the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
+![Routed slice of release 1.3 (S7), whose base layers release 1.4 keeps: reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the yellow frames are the 56 spare cell groups, and the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
 
-**Status: release 1.3, signed off.** The whole sign-off run S7, made by
+**Status: release 1.4, signed off.** Release 1.4 changes the class order
+(corner first) in metal only, on the finished layout of release 1.3: it
+rewires 13 spare cells and two inputs of released cells, and no cell is
+added, moved, resized or removed. The whole sign-off run S8, made by
 `make signoff` on an empty build folder of a clean checkout of commit
-fdac2f8, gives SIGNOFF PASS at `ddc_slice`, and every project check passes.
-`signoff/pending` is empty. Release 1.3 adds 56 groups of spare cells for
-changes in metal only, gives each SRAM a clock buffer of its own, and
-places at a lower density, which cuts the detailed route from 247 s to 31 s
-(release 1.3 below). The `--release` run on the same build is recorded in
+a3a178a, rebuilt release 1.3 with S7's DEF byte for byte and gave
+SIGNOFF PASS at `ddc_slice` (release 1.3) and at `ddc_slice_eco` (release
+1.4), and every project check passed on both layouts. `signoff/pending` is
+empty. The `--release` runs of both configurations are recorded in
 `runs/README.rst`.
+
+Release 1.3 stays the base design: its RTL, bench, scripts and layout are
+those of commit fdac2f8, and this checkout builds it unchanged. Release 1.4
+is that layout with the change of `eco/class_order.patch` (RTL, model,
+bench and cases, applied to a copy) made by `eco/class_order_connections.txt`
+(release 1.4 below).
 
 ## Targets and results
 
-Figures come from sign-off run S7 on the layout of commit fdac2f8, unless
-the row names another source. The project checks ran on the same build.
+Figures of release 1.4 come from S8's sign-off of `ddc_slice_eco` and the
+project checks on its layout; those of release 1.3 from S7, which S8's
+rebuild of the same DEF repeated. The source column names the run or check.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | met: setup +22.2 ps at SS, 5% OCV, 20 ps uncertainty | S7 |
-| hold | SS and FF, 8 ps uncertainty | met: +14.3 ps | S7 |
-| scan shift mode | 200 MHz | met, both modes in the slack check | S7 |
-| SRAM timing | typical-only views scaled as the kit's cells | cell delays x1.64 late, x0.67 early, setup and hold x1.64 at every corner; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | S7, `make sram-factors`, `make sram-paths` |
-| scan input hold with scan_en free | FF | met: +19.7 ps on all 12,741 chained scan inputs | `make scan-hold` |
-| clock slew at TT | 60 ps | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; the project check holds every pin 5 ps under the limit | S7, `make clock-skew` |
-| port register skew | 5% of the period (33.3 ps) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | `make clock-skew` |
-| clock insertion at the port registers | | 296.4 / 223.1 / 181.4 ps at SS / TT / FF | S7 |
-| throughput | 8 pixels per cycle | 8.00 | bench `workload` |
-| latency L | at most 14 cycles | 12, constant in every run | bench |
-| outline | 5:1 strip, 61% starting utilization | die 466.992 x 92.880 um (5.03:1), 61.0% | floorplan |
-| die area | at most 43,375 um2 | 43,374 um2 | S7 goal |
-| core area | | 40,974 um2 (462.672 x 88.560 um) | floorplan |
-| cells | about 80,000 planned | 57,443 synthesized, 84,775 placed without fillers, 896 of them spares | S7, `make vt-mix` |
-| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | `make check-spares` |
-| Vt mix | SLVT on at most 25% of cells | 10.9% of the final netlist | `make vt-mix` |
-| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds | `make check-floorplan` |
-| signal layers | M1 to M7 | M2 to M7 | S7 routing |
-| static IR drop | 2% per rail | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS at an SRAM pin; SRAM views are typical only | S7 |
-| power | | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | S7 |
-| power at SS | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate, typical-only views) | `make power-ss` |
-| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | S7 goal |
-| window store read | one cycle | +55.7 ps worst read-port slack, routed, SS | `make store-slack` |
-| DRC | no class beyond a stock block's | 0 | S7 |
-| LVS, routing, antennas | clean | pass; the kit has no antenna rules | S7 |
-| scan chains | 16, full scan | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | `make scan-check` |
-| coverage | 90% lines and branches | 100% and 100% | S7 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | S7 |
+| target | specification | release 1.4 | release 1.3 | source |
+|---|---|---|---|---|
+| clock | 1.5 GHz (666.7 ps) | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | +22.2 ps | S8, S7 |
+| hold | SS and FF, 8 ps uncertainty | met: +10.0 ps | +14.3 ps | S8, S7 |
+| scan shift mode | 200 MHz | met, both modes in the slack check | met | S8, S7 |
+| class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | worst +3.6 ps setup at SS (lane 0), +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8 and S7 |
+| SRAM timing | typical-only views scaled as the kit's cells | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
+| scan input hold with scan_en free | FF | met: +10.0 ps | +19.7 ps | `make scan-hold` (S8, S7) |
+| clock slew at TT | 60 ps | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
+| port register skew | 5% of the period (33.3 ps) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
+| clock insertion at the port registers | | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | 296.4 / 223.1 / 181.4 | S8, S7 |
+| throughput | 8 pixels per cycle | 8.00 | 8.00 | bench `workload` |
+| latency L | at most 14 cycles | 12, constant in every run | 12 | bench |
+| outline | 5:1 strip, 61% starting utilization | die 466.992 x 92.880 um (5.03:1), 61.0% | the same | floorplan |
+| die area | at most 43,375 um2 | 43,374 um2 | 43,374 um2 | S8, S7 goal |
+| cells | about 80,000 planned | 84,775 placed without fillers, 896 of them spares, 13 spares used | 57,443 synthesized, 84,775 placed | S8, S7 |
+| change in metal only (1.4) | no cell added, removed, resized or moved; base layers of 1.3 | 0, 0, 0, 0; base layers, ports, pins and outline unchanged; 53 nets rerouted; only M2 to M7 and V1 to V6 differ in the GDS | | S8 `frozen`, goals, `views/eco/ddc_slice_gds_layers.txt` |
+| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | the same | `make check-spares` (S8, S7) |
+| Vt mix | SLVT on at most 25% of cells | 10.9% of the final netlist | 10.9% | `make vt-mix` (S8, S7) |
+| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds | the same | `make check-floorplan` |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | S8, S7 routing |
+| static IR drop | 2% per rail | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | the same | S8, S7 |
+| power | | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S8, S7 |
+| power at SS | | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
+| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW | S8, S7 goal |
+| window store read | one cycle | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (S8, S7) |
+| DRC | no class beyond a stock block's | 0 | 0 | S8, S7 |
+| LVS, routing, antennas | clean | pass; the kit has no antenna rules | pass | S8, S7 |
+| scan chains | 16, full scan | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | the same | `make scan-check` (S8, S7) |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | S8, S7 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | S8, S7 |
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command (function, bench, gate-level
-runs, equivalence, RTL match, coverage, mutants, setup and hold in both modes
-at SS, TT and FF, clock tree, slew and port register skew, the static drop
-on both rails, DRC, LVS, routing, placement, grid, power, crossings, the SDC
-checks, the goals and the hand-off views, which the `rebuilt` check holds
-equal to the committed ones, the spare list among them), and every project
+Closed, for both releases: every check of the sign-off command (function,
+bench, gate-level runs, equivalence, RTL match, coverage, mutants, setup and
+hold in both modes at SS, TT and FF, clock tree, slew and port register
+skew, the static drop on both rails, DRC, LVS, routing, placement, grid,
+power, crossings, the SDC checks, the goals and the hand-off views, which
+the `rebuilt` check holds equal to the committed ones), the `frozen` check
+of release 1.4 against the base layers of release 1.3, and every project
 check (scan shift, scan input hold, four-state reset, Vt mix, window store
-read, clock skew and slew, power at SS, SRAM corner factors and SRAM path
-slack, spare cells, floorplan and scan targets). The RTL is frozen at commit
-c69ee80, and the outline is fixed as numbers in `flow/settings.tcl`.
+read, clock skew and slew, SRAM path slack, class register paths and spare
+cells on both layouts; power at SS, SRAM corner factors, floorplan and scan
+targets on release 1.3, whose base layers release 1.4 keeps). The RTL of
+the base is frozen at commit c69ee80, and the outline is fixed as numbers in
+`flow/settings.tcl`.
 
 Known limits: the SRAM timing and power views are typical only, so every
 figure that rests on them is an estimate, and the SS power does not scale
@@ -74,14 +87,50 @@ the SRAM share. Their timing is bounded by the kit's own corner factors, and
 `doc/integration.rst` gives the budget that real memory views must meet. One
 derate pair serves every corner, so the SRAM arcs are pessimistic at TT and
 FF on the late side (the hold requirement of 82 ps at FF is the SS value).
-No functional change has yet been made in metal only: the ECO sign-off
-configuration has run only its `frozen` check, on an example change that
-keeps the logic, and the mapping of a change onto spares is not scripted.
-The spare flip-flops are on no scan chain. One mutant, a lost reset of the
-S3 slot-valid register, changes only an undefined cycle of `m_flag_tdata`
-and survives (`tb/README.rst`). The equivalence proof that CI runs leaves
+In release 1.4 the class register of lane 0 keeps +3.6 ps of setup and that
+of lane 7 +9.5 ps in the router's timing, and five class registers are
+clocked 25 ps late through spare buffers (`runs/007_class_order.rst`). The
+mapping of a change onto spares rests on simulation and is proved by the
+sign-off's equivalence check; an earlier, wrong mapping was caught that way.
+Spare group 30 is spread over 25.5 x 17.0 um, and the post-route repair
+buffers scan inputs because the chains cross gated trees; both wait for the
+next change of the base. The spare flip-flops are on no scan chain. One
+mutant, a lost reset of the S3 slot-valid register, changes only an
+undefined cycle of `m_flag_tdata` and survives (`tb/README.rst`). The
+equivalence proof that CI runs on the routed netlist of release 1.3 leaves
 registers free (not paired one to one), with `scan_en` held at 0
 (`runs/README.rst`).
+
+## Release 1.4
+
+Release 1.4 is the layout of release 1.3 with the class order change made in
+metal only. It builds from commit a3a178a, signed off as S8; its views
+are `views/eco/ddc_slice_ss.lib`, `views/eco/ddc_slice_ff.lib` and
+`views/eco/ddc_slice_spares.txt`, with the LEF of release 1.3
+(`views/ddc_slice.lef`), and `make eco-views` builds its GDS, netlist, SPEF
+and SDC in `build/ddc_slice_eco/views`. Against release 1.3 it:
+
+- classes a pixel with `det > C` as a corner whatever `mag2` is, so that the
+  pixels inside a rounded mask corner take the corner thresholds instead of
+  the flat ones (`doc/interface.rst`, Classification);
+- makes the change on the finished database: `make eco-source` patches a
+  copy of the sources with `eco/class_order.patch`, `make eco-synth`
+  synthesizes it, `scripts/eco_cones.py` compares the cones of the class
+  registers in both netlists, and `make eco` makes the connections of
+  `eco/class_order_connections.txt` and routes only the touched nets
+  (`doc/integration.rst`, Changes in metal only);
+- takes 13 spares of groups 05, 13, 17, 34 and 51, moves one input of two
+  released AO32 cells, and delays the clock of five class registers by a
+  spare BUFx6f each; only metal 2 to 7 and their vias differ from the GDS of
+  release 1.3;
+- signs off with `signoff/ddc_slice_eco.toml`, which keeps the base layers,
+  ports, pins, pin order and outline of release 1.3 and proves the netlist
+  equal to the synthesized changed RTL, with the change's own goals.
+
+Setup at sign-off is +14.9 ps (S7 +22.2) and hold +10.0 ps (S7 +14.3);
+latency stays 12 cycles and nothing is loosened. `runs/007_class_order.rst`
+records the eight attempts, the mapping, the changed paths of every lane
+before and after, the DEF sums, the changed layers and S8 beside S7.
 
 ## Release 1.3
 
@@ -96,8 +145,7 @@ it change run records and documents. Against release 1.2 it:
   lane, the configuration decoder, the frame control and the reset fan-out.
   `make check-spares` checks them; `views/ddc_slice_spares.txt` lists them;
   `signoff/ddc_slice_eco.toml` judges a change in metal only against the
-  released base layers, and `make eco-example` shows the steps
-  (`doc/integration.rst`, Changes in metal only);
+  released base layers (`doc/integration.rst`, Changes in metal only);
 - clocks each SRAM from a buffer of its own beside its pin. One SRAM pin
   read 59.1 ps of slew at TT; the largest SRAM clock pin slew is now
   23.5 ps, and the clock check fails any pin within 5 ps of the limit;
@@ -170,8 +218,10 @@ make synth | floorplan | place | cts | route | finish   # the layout flow, one d
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
 make update-views # copy the LEF, Liberty and spare list into views/
 make check-spares # spare cell census, ties, clocks and reach
-make eco-example  # an example change in metal only, for signoff/ddc_slice_eco.toml
-make signoff      # views, the whole sign-off, then every project check
+make eco          # release 1.4: the class order change in metal only on the finished layout
+make eco-views    # its views, spare list and changed GDS layers; eco-update-views copies them
+make eco-checks   # the project checks on its layout
+make signoff      # both releases: views, the whole sign-off, then every project check
 make sram-factors # the SRAM corner factors from the kit's cells, against the constraints
 make sram-paths   # SRAM path slack by kind and pin group, both modes, SS, TT and FF
 make ci           # the test command that CI runs
@@ -181,7 +231,9 @@ make ci           # the test command that CI runs
 checks, the four-state reset check, the project's check scripts on their bad
 inputs, the floorplan and scan check (flag register span per lane included), the flow through detailed routing, the spare cell check, the
 early sign-off on the placed design and the equivalence proof of the routed
-netlist against the RTL.
+netlist against the RTL; then the finish stage, the change of release 1.4,
+the bad inputs of its checks, and its sign-off's design, bench, `frozen` and
+equivalence checks.
 
 The project needs the sign-off command `signoff` and the installed synthesis,
 place-and-route, simulation and equivalence tools, which `tools/README.rst`
