@@ -568,9 +568,9 @@ and ``eco/class_order.patch`` changes a copy of them (``make eco-source``).
 **Logic.** Bit 0 of the class is unchanged. Bit 1 becomes
 ``corner | (~flat & line-end)``, which is the old bit 1 OR the corner term,
 since a corner is never a line-end. In every lane the corner term, the flat
-term and the line-end term arrive within about 60 ps of each other at SS,
-and the corner term last, so the new bit is made by one gate that the
-corner term passes:
+term and the line-end term arrive within about 70 ps of each other at SS,
+so the new bit is made by one gate behind them where the lane's cone holds
+the terms in the right form:
 
 - lanes 1, 3, 5 and 6: one spare AOI22 or OAI22 as
   ``~(not_corner & (flat | not_line_end))``;

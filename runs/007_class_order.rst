@@ -26,8 +26,8 @@ The budget
 
 At SS the class registers of release 1.3 have 29.3 to 53.7 ps of setup, and
 the corner, flat and line-end terms arrive at 804 to 871 ps, within about
-60 ps of each other, with the corner term last; the old next state arrives
-at 845 to 888 ps (``scripts/net_arrivals.tcl``). The spare gates are RVT x1
+70 ps of each other, and the old next state at 845 to 888 ps
+(``scripts/net_arrivals.tcl``). The spare gates are RVT x1
 cells, against the LVT and SLVT cells of the released drivers, and stand 5 to
 15 um from the nets they join, so a spare gate that the corner term passes
 costs about 40 to 50 ps with its wires. The paths out of ``class_s9[1]`` have
