@@ -116,6 +116,29 @@ check passing on both layouts, in 49 minutes. Its rebuilt DEF of release 1.3
 equals S7's byte for byte (SHA-256 9025f5f2...69f23d4). The row gives the
 figures of release 1.4.
 
+The release runs (``signoff run --release``) on the build of S8, at commit
+e902fb2, whose changes from a3a178a are the ``runs/signoff.csv`` that S8
+wrote and documents, gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddc_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddc_slice_eco: 31 passed; not applicable: antenna, levels, faults
+
+in 13.4 and 15.7 minutes.
+
+CI (``.ci/run``, which calls ``make ci``) took 849 s (14.2 minutes) from a
+clean checkout of commit a6c6dcb with an empty build folder and an empty
+``HOME``, alone on the machine, and passed. Against release 1.3 (457 s) it
+adds the finish stage (81 s), the change of release 1.4 with its synthesis
+(82 s for the change), the bad inputs of its checks, and the change's
+``design``, ``bench``, ``frozen`` and ``equiv`` checks, which took 131 s::
+
+    PASS  bench        13 of 13 items passed, 55 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  frozen       5 of 5 items passed, 131 s
+
 Runs 41 to 49, P50 and S7 are described in ``006_spare_cells.rst``. S7 is
 ``make signoff`` with ``--record`` on an empty build folder of a clean
 checkout of commit fdac2f8, which wrote the present ``runs/signoff.csv`` and

@@ -18,8 +18,9 @@ added, moved, resized or removed. The whole sign-off run S8, made by
 a3a178a, rebuilt release 1.3 with S7's DEF byte for byte and gave
 SIGNOFF PASS at `ddc_slice` (release 1.3) and at `ddc_slice_eco` (release
 1.4), and every project check passed on both layouts. `signoff/pending` is
-empty. The `--release` runs of both configurations are recorded in
-`runs/README.rst`.
+empty. The `--release` runs of both configurations passed on S8's build,
+and CI passed in 14.2 minutes from a clean checkout with an empty `HOME`
+(`runs/README.rst`).
 
 Release 1.3 stays the base design: its RTL, bench, scripts and layout are
 those of commit fdac2f8, and this checkout builds it unchanged. Release 1.4
