@@ -8,7 +8,11 @@ The slice is delivered as a hard macro, ``ddc_slice``, of 466.992 x 92.880 um.
 files are also kept in ``views/`` (see ``views/README.rst``). This page tells
 you what the chip top must provide around the macro and what it may assume.
 Figures come from sign-off run S7 (``runs/006_spare_cells.rst``) on the
-layout of commit fdac2f8, unless a row names another source.
+layout of commit fdac2f8, unless a row names another source. Release 1.4
+(S8, ``runs/007_class_order.rst``) keeps the pins, the LEF, the clock
+arrival at the port registers, the port register spread, the static drop
+and the power of release 1.3; its setup slack is +14.9 ps and its hold slack
++10.0 ps, and its Liberty models are in ``views/eco``.
 
 Placement and pins
 ------------------
