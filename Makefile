@@ -40,6 +40,16 @@ define run_stage
 	@echo "flow: $(1) took $$(tail -1 $(BUILD)/$(1)/time.txt)"
 endef
 
+# Synthesis of the RTL files $(2) into folder $(1), with its log and run time
+define run_synthesis
+	@echo "synthesis: $(words $(2)) RTL files in $(1)"
+	@/usr/bin/time -f "%e s, peak %M kB" -o $(1)/time.txt \
+	    $(SYNTH_RUN) $(1) $(SDC) $(2) > $(1)/log.txt 2>&1 \
+	    || (tail -30 $(1)/log.txt; exit 1)
+	@grep -h "^synthesis: \|FLOW-040" $(1)/log.txt
+	@echo "synthesis: took $$(tail -1 $(1)/time.txt)"
+endef
+
 # Synthesis
 # A sub-make with ECO_CHECKS set runs the checks and views on the layout of a
 # change in metal only (BUILD names its folder), so it defines no rule that
@@ -51,12 +61,7 @@ $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
-	@echo "synthesis: $(words $(RTL)) RTL files"
-	@/usr/bin/time -f "%e s, peak %M kB" -o $(BUILD)/synth/time.txt \
-	    $(SYNTH_RUN) $(BUILD)/synth $(SDC) $(RTL) > $(BUILD)/synth/log.txt 2>&1 \
-	    || (tail -30 $(BUILD)/synth/log.txt; exit 1)
-	@grep -h "^synthesis: \|FLOW-040" $(BUILD)/synth/log.txt
-	@echo "synthesis: took $$(tail -1 $(BUILD)/synth/time.txt)"
+	$(call run_synthesis,$(BUILD)/synth,$(RTL))
 
 # Layout stages, each from the database of the one before
 # stage name, input of the stage, extra scripts
@@ -220,12 +225,7 @@ $(ECO_DIR)/synth/inputs.sha: $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk FO
 	$(stamp)
 
 $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
-	@echo "synthesis: $(words $(ECO_RTL)) RTL files of the change"
-	@/usr/bin/time -f "%e s, peak %M kB" -o $(ECO_DIR)/synth/time.txt \
-	    $(SYNTH_RUN) $(ECO_DIR)/synth $(SDC) $(ECO_RTL) > $(ECO_DIR)/synth/log.txt 2>&1 \
-	    || (tail -30 $(ECO_DIR)/synth/log.txt; exit 1)
-	@grep -h "^synthesis: \|FLOW-040" $(ECO_DIR)/synth/log.txt
-	@echo "synthesis: took $$(tail -1 $(ECO_DIR)/synth/time.txt)"
+	$(call run_synthesis,$(ECO_DIR)/synth,$(ECO_RTL))
 
 $(ECO_DIR)/finish/inputs.sha: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/metal_eco.tcl \
         $(ECO_CONNECTIONS) $(FLOW_COMMON) flow/spare_units.tcl flow/merge_gds.py FORCE
@@ -338,16 +338,16 @@ check-eco-scripts: eco
 # findings behind the connection table
 ECO_CONES_DIR := $(ECO_DIR)/cones
 
+ECO_CONES_RUN = python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) \
+    $(addprefix --lib ,$(ECO_CONE_LIBS)) \
+    $(foreach lane,0 1 2 3 4 5 6 7,--register lane_slice[$(lane)].u_filter.class_s9[1] --same lane_slice[$(lane)].u_filter.class_s9[0])
+
 eco-cones: $(BUILD)/finish/$(DESIGN).odb $(ECO_NETLIST)
 	@mkdir -p $(ECO_CONES_DIR)
-	@python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_CONE_LIBS)) \
-	    $(foreach lane,0 1 2 3 4 5 6 7,--register lane_slice[$(lane)].u_filter.class_s9[1] --same lane_slice[$(lane)].u_filter.class_s9[0]) \
-	    --nets $(ECO_CONES_DIR)/nets.txt > $(ECO_CONES_DIR)/first.log
+	@$(ECO_CONES_RUN) --nets $(ECO_CONES_DIR)/nets.txt > $(ECO_CONES_DIR)/first.log
 	@DDC_NETS=$(ECO_CONES_DIR)/nets.txt DDC_REPORT=$(abspath $(ECO_CONES_DIR))/arrivals.txt $(CHECK_RUN) scripts/net_arrivals.tcl \
 	    > $(ECO_CONES_DIR)/arrivals.log 2>&1 || (tail -5 $(ECO_CONES_DIR)/arrivals.log; exit 1)
-	@python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_CONE_LIBS)) \
-	    $(foreach lane,0 1 2 3 4 5 6 7,--register lane_slice[$(lane)].u_filter.class_s9[1] --same lane_slice[$(lane)].u_filter.class_s9[0]) \
-	    --arrivals $(ECO_CONES_DIR)/arrivals.txt --forms 5 | tee $(ECO_CONES_DIR)/forms.txt | grep -v "form "
+	@$(ECO_CONES_RUN) --arrivals $(ECO_CONES_DIR)/arrivals.txt --forms 5 | tee $(ECO_CONES_DIR)/forms.txt | grep -v "form "
 	@echo "eco-cones: forms in $(ECO_CONES_DIR)/forms.txt"
 
 # Feed points of the supply for sign-off

@@ -583,12 +583,12 @@ the terms in the right form:
 
 ``scripts/eco_cones.py`` finds these forms by simulating both netlists from
 their common registers, and ``eco/class_order_connections.txt`` lists the
-connections. The spare gates are RVT and sit 5 to 15 um from the nets they
-join, so lanes 0, 3, 5, 6 and 7 fell short of setup at SS. In those lanes a
-spare BUFx6f between the leaf net of the lane's gated tree and the clock pin
-of ``class_s9[1]`` delays its clock by about 25 ps at SS: the paths into the
-register gain that much and the paths out of it, which had 48 to 82 ps of
-setup to spare, lose it. The released drivers of the D pins of lanes 0, 1,
+connections. The spare gates are RVT and stand 5 to 30 um from the
+registers they serve, so lanes 0, 3, 5, 6 and 7 fell short of setup at SS.
+In those lanes a spare BUFx6f between the leaf net of the lane's gated tree
+and the clock pin of ``class_s9[1]`` delays its clock by 24 to 37 ps at SS:
+the paths into the register gain that much and the paths out of it, which
+had 48 to 82 ps of setup to spare, lose it. The released drivers of the D pins of lanes 0, 1,
 3, 5 and 6 are left in place without a load. The change takes 13 spare
 cells of groups 05, 13, 17, 34 and 51, and the latency stays 12 cycles.
 

@@ -149,6 +149,9 @@ foreach name $unloaded_after {
 puts "metal_eco: [llength $unloaded_new] cells left without a load by the change[expr {[llength $unloaded_new] ? ": [join $unloaded_new]" : ""}]"
 
 # Write the netlist and the parasitics
+# These are the last steps of the finish stage, repeated here: that stage
+# also fills the rows, which the change must not do, and a procedure shared
+# with it would change the scripts that release 1.3 is built from.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/$stage/$design.v
 extract_wires $stage
 report_stage_timing $stage

@@ -40,23 +40,23 @@ Slack is that of ``scripts/class_paths.tcl`` at SS, the worst path into
 ``class_s9[1]`` of each lane, with the router's extraction; for run 51 it is
 the flow's own timing report, which gives the same figures.
 
-=====  ============================================================  ==============================
-run    mapping                                                       class_s9[1] setup, lanes 0-7
-=====  ============================================================  ==============================
-51     old next state OR corner: NOR2 and inverter (or inverter      -25.3 to -71.6
+=====  ==============================================================  ==============================
+run    mapping                                                         class_s9[1] setup, lanes 0-7
+=====  ==============================================================  ==============================
+51     old next state OR corner: NOR2 and inverter (or inverter        -25.3 to -71.6
        and NAND2) behind the released driver
-52     one AOI22 per lane, ``~(not_corner & (flat | not_line_end))``,   -2.5 to -30.7
+52     one AOI22 per lane, ``~(not_corner & (flat | not_line_end))``,  -2.5 to -30.7
        terms picked by depth
-53     terms ranked by arrival, OAI22 with the corner term on one    -49.8 to +5.0
+53     terms ranked by arrival, OAI22 with the corner term on one      -49.8 to +5.0
        pin, nearest free groups
-54     53 and a spare BUFx6f ahead of the clock pin of class_s9[1]   -17.9 to +26.8
+54     53 and a spare BUFx6f ahead of the clock pin of class_s9[1]     -17.9 to +26.8
        in lanes 0, 1, 3, 5, 6 and 7
-55     54, lane 7 by two NAND2 and an inverter in group 34            +1.5 to +45.8
-56     55, lanes 2 and 6 by NAND2 as well                             +2.9 to +46.4
-57     56 with the stimulus corrected (below)                        -22.6 to +24.7
-58     57, lanes 2 and 4 by a moved input of the released AO32,      +3.6 to +35.2
+55     54, lane 7 by two NAND2 and an inverter in group 34             +1.5 to +45.8
+56     55, lanes 2 and 6 by NAND2 as well                              +2.9 to +46.4
+57     56 with the stimulus corrected (below)                          -22.6 to +24.7
+58     57, lanes 2 and 4 by a moved input of the released AO32,        +3.6 to +35.2
        clock buffers in lanes 0, 3, 5, 6 and 7
-=====  ============================================================  ==============================
+=====  ==============================================================  ==============================
 
 Run 51 put two spare gates behind the old next state, which arrives last, and
 loaded the released driver with a long wire: the lanes lost 57 to 104 ps. Run
@@ -68,8 +68,10 @@ the nearest group with a free gate: lane 7, whose nearest groups were full,
 went to group 42 and lost 87 ps. The three attempts with the clock of the
 release left lanes 0, 1, 3, 5, 6 and 7 short, so run 54 delays the capture
 clock of those class registers by a spare BUFx6f between the leaf net of the
-lane's gated tree and the register's clock pin, about 25 ps at SS, which the
-paths out of the register can give. Runs 55 and 56 gave lanes 7, 2 and 6 the
+lane's gated tree and the register's clock pin, which the paths out of the
+register can give. In run 58 the paths out of the five delayed registers
+lost 24 to 37 ps of setup at SS, which is the delay that the buffer and its
+wires add. Runs 55 and 56 gave lanes 7, 2 and 6 the
 faster NAND2 form, with the OR of the two early terms made by a NAND2 of
 their inverses.
 
@@ -97,26 +99,26 @@ it, and takes the clock buffers of those lanes back.
 The mapping
 -----------
 
-==== =====  ==================================================  ========  ==================
-lane group  new next state of class_s9[1]                       clock     driver left unloaded
-==== =====  ==================================================  ========  ==================
-0    05     AOI22 of the inverted corner term, ``_033732_`` and  BUFx6f    ``remap27934``
-            ``net28876``, behind a spare inverter               (05)
-1    05     OAI22: not corner ``_049397_``, ``_036242_``,       release   ``_096525_``
-            ``_049401_``
-2    none   AO32 ``remap54228``: B2 from ``_051097_`` to the    release   none
-            corner term ``net28748``
-3    34     OAI22: not corner ``_049396_``, ``_051095_``,       BUFx6f    ``_104278_``
-            ``_058891_``                                        (34)
-4    none   AO32 ``_107878_``: B2 from ``_040869_`` to the      release   none
-            corner term ``_048791_``
-5    51     AOI22: not corner ``_032045_``, ``_032055_``,       BUFx6f    ``_107863_``
-            ``net19257``                                        (51)
-6    51     OAI22: not corner ``_032047_``, ``_059979_``,       BUFx6f    ``_107865_``
-            ``net32029``                                        (13)
-7    34     NAND2 of not corner ``_032043_`` and the inverted   BUFx6f    none
-            old next state ``_058977_``                         (17)
-==== =====  ==================================================  ========  ==================
+====  =====  =================================================  =======  ====================
+lane  group  new next state of class_s9[1]                      clock    driver left unloaded
+====  =====  =================================================  =======  ====================
+0     05     AOI22 of the inverted corner term, ``_033732_``    BUFx6f   ``remap27934``
+             and ``net28876``, behind a spare inverter          (05)
+1     05     OAI22: not corner ``_049397_``, ``_036242_``,      release  ``_096525_``
+             ``_049401_``
+2     none   AO32 ``remap54228``: B2 from ``_051097_`` to the   release  none
+             corner term ``net28748``
+3     34     OAI22: not corner ``_049396_``, ``_051095_``,      BUFx6f   ``_104278_``
+             ``_058891_``                                       (34)
+4     none   AO32 ``_107878_``: B2 from ``_040869_`` to the     release  none
+             corner term ``_048791_``
+5     51     AOI22: not corner ``_032045_``, ``_032055_``,      BUFx6f   ``_107863_``
+             ``net19257``                                       (51)
+6     51     OAI22: not corner ``_032047_``, ``_059979_``,      BUFx6f   ``_107865_``
+             ``net32029``                                       (13)
+7     34     NAND2 of not corner ``_032043_`` and the inverted  BUFx6f   none
+             old next state ``_058977_``                        (17)
+====  =====  =================================================  =======  ====================
 
 The change takes 13 spare cells (two AOI22, three OAI22, two inverters, one
 NAND2 and five BUFx6f, marked ``used`` in ``views/eco/ddc_slice_spares.txt``)
@@ -154,12 +156,14 @@ a single pin, swapping the form (lane 7 from AOI22 in group 42, -49.8 ps, to
 two NAND2 in group 34), and the spare BUFx6f as a clock delay. Lane 0's
 corner term exists only in true form, so its gate needs the spare inverter,
 and its other terms arrive at 840 and 864 ps. Higher or wider routes were not
-tried: the wires of the change are 5 to 15 um long. Sign-off, with its own
-extraction, gives +14.9 ps of setup for the whole layout, and its worst
-paths are not these (S8 below).
+tried: the spare cells stand 5 to 30 um (Manhattan) from the registers they
+serve, and no wire of the change was seen in the worst stages. Sign-off, with
+its own extraction, gives lane 0's path +14.9 ps, and it is the worst setup
+path of the whole layout (S8, ``make timing-paths``).
 
 Hold falls to +10.0 ps at FF, on the scan input of lane 0's class register,
-whose clock is now 25 ps later; the scan hold check passes with 10.0 ps.
+whose clock is now later. That is also sign-off's worst hold path, in both
+modes, and the scan hold check passes with 10.0 ps.
 
 Sources and DEF
 ---------------
@@ -176,8 +180,7 @@ release 1.4 (S8)            ``32f2d9144c10a1f304d00888693f7b0f0d73adb35b52f4ac4d
 ==========================  ==================================================================
 
 S7's DEF was recorded by its MD5 (b32efa74e119f1a39a72ff00e9be8f68); the
-SHA-256 above is that of a rebuild with the same MD5, the first rebuild of
-this session, from commit 35650eb.
+SHA-256 above is that of a rebuild with the same MD5, from commit 35650eb.
 
 GDS layers
 ----------

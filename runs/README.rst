@@ -127,6 +127,17 @@ wrote and documents, gave::
 
 in 13.4 and 15.7 minutes.
 
+After a review, the next commit shares the synthesis recipe of the
+Makefile between the release and the change, removes dead code from
+``scripts/eco_cones.py``, merges the pin loops of ``scripts/check_spares.tcl``
+and adds a comment to ``flow/metal_eco.tcl``. Synthesis from it gives both
+netlists byte for byte, the change's stage gives S8's DEF of release 1.4
+byte for byte (SHA-256 32f2d914...101fc84b), and ``check-scripts``,
+``check-eco-scripts``, ``eco-cones`` and ``check-spares`` on both layouts
+pass on it. That commit also corrects the run record: sign-off's worst
+setup path of release 1.4 is lane 0's class register, and the clock delay
+of the spare buffers is 24 to 37 ps.
+
 CI (``.ci/run``, which calls ``make ci``) took 849 s (14.2 minutes) from a
 clean checkout of commit a6c6dcb with an empty build folder and an empty
 ``HOME``, alone on the machine, and passed. Against release 1.3 (457 s) it

@@ -93,15 +93,18 @@ foreach group $groups {
         if {![$inst isPlaced]} {
             lappend bad_connections "[$inst getName] is not placed"
         }
-        if {[spare_use $inst] eq "used"} {
+        set use [spare_use $inst]
+        if {$use eq "used"} {
             lappend used [$inst getName]
-            foreach iterm [$inst getITerms] {
-                set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                set net [$iterm getNet]
-                set pin "[$inst getName]/[$mterm getName]"
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set pin "[$inst getName]/[$mterm getName]"
+            if {$use eq "used"} {
                 set drivers 0
                 set loads 0
                 if {$net ne "NULL"} {
@@ -119,16 +122,8 @@ foreach group $groups {
                 if {[$iterm getIoType] eq "OUTPUT" ? $loads == 0 : $drivers == 0} {
                     lappend bad_connections "$pin of a used spare is open"
                 }
-            }
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] in {POWER GROUND}} {
                 continue
             }
-            set net [$iterm getNet]
-            set pin "[$inst getName]/[$mterm getName]"
             if {$kind eq "tie"} {
                 if {$net eq "NULL"} {
                     lappend bad_connections "$pin drives nothing"

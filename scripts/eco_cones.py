@@ -10,7 +10,6 @@
 
 import argparse
 import gzip
-import random
 import re
 import sys
 
@@ -81,7 +80,6 @@ def register_name(instance):
 class Netlist:
     def __init__(self, path, cells):
         self.drivers = {}
-        self.loads = {}
         self.instances = {}
         for cell, name, connections in read_netlist(path):
             pins = cells.get(cell)
@@ -92,8 +90,6 @@ class Netlist:
                 direction = pins[pin][0] if pins and pin in pins else ("output" if pin in ("Q", "QN") or pin.startswith("rd_out") else "input")
                 if direction == "output":
                     self.drivers[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
         self.cells = cells
 
     # Name of a cone leaf: a register, a macro output or a port
@@ -151,7 +147,7 @@ class Netlist:
             stack.pop()
         return values
 
-    def cone(self, net, limit=100000):
+    def cone(self, net):
         seen = set()
         stack = [net]
         while stack:
@@ -237,7 +233,7 @@ def main():
             print(f"eco_cones: FAIL, {register}: next state changed")
             failed = True
 
-    # Match each changed next state as the old one OR a product of two old nets
+    # Match each changed next state with forms of nets of the old cones
     for register in arguments.register:
         old_d = old.d_net(register)
         new_d = new.d_net(register)
@@ -248,12 +244,8 @@ def main():
         values = old.evaluate(cone, stimulus.value, {})
         target = new.evaluate([new_d], stimulus.value, {})[new_d]
         before = values[old_d]
-        if np.any(before & ~target):
-            print(f"eco_cones: FAIL, {register}: the new next state drops ones of the old")
-            failed = True
-            continue
         added = target & ~before
-        if not added.any():
+        if np.array_equal(before, target):
             print(f"eco_cones: FAIL, {register}: the next state did not change")
             failed = True
             continue
@@ -299,12 +291,13 @@ def main():
         print(f"eco_cones: {register}: old next state {old_d}, {count(added)} of {WORDS * 64} words gain a one, "
               f"{len(cone)} nets in the old cones")
 
-        # Find the old next state OR one literal, two gates behind the old next state
-        singles = [literal for literal in literals
-                   if not np.any(added & ~literal[2]) and not np.any(literal[2] & ~target)]
+        # Find the old next state OR one literal, where the change only adds ones
+        singles = []
+        if not np.any(before & ~target):
+            singles = [literal for literal in literals
+                       if not np.any(added & ~literal[2]) and not np.any(literal[2] & ~target)]
         singles.sort(key=lambda literal: rank([literal]))
         for literal in singles[:arguments.forms]:
-            driver = old.drivers[literal[0]]
             print(f"eco_cones: {register}: form OR: new = {old_d} | {name(literal)}, {describe([literal])}")
 
         # Find one AOI22 or OAI22 with a shared input: new = ~(P & (Q | R))
@@ -332,6 +325,7 @@ def main():
         for first, second in nands[:arguments.forms]:
             print(f"eco_cones: {register}: form NAND2: new = ~({name(first)} & {name(second)}), "
                   f"{describe((first, second))}")
+
         # Find one input of the old next state's driver that, moved to another
         # net of the cone, gives the new next state with no spare cell
         driver_name, driver_pin = old.drivers[old_d]

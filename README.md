@@ -39,7 +39,7 @@ rebuild of the same DEF repeated. The source column names the run or check.
 | clock | 1.5 GHz (666.7 ps) | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | +22.2 ps | S8, S7 |
 | hold | SS and FF, 8 ps uncertainty | met: +10.0 ps | +14.3 ps | S8, S7 |
 | scan shift mode | 200 MHz | met, both modes in the slack check | met | S8, S7 |
-| class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | worst +3.6 ps setup at SS (lane 0), +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8 and S7 |
+| class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | worst +3.6 ps setup at SS (lane 0) in the router's timing, +14.9 ps in S8's; +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8's layout of 1.4 and on a rebuild of 1.3 with S7's DEF |
 | SRAM timing | typical-only views scaled as the kit's cells | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
 | scan input hold with scan_en free | FF | met: +10.0 ps | +19.7 ps | `make scan-hold` (S8, S7) |
 | clock slew at TT | 60 ps | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
@@ -89,8 +89,9 @@ the SRAM share. Their timing is bounded by the kit's own corner factors, and
 derate pair serves every corner, so the SRAM arcs are pessimistic at TT and
 FF on the late side (the hold requirement of 82 ps at FF is the SS value).
 In release 1.4 the class register of lane 0 keeps +3.6 ps of setup and that
-of lane 7 +9.5 ps in the router's timing, and five class registers are
-clocked 25 ps late through spare buffers (`runs/007_class_order.rst`). The
+of lane 7 +9.5 ps in the router's timing (lane 0's path is S8's worst, at
++14.9 ps), and five class registers are clocked 24 to 37 ps late through
+spare buffers (`runs/007_class_order.rst`). The
 mapping of a change onto spares rests on simulation and is proved by the
 sign-off's equivalence check; an earlier, wrong mapping was caught that way.
 Spare group 30 is spread over 25.5 x 17.0 um, and the post-route repair
