@@ -36,7 +36,8 @@
       "+test=config",
       "+test=protocol",
       "+test=reset_mid",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=class_order"
     ]
   },
   "spec": "doc/specification.rst",

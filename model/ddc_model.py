@@ -658,7 +658,8 @@ def compute_row(rows, n, internal):
     line_end = np.array([e.line_end for e in entries], dtype=np.int64)[context]
     t_limit = np.array([e.transmitted for e in entries], dtype=np.int64)[context]
     r_limit = np.array([e.reflected for e in entries], dtype=np.int64)[context]
-    klass = np.where(mag2 <= edge, 0, np.where(det > corner, 2, np.where(-det > line_end, 3, 1)))
+    # Test the corner rule ahead of the flat rule
+    klass = np.where(det > corner, 2, np.where(mag2 <= edge, 0, np.where(-det > line_end, 3, 1)))
     t_flag = t_mag > t_limit[column, klass]
     r_flag = r_mag > r_limit[column, klass]
     if not row.valid:

@@ -187,6 +187,7 @@ class Stimulus:
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.lines = []
+        self.intended = []
 
     def now(self):
         return len(self.lines)
@@ -781,9 +782,115 @@ def case_reset_sweep():
     return s
 
 
+# Flags of flat, edge, corner and line-end, so each class shows as its own pair
+CLASS_FLAGS = ((0, 0), (1, 0), (1, 1), (0, 1))
+FLAT, EDGE, CORNER, LINE_END = range(4)
+ALL_ONES = 0xFFFFFFFF
+
+# Windows at the rule boundaries, with E, C and T set from each window's det and mag2
+DIRECTED = (
+    ("det = C + 1, mag2 = E", "peak", 30, (5, -3), CORNER, lambda det, mag2: (mag2, det - 1, 0)),
+    ("det = C + 1, mag2 = E = 0", "peak", 12, (0, 0), CORNER, lambda det, mag2: (0, det - 1, ALL_ONES)),
+    ("det = C + 1, E all ones", "peak", -25, (-7, 2), CORNER, lambda det, mag2: (ALL_ONES, det - 1, 0)),
+    ("det = C, mag2 = E", "peak", 21, (4, 6), FLAT, lambda det, mag2: (mag2, det, 0)),
+    ("det = C + 1, mag2 = E + 1", "peak", -17, (3, 8), CORNER, lambda det, mag2: (mag2 - 1, det - 1, 0)),
+    ("det = C, mag2 = E + 1", "peak", 26, (-6, -5), EDGE, lambda det, mag2: (mag2 - 1, det, 0)),
+    ("-det = T + 1, mag2 = E", "saddle", 20, (6, 1), FLAT, lambda det, mag2: (mag2, 0, -det - 1)),
+    ("-det = T + 1, mag2 = E + 1", "saddle", -23, (-2, 7), LINE_END, lambda det, mag2: (mag2 - 1, 0, -det - 1)),
+    ("-det = T, mag2 = E + 1", "saddle", 18, (5, 5), EDGE, lambda det, mag2: (mag2 - 1, 0, -det)),
+    ("-det = T, mag2 = E", "saddle", -28, (-4, -3), FLAT, lambda det, mag2: (mag2, 0, -det)),
+    ("-det = T + 1, mag2 = E + 1, C = -det", "saddle", 15, (1, -9), LINE_END,
+     lambda det, mag2: (mag2 - 1, -det, -det - 1)),
+)
+
+
+def draw_window(image, row, column, kind, strength, slope):
+    """A 3x3 window on a ramp, with a peak (det > 0) or a saddle (det < 0) at its centre."""
+    for r in (-1, 0, 1):
+        for q in (-1, 0, 1):
+            value = 400 + slope[0] * q + slope[1] * r
+            if kind == "peak" and r == 0 and q == 0:
+                value += strength
+            if kind == "saddle":
+                value += strength * r * q
+            image[row + r, column + q] = value
+
+
+def model_rows(scene, shift, contexts, entries, valid):
+    rows = []
+    for index in range(scene.rows):
+        row = model.Row("swath", PIXEL, 0, index=index, shift=shift, valid=valid, entries=entries)
+        row.allocate()
+        row.ref_t[:] = scene.ref_t[index]
+        row.ref_r[:] = scene.ref_r[index]
+        row.capt_t[:] = scene.capt_t[index]
+        row.capt_r[:] = scene.capt_r[index]
+        row.context[:] = contexts[index]
+        rows.append(row)
+    return rows
+
+
+def case_class_order():
+    s = Stimulus("class_order", 110)
+    rng = s.rng
+    shift = (0, 32)
+    scene = Scene(rng, 3, shift, defects=0)
+    first_address = model.TABLE_DEPTH - len(DIRECTED)
+    contexts = [rng.integers(0, first_address, BEATS) for _ in range(scene.rows)]
+
+    # Draw the windows into the middle row, 16 beats apart, and offset the captured pixel at each centre
+    # The shift (0, 32) resamples output row 1 from captured row 1 alone, so each magnitude is four times the offset.
+    places = []
+    for i, (_, kind, strength, slope, _, _) in enumerate(DIRECTED):
+        beat = 8 + 16 * i
+        column = LANES * beat + i % LANES
+        draw_window(scene.ref_t, 1, column, kind, strength, slope)
+        scene.capt_t[1, column] = scene.ref_t[1, column] + 9
+        scene.capt_r[1, column] = scene.ref_r[1, column] + 13
+        contexts[1][beat] = first_address + i
+        places.append(column)
+
+    # Compute det, mag2 and the magnitudes with the model's filter
+    result = model.compute_row(model_rows(scene, shift, contexts, (None,) * model.TABLE_DEPTH, False), 1, False)
+
+    # Set the thresholds of each window's own table entry
+    table = make_table(rng)
+    for i, (label, kind, _, _, klass, rule) in enumerate(DIRECTED):
+        column = places[i]
+        det = int(result["det"][column])
+        mag2 = int(result["mag2"][column])
+        t_mag = int(result["t_mag"][column])
+        r_mag = int(result["r_mag"][column])
+        assert (det > 0) == (kind == "peak") and t_mag > 0 and r_mag > 0, label
+        edge, corner, line_end = rule(det, mag2)
+        assert min(edge, corner, line_end) >= 0, label
+        low = edge | (corner << 32) | (line_end << 64) | (random_bits(rng, 32) << 96)
+        high = 0
+        for code, (t_flag, r_flag) in enumerate(CLASS_FLAGS):
+            word = (t_mag - t_flag) | (int(rng.integers(0, 16)) << 12)
+            word |= ((r_mag - r_flag) << 16) | (int(rng.integers(0, 16)) << 28)
+            high |= word << (32 * code)
+        table[first_address + i] = (low, high)
+        s.intended.append((1, column, klass, CLASS_FLAGS[klass]))
+        print(f"  column {column:4d}: {label:38s} det {det:9d} mag2 {mag2:6d} C {corner:10d} E {edge:10d} "
+              f"T {line_end:10d} {model.CLASS_NAMES[klass]}, flags {CLASS_FLAGS[klass]}")
+
+    # Send one swath with the table active
+    s.reset(3)
+    s.idle(3)
+    s.load_table(table)
+    s.shift(*shift)
+    s.swap()
+    s.idle(2)
+    for index, row_type in enumerate((FIRST_ROW, PIXEL, LAST_ROW)):
+        s.emit(s.row_beats(scene, index, row_type, contexts[index]))
+    s.quiet_end()
+    return s
+
+
 CASE_BUILDERS = [
     case_workload, case_row_edges, case_settings, case_gaps, case_swath_end,
-    case_config, case_protocol, case_reset_mid, case_reset_sweep,
+    case_config, case_protocol, case_reset_mid, case_reset_sweep, case_class_order,
 ]
 
 
@@ -799,6 +906,18 @@ def statistics(beats):
             classes[c] += 1
     return {"t_rate": t_set / pixels, "r_rate": r_set / pixels,
             "classes": [c / pixels for c in classes]}
+
+
+def check_intended(stimulus, beats):
+    """Assert that each directed pixel of a case has its intended class and flags."""
+    by_place = {(beat.row, beat.index): beat for beat in beats}
+    for row, column, klass, (t_flag, r_flag) in stimulus.intended:
+        beat = by_place[(row, column // LANES)]
+        lane = column % LANES
+        got = (beat.classes[lane], beat.flags[lane], beat.flags[LANES + lane])
+        if got != (klass, t_flag, r_flag):
+            raise AssertionError(f"{stimulus.name}: pixel ({row}, {column}) has class {got[0]} and flags "
+                                 f"{got[1:]}, not class {klass} and flags {(t_flag, r_flag)}")
 
 
 def write_case(stimulus, beats, points, windows):
@@ -825,6 +944,9 @@ def main():
         stimulus = builder()
         print(f"{name}: running the model on {len(stimulus.lines)} cycles", flush=True)
         slice_model, beats, points, windows = model.run(stimulus.lines)
+        check_intended(stimulus, beats)
+        if stimulus.intended:
+            print(f"{name}: {len(stimulus.intended)} directed pixels have their intended class and flags", flush=True)
         write_case(stimulus, beats, points, windows)
         stats = statistics(beats)
         total += len(stimulus.lines)

@@ -179,10 +179,10 @@ module ddc_filter_lane (
     wire        is_lineend    = det_negative & (det_inverted >= lineend_threshold);
 
     always @(posedge clk) begin
-        if (is_flat)
-            class_s9 <= 2'd0;
-        else if (is_corner)
+        if (is_corner)
             class_s9 <= 2'd2;
+        else if (is_flat)
+            class_s9 <= 2'd0;
         else if (is_lineend)
             class_s9 <= 2'd3;
         else
