@@ -46,7 +46,8 @@ picked again. At 4 lanes a row is 512 words of 80 bits, which fits two
 with them. The design is built and signed off at 8 lanes only. Trial
 synthesis at 8 lanes gave 57,463 cells (8,657 um2, 12,739 flip-flops), under
 the early estimate of 80,000, so ``LANES`` stays 8 and the size estimate is
-about 58,000 cells.
+about 58,000 cells. Synthesis of the RTL of commit cdc902e (``make synth``)
+gives 57,660 cells (8,636 um2), 12,741 flip-flops and 42 clock gates.
 
 Units
 -----
@@ -63,7 +64,7 @@ module                     function
 ``ddc_capture_buffer``     4 captured rows: one written and three read each beat
 ``ddc_reference_buffer``   3 reference rows: one written and two read each beat
 ``ddc_context_delay``      6 x 256 flip-flops that hold each beat's region context for
-                           one row
+                           one row, in 32 groups of eight entries with a write gate each
 ``ddc_class_table``        two 64x256 tables, one active and one loading
 ``ddc_window_store``       4 rows x 16 columns of captured pairs, 16 read ports of 40 bits
 ``ddc_align_lane``         bilinear resampling of both captured images
@@ -180,7 +181,21 @@ Region context and class tables
 The region context of a beat is needed one row later, when the beat's pixels
 are filtered. It is kept in a 6 x 256 flip-flop array indexed by beat, because
 the gaps between rows vary. Each slot reads the entry of its beat index before
-the current beat writes it.
+the current beat writes it, so a read and a write of one entry on the same
+edge return the old context.
+
+A beat writes one entry, so each entry loads once a row. To save clock
+power, the array is split into 32 groups of eight entries (48 flip-flops
+each), and each group is clocked by a write gate of its own
+(``write_group[g].u_write_gate``, behind the context gate). The gate of group
+``g`` is enabled by ``write_enable`` and ``write_index[7:3]`` = ``g``, so it
+opens only on the edge at which a beat is written into the group. Without
+these gates all 1,536 flip-flops would take the clock on every edge of the
+context gate, which is open for every beat and slot. The upper five bits of
+the beat index are decoded only in the gate enables, so the gate is also what
+confines a write to its group, and the low three bits choose the entry within
+it. The test enable of each write gate is ``scan_en``, as for every clock
+gate, so in scan shift every entry takes the clock.
 
 Each class table is a ``fakeram7_64x256``. The active table of the beat's row
 is read at the context's address from an S5 register, and the 256-bit word is
@@ -188,6 +203,25 @@ registered at S7 beside the macros and then copied into a west and an east
 broadcast register at S8 for lanes 0 to 3 and 4 to 7. The classification
 thresholds are used at S8, and the compare thresholds are registered once more
 at S9 for the threshold test.
+
+Classification
+--------------
+
+Each filter lane classifies its pixel at S9 from ``mag2`` and ``det`` of S8 and
+the thresholds ``E``, ``C`` and ``T`` of the broadcast table word. The rules
+are those of :doc:`interface` (Classification), tested in this order: corner,
+flat, line-end, edge. The three compares are formed side by side, and the
+first one that holds sets ``class_s9``. The line-end compare is made as
+``~det >= T``, which equals ``-det > T`` for a negative ``det`` and needs no
+negation ahead of the compare.
+
+The corner rule stands ahead of the flat rule because mask writers round the
+corners of features. The difference from that rounding spreads over the pixels inside a corner, where the gradient is small and the
+curvature high. With the flat rule first these pixels take the flat
+thresholds, the tightest of the table, and are flagged as false defects.
+With the corner rule first they take the corner thresholds. No table setting
+gives the same result, since a lower ``E`` would class edge pixels as flat
+too.
 
 Settings per row
 ----------------
@@ -210,11 +244,34 @@ Clocking
 --------
 
 ``clk`` is the only clock, 666.7 ps in mode ``func`` and 5 ns in mode
-``shift``. Each lane, the window store and the context delay line have their
-own kit clock gate (``ICGx*_ASAP7_75t_L``), whose test enable is ``scan_en``.
-A lane's gate is open while any stage of that lane holds a valid slot, which
-covers a beat, the slot after TLAST and the internal row. Control registers
-and the SRAM clocks are never gated.
+``shift``. The slice has 42 kit clock gates (``ICGx*_ASAP7_75t_L``, behind the
+wrapper ``ddc_clock_gate``): one for each of the eight lanes, the store gate,
+the context gate and 32 write gates behind the context gate. The test enable
+of every gate is ``scan_en``, so all of them pass the clock in scan shift.
+Control registers and the SRAM clocks are never gated.
+
+=========================================  =====  ==============================  =============================
+gate                                       count  open while                      clocks
+=========================================  =====  ==============================  =============================
+``lane_slice[i].u_gate``                   8      any stage of the lane holds a   the lane's stages; those of
+                                                  valid slot                      lanes 1, 3 and 6 also clock
+                                                                                  the table word and its
+                                                                                  broadcast copies
+``u_store_gate``                           1      ``slot_valid_s3``               the window store and the
+                                                                                  reference holds
+``u_context_gate``                         1      a beat is written, or a slot's  the read registers of the
+                                                  context is read or on its way   context delay line, and the
+                                                  to S5                           write gates
+``u_context.write_group[g].u_write_gate``  32     a beat is written into group    entries ``8g`` to ``8g+7`` of
+                                                  ``g`` (``write_enable`` and     the context delay line
+                                                  ``write_index[7:3]`` = ``g``)
+=========================================  =====  ==============================  =============================
+
+A lane's valid slots cover a beat, the slot after TLAST and the internal row.
+The write gates take their clock from the context gate's output. Their write
+enable (``context_write``, ``write_enable`` inside ``u_context``) is also a
+term of the context gate's enable, so the context gate is open whenever a
+write gate opens.
 
 The tree enters at the north centre and runs as a balanced trunk east and west
 along the strip's centre line. The lane clock gates sit at their lanes. The
@@ -551,65 +608,6 @@ utilization (61%) are unchanged; the placed cells fill about 0.5 point more
 of the free core. The finish stage fills the rest of the rows with decap and
 filler cells as before, around the spares.
 
-Class order change
-------------------
-
-Release 1.4 changes the class order (:doc:`interface`, Classification) in
-metal only, on the finished layout of release 1.3. Mask writers round the
-corners of features, and the difference from that rounding spreads over the
-pixels inside a corner, where the gradient is small and the curvature high.
-With the flat rule first these pixels take the flat thresholds, the tightest
-of the table, and are flagged as false defects. With the corner rule first
-they take the corner thresholds. No table setting gives this, since a lower
-``E`` would class edge pixels as flat too. The order of release 1.3 stays
-the function of the base design: its RTL, bench and scripts are unchanged,
-and ``eco/class_order.patch`` changes a copy of them (``make eco-source``).
-
-**Logic.** Bit 0 of the class is unchanged. Bit 1 becomes
-``corner | (~flat & line-end)``, which is the old bit 1 OR the corner term,
-since a corner is never a line-end. In every lane the corner term, the flat
-term and the line-end term arrive within about 70 ps of each other at SS,
-so the new bit is made by one gate behind them where the lane's cone holds
-the terms in the right form:
-
-- lanes 1, 3, 5 and 6: one spare AOI22 or OAI22 as
-  ``~(not_corner & (flat | not_line_end))``;
-- lane 0: the same AOI22 behind a spare inverter, since its cone holds the
-  corner term only in true form;
-- lane 7: a spare inverter and NAND2 as ``~(not_corner & ~old_bit1)``;
-- lanes 2 and 4: no spare. Their released driver is an AO32 whose B1 input
-  is the corner term, and its B2 input moves from the not-flat term to the
-  corner term, so that it gives ``line-end & ~flat | corner``.
-
-``scripts/eco_cones.py`` finds these forms by simulating both netlists from
-their common registers, and ``eco/class_order_connections.txt`` lists the
-connections. The spare gates are RVT and stand 5 to 30 um from the
-registers they serve, so lanes 0, 3, 5, 6 and 7 fell short of setup at SS.
-In those lanes a spare BUFx6f between the leaf net of the lane's gated tree
-and the clock pin of ``class_s9[1]`` delays its clock by 24 to 37 ps at SS:
-the paths into the register gain that much and the paths out of it, which
-had 48 to 82 ps of setup to spare, lose it. The released drivers of the D pins of lanes 0, 1,
-3, 5 and 6 are left in place without a load. The change takes 13 spare
-cells of groups 05, 13, 17, 34 and 51, and the latency stays 12 cycles.
-
-**Targets of the change.** These are goals of ``signoff/ddc_slice_eco.toml``,
-besides every limit of the specification:
-
-===================================  ==============================================
-item                                 target
-===================================  ==============================================
-cells of the release                 none added, removed, resized or moved
-base layers, ports, pins, outline    those of release 1.3 (``[frozen]``)
-rerouted nets                        at most 60: the 52 nets that the change
-                                     touches, and few neighbours
-latency                              12 cycles, as in release 1.3
-class registers                      setup and hold slack of every path into and
-                                     out of each ``class_s9`` bit at least 0 at SS
-                                     and FF (``make class-paths``)
-hand-off views                       LEF equal to that of release 1.3, no base
-                                     layer in the list of changed GDS layers
-===================================  ==============================================
-
 Power and static drop
 ---------------------
 
@@ -675,3 +673,12 @@ a row piece shorter than 14 um that has no strap pair within 1.5 um of that
 end (8 pairs in the 7 such pieces). With them the worst drop lies at the SRAM
 supply pins. The figures of the present layout are in the README and in
 ``runs/004_flag_pins.rst``.
+
+Class order of earlier releases
+-------------------------------
+
+Releases up to 1.3 tested the flat rule ahead of the corner rule. Release
+1.4 changed the order in metal only, on the finished layout of release 1.3,
+with 13 spare cells and spare buffers that delayed the clocks of five class
+registers (``runs/007_class_order.rst``). Release 2.0 has the corner-first
+order in the RTL (Classification above), and its layout is built from it.
