@@ -674,6 +674,49 @@ end (8 pairs in the 7 such pieces). With them the worst drop lies at the SRAM
 supply pins. The figures of the present layout are in the README and in
 ``runs/004_flag_pins.rst``.
 
+Margins
+-------
+
+Release 2.0 is a new layout of this RTL. Besides every limit of the
+specification, it keeps the margins below as goals of its sign-off and of the
+project checks. The release 1.4 column gives the figures of sign-off S8 and
+of the project checks on its layout, against which the goals are set. No
+constraint, uncertainty, derate, SRAM factor or port budget is changed to
+meet them.
+
+=================================  ========================  ======================  ======================
+item                               goal                      release 1.4             measured by
+=================================  ========================  ======================  ======================
+setup slack at SS, modes ``func``  at least +15 ps           +14.9 ps                sign-off, slack
+and ``shift``
+hold slack at SS and FF, modes     at least +10 ps           +10.0 ps                sign-off, slack
+``func`` and ``shift``
+power outside the macros at TT,    at most 61.6 mW           68.5 mW (136.2 - 67.7)  sign-off, power
+workload (``power_mw`` -
+``macro_power_mw``)
+macro power at TT, workload        at least 67.0 mW          67.7 mW                 sign-off, power
+window store read-port slack,      at least +40 ps           +55.7 ps                ``make store-slack``
+routed, SS
+port register skew from the mean   at most 15 ps at SS, TT   10.2, 9.5 and 9.9 ps    ``make clock-skew``
+                                   and FF
+clock pin slew at TT, SRAM pins    every pin at least 5 ps   33.5 ps                 ``make clock-skew``
+included                           under the 60 ps limit
+SRAM paths with the kit factors    met at SS, TT and FF in   +38.7 ps setup,         ``make sram-factors``,
+(SRAM timing above)                both modes                +20.1 ps hold           ``make sram-paths``
+SLVT share of the final netlist    at most 25%               10.9%                   ``make vt-mix``
+static IR drop                     at most 2% on each rail   1.03% VDD, 1.68% VSS    sign-off, ir
+latency L                          12 cycles                 12 cycles               bench, every run
+throughput                         8 pixels a cycle          8.00                    bench, ``workload``
+=================================  ========================  ======================  ======================
+
+The setup and hold goals keep at least the slack of release 1.4. Outside the
+macros release 1.4 drew 136.2 - 67.7 = 68.5 mW at TT on the workload, and the
+goal is 10% under it (61.65 mW, rounded down to 61.6 mW). The write gates of
+the context delay line (Clocking) serve that goal. The floor on the macro
+power keeps the SRAM share within about 1% of release 1.4's, so that both
+releases are compared on the same SRAM activity. The SRAM power and every SRAM path figure rest on typical-only
+views and are estimates.
+
 Class order of earlier releases
 -------------------------------
 
