@@ -185,25 +185,24 @@ Classification
 
 The entry of the class table at the address of the beat's region context gives
 the edge threshold ``E``, the corner threshold ``C`` and the line-end threshold
-``T``, all unsigned. The class is the first rule that holds, in the order of
-the release:
+``T``, all unsigned. The class is the first rule that holds, in this order:
 
-======  ===========  ======================  ======================
-code    class        rule                    order in 1.3 and 1.4
-======  ===========  ======================  ======================
-0       flat         ``mag2 <= E``           1, 2
-2       corner       ``det > C``             2, 1
-3       line-end     ``-det > T``            3, 3
-1       edge         otherwise               4, 4
-======  ===========  ======================  ======================
+=====  ====  ========  ===============
+order  code  class     rule
+=====  ====  ========  ===============
+1      2     corner    ``det > C``
+2      0     flat      ``mag2 <= E``
+3      3     line-end  ``-det > T``
+4      1     edge      otherwise
+=====  ====  ========  ===============
 
-Release 1.3 tests the flat rule first. Release 1.4 tests the corner rule
-first, so a pixel with ``det > C`` is a corner whatever ``mag2`` is, and takes
-the corner thresholds. Bit 0 of the class is the same in both releases. The
-two orders differ only for pixels with ``det > C`` and ``mag2 <= E``, and a
-pixel can't be both a corner and a line-end, because ``det > C`` needs a
-positive ``det`` and ``-det > T`` a negative one. The specification (Class
-order change) describes how release 1.4 makes the change.
+A pixel with ``det > C`` is therefore a corner whatever ``mag2`` is, and takes
+the corner thresholds. A pixel can't be both a corner and a line-end, because
+``det > C`` needs a positive ``det`` and ``-det > T`` a negative one.
+
+Releases up to 1.3 tested the flat rule first, so there a pixel with
+``det > C`` and ``mag2 <= E`` is flat. The two orders differ only for such
+pixels.
 
 Compare
 ~~~~~~~
