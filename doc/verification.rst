@@ -12,7 +12,7 @@ and ``tb/README.rst`` the checks in detail.
 Runs
 ----
 
-The bench has nine runs, one for each case in ``tests/cases/``. Each starts
+The bench has ten runs, one for each case in ``tests/cases/``. Each starts
 with a reset, loads a class table, swaps it in and ends with an internal row,
 a quiet window and a reset inside that window.
 
@@ -39,33 +39,34 @@ run               what it exercises                                             
                   reset ends
 ``reset_sweep``   one-cycle resets at 28 positions of a row, from a random start, each   reset at minimum
                   followed by a checked swath                                             length
+``class_order``   pixels at every boundary of the class rules, each with its own table   class order
+                  entry, and each class shown by its own pair of flags                   (interface,
+                                                                                         Classification)
 ================  =====================================================================  ======================
 
 Every run asserts that each steady flag beat leaves exactly L = 12 cycles
 after its reference beat and prints ``FIGURE latency_cycles``.
 
-Class order of release 1.4
---------------------------
+Run in a scratch copy of commit cdc902e, ``model/make_cases.py`` gives the
+ten committed cases byte for byte, and ``model/ddc_model.py --check`` matches
+the result files of each.
 
-The class order change of release 1.4 is verified on the patched copy of the
-sources that ``make eco-source`` writes (``eco/class_order.patch``). Its model
-tests the corner rule first, and its cases are generated again with that
-model, so the nine runs above expect the classes of release 1.4. A tenth run,
-``class_order``, puts pixels at every boundary of the rules, with the table
-entry of each set from the pixel's own ``det`` and ``mag2``: ``det > C`` with
-``mag2 <= E`` (the changed case, in three forms), ``det = C`` with
-``mag2 <= E``, ``det > C`` and ``det = C`` with ``mag2 > E``, ``-det > T``
-with ``mag2 <= E`` and ``mag2 > E``, and ``-det = T`` with both. The flag
-thresholds of each entry make every class give its own pair of flags, and
-the case generator asserts the intended class and flags of each pixel.
-The patched bench reads its cases from the folder that ``+cases=`` names.
-The copy's ``model/README.rst`` and ``tb/README.rst`` give the pixels.
+Class order
+-----------
 
-On the RTL of release 1.3, every one of the ten runs of the patched bench
-fails, on flag bits only; the first miss of ``class_order`` is a pixel that
-changes class. The bench of release 1.3 is unchanged and passes on the base.
-``signoff run signoff/ddc_slice_eco.toml`` runs the bench, coverage, mutants
-and the gate-level runs on the copy (S8 in ``runs/007_class_order.rst``).
+Every case expects the corner-first order of :doc:`interface`. In
+``class_order`` three pixels have ``det > C`` with ``mag2 <= E``, so they are
+corners here and would be flat in releases up to 1.3, and the other eight
+stand on the other boundaries of the rules (``model/README.rst`` lists them).
+Each class gives its own pair of flags, and the case generator fails unless
+the model gives every one of these pixels its intended class and flags.
+
+The cases tell the two orders apart. On a copy of the RTL of commit cdc902e
+with the flat rule tested ahead of the corner rule, all ten runs end with
+``BENCH FAIL`` (Verilator, the bench's default start), and every difference
+that the runs print (the first 12 of each) is a flag bit. Of the 15 bits that
+differ in ``class_order``, 6 are the two flags of each of the three
+corner-first pixels.
 
 Reset tests
 -----------
@@ -81,17 +82,61 @@ transfer between clocks to reset in.
 Sign-off checks of the function
 -------------------------------
 
-``signoff run signoff/ddc_slice.toml --only lock,design,bench,mutants,coverage``
-runs the bench on the RTL, draws the mutants and measures coverage. Coverage
-is 100% of lines and branches. Of the mutants, every one in the general draw
-and 19 of 20 in control logic are caught. The one survivor, a lost reset of
-the S3 slot-valid register, gives the window store one more clock edge after
-a reset. The store is loaded again before any flag beat reads it, so the
-fault changes ``m_flag_tdata`` only in the cycle before the first flag beat
-after the reset, where the interface leaves it undefined. It was simulated
-from zero, all-ones, random and unknown start states, and no flag beat,
-status output, quiet window or four-state check shows it (``tb/README.rst``,
-Known weaknesses).
+The function checks ran on the RTL, bench and cases of commit cdc902e, with
+``signoff run signoff/ddc_slice.toml --only lock,design,bench,mutants,coverage
+--out build/signoff_function`` (signoff 1.6d, the command of
+``make function-checks`` with an output folder of its own) and
+``make xcheck``. The sign-off command ended with SIGNOFF PARTIAL, as
+``--only`` does, and every check that ran passed:
+
+==========================  =============================================================
+check                       result
+==========================  =============================================================
+``lock``                    pass, 3 of 3 items
+``design``                  pass, 14 of 14 items; 10 bench runs (at most 12)
+``bench``                   pass; every one of the ten runs ends with ``BENCH PASS``,
+                            latency 12 cycles in every run, 8.00 pixels a cycle in
+                            ``workload``
+``coverage``                pass; lines 100% (398 of 398), branches 100% (129 of 129),
+                            against at least 90%
+``mutants``, general draw   pass; 30 of 30 caught (at least 85%), one mutant set aside
+                            by rule and drawn again
+``mutants``, control logic  pass; 20 of 20 caught (at least 70%)
+``make xcheck``             pass; ``reset_mid`` and ``reset_sweep`` in the four-state
+                            simulator, no control output unknown after the first reset
+==========================  =============================================================
+
+The mutant set aside (number 13, ``ddc_class_table.v:24``, bit 2 of the
+class table B address inverted) was put aside by the command's own rule for
+changes that touch only a RAM's idle pins, unused reads or the order of its
+words, without a proof, and drawn again. No mutant survived. These mutants of
+the changed RTL were drawn and caught:
+
+======  ============================================================  ===============
+mutant  change                                                        caught by
+======  ============================================================  ===============
+9       the clock pin of ``write_group[21]``'s gate stuck at 1, so    ``class_order``
+        entries 168 to 175 never load (``ddc_clock_gate.v:10``)
+91      ``write_index[7:3] == group`` stuck at 1 in the enable of     ``class_order``
+        ``write_group[24]``'s gate, so every write also loads that
+        group (``ddc_context_delay.v:30``)
+3       bit 2 of ``place`` inverted in ``entry[place]``, so each      ``class_order``
+        group's outputs take the entry four places away
+        (``ddc_context_delay.v:41``)
+29      bit 4 of entry 178 (``u_context.entries[1072]``) stuck at 1   ``row_edges``
+        (``ddc_context_delay.v:41``)
+1       bit 1 of the flat class code inverted in lane 6, so flat      ``class_order``
+        pixels are classed as corners (``ddc_filter_lane.v:185``)
+======  ============================================================  ===============
+
+The lost reset of the S3 slot-valid register, which survived the control
+draws of releases 1.3 and 1.4, was not drawn on commit cdc902e. A copy of that
+RTL without the reset still passes all ten runs (Verilator, the bench's
+default start), so it would survive again. It gives the window store one more
+clock edge after a reset. The store is loaded again before any flag beat
+reads it, so the fault changes ``m_flag_tdata`` only in the cycle before the
+first flag beat after the reset, where the interface leaves it undefined
+(``tb/README.rst``, Known weaknesses).
 
 Own checks
 ----------
@@ -116,5 +161,5 @@ routed design gate                 ``make check-route``: router violations, open
 class register paths               ``make class-paths``: setup and hold into and out of every
                                    ``class_s9`` bit at SS and FF
 checks of a change in metal only   ``make eco-checks``: the checks above that judge a layout, on
-                                   the layout of release 1.4
+                                   the layout of the change
 =================================  ================================================================
