@@ -253,10 +253,10 @@ Control registers and the SRAM clocks are never gated.
 =========================================  =====  ==============================  =============================
 gate                                       count  open while                      clocks
 =========================================  =====  ==============================  =============================
-``lane_slice[i].u_gate``                   8      any stage of the lane holds a   the lane's stages; those of
-                                                  valid slot                      lanes 1, 3 and 6 also clock
-                                                                                  the table word and its
-                                                                                  broadcast copies
+``lane_slice[i].u_gate``                   8      any stage of the lane holds a   the lane's stages, and in
+                                                  valid slot                      lanes 1, 3 and 6 also the
+                                                                                  table word and its broadcast
+                                                                                  copies
 ``u_store_gate``                           1      ``slot_valid_s3``               the window store and the
                                                                                   reference holds
 ``u_context_gate``                         1      a beat is written, or a slot's  the read registers of the

@@ -93,16 +93,16 @@ The function checks ran on the RTL, bench and cases of commit cdc902e, with
 check                       result
 ==========================  =============================================================
 ``lock``                    pass, 3 of 3 items
-``design``                  pass, 14 of 14 items; 10 bench runs (at most 12)
-``bench``                   pass; every one of the ten runs ends with ``BENCH PASS``,
+``design``                  pass, 14 of 14 items, with 10 bench runs (at most 12)
+``bench``                   pass, every one of the ten runs ends with ``BENCH PASS``,
                             latency 12 cycles in every run, 8.00 pixels a cycle in
                             ``workload``
-``coverage``                pass; lines 100% (398 of 398), branches 100% (129 of 129),
-                            against at least 90%
-``mutants``, general draw   pass; 30 of 30 caught (at least 85%), one mutant set aside
+``coverage``                pass, lines 100% (398 of 398) and branches 100% (129 of
+                            129), against at least 90%
+``mutants``, general draw   pass, 30 of 30 caught (at least 85%), one mutant set aside
                             by rule and drawn again
-``mutants``, control logic  pass; 20 of 20 caught (at least 70%)
-``make xcheck``             pass; ``reset_mid`` and ``reset_sweep`` in the four-state
+``mutants``, control logic  pass, 20 of 20 caught (at least 70%)
+``make xcheck``             pass, ``reset_mid`` and ``reset_sweep`` in the four-state
                             simulator, no control output unknown after the first reset
 ==========================  =============================================================
 
