@@ -47,7 +47,7 @@ with them. The design is built and signed off at 8 lanes only. Trial
 synthesis at 8 lanes gave 57,463 cells (8,657 um2, 12,739 flip-flops), under
 the early estimate of 80,000, so ``LANES`` stays 8 and the size estimate is
 about 58,000 cells. Synthesis of the RTL of commit cdc902e (``make synth``)
-gives 57,660 cells (8,636 um2), 12,741 flip-flops and 42 clock gates.
+gave 57,660 cells (8,636 um2), 12,741 flip-flops and 42 clock gates.
 
 Units
 -----
@@ -216,12 +216,12 @@ first one that holds sets ``class_s9``. The line-end compare is made as
 negation ahead of the compare.
 
 The corner rule stands ahead of the flat rule because mask writers round the
-corners of features. The difference from that rounding spreads over the pixels inside a corner, where the gradient is small and the
-curvature high. With the flat rule first these pixels take the flat
-thresholds, the tightest of the table, and are flagged as false defects.
-With the corner rule first they take the corner thresholds. No table setting
-gives the same result, since a lower ``E`` would class edge pixels as flat
-too.
+corners of features. The difference from that rounding spreads over the pixels
+inside a corner, where the gradient is small and the curvature high. With the
+flat rule first these pixels take the flat thresholds, the tightest of the
+table, and are flagged as false defects. With the corner rule first they take
+the corner thresholds. No table setting gives the same result, since a lower
+``E`` would class edge pixels as flat too.
 
 Settings per row
 ----------------
