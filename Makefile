@@ -519,6 +519,53 @@ power-ss: $(FINISH_ODB)
 	    echo "power_ss: PASS"; \
 	fi; exit $$status
 
+# Workload power at TT by cell group and by unit, with the power outside
+# the macros against the target
+# POWER_STAGE names the layout: finish by default, or a stage before routing
+# (detail_place, cts), whose wires the placement estimates. A stage other
+# than finish gets the dump of its own netlist, written from its database;
+# the finished layout takes the dump of power-ss, and simulates it only when
+# it is missing or older than the layout.
+POWER_STAGE ?= finish
+POWER_TARGET_MW := 61.6
+POWER_GROUPS_DIR = $(BUILD)/power_groups/$(POWER_STAGE)
+POWER_GROUPS_DUMP = $(if $(filter finish,$(POWER_STAGE)),$(POWER_DUMP),$(POWER_GROUPS_DIR)/workload.vcd)
+POWER_GROUPS_NETLIST = $(if $(filter finish,$(POWER_STAGE)),,$(POWER_GROUPS_DIR)/$(DESIGN).v)
+POWER_GROUPS_LOG = $(POWER_GROUPS_DIR)/power_groups.log
+
+.PHONY: power-groups check-measure-scripts
+
+$(POWER_DUMP): $(FINISH_ODB)
+	@mkdir -p $(POWER_DIR)
+	@DDC_SIM="$(call SIM_NETLIST_WAVE_RUN,$@)" tclsh scripts/power_workload.tcl $(BUILD)/finish/$(DESIGN).v $(POWER_DIR) $@
+
+$(BUILD)/power_groups/%/$(DESIGN).v: $(BUILD)/%/$(DESIGN).odb scripts/stage_netlist.tcl
+	@mkdir -p $(@D)
+	@DDC_INPUT=$< DDC_OUTPUT=$(abspath $@) $(PNR_RUN) scripts/stage_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || (tail -20 $(@D)/netlist.log; exit 1)
+	@grep -h "^stage_netlist: " $(@D)/netlist.log
+
+$(BUILD)/power_groups/%/workload.vcd: $(BUILD)/power_groups/%/$(DESIGN).v
+	@DDC_SIM="$(call SIM_NETLIST_WAVE_RUN,$@)" tclsh scripts/power_workload.tcl $< $(@D)/sim $@
+
+power-groups: $(BUILD)/$(POWER_STAGE)/$(DESIGN).odb $(POWER_GROUPS_NETLIST) $(POWER_GROUPS_DUMP)
+	@mkdir -p $(POWER_GROUPS_DIR)
+	@DDC_INPUT=$(BUILD)/$(POWER_STAGE)/$(DESIGN).odb DDC_VCD=$(POWER_GROUPS_DUMP) \
+	    DDC_REPORT=$(abspath $(POWER_GROUPS_DIR))/power_groups.txt DDC_SIGNOFF_MW=$(SIGNOFF_POWER_MW) \
+	    DDC_TARGET_MW=$(POWER_TARGET_MW) $(CHECK_RUN) scripts/power_groups.tcl 2>&1 \
+	    | tee $(POWER_GROUPS_LOG) | grep --line-buffered "^power_groups: "; status=$${PIPESTATUS[0]}; \
+	    grep -q "^power_groups: \(PASS\|FAIL\)" $(POWER_GROUPS_LOG) \
+	        || { status=1; echo "power_groups: FAIL, the session stopped, see $(POWER_GROUPS_LOG)"; }; \
+	    exit $$status
+
+# Show that the power group script fails on its bad input
+# The case is a small layout of its own, so no stage needs building.
+check-measure-scripts:
+	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,power_groups_stray_cell,DDC_INPUT=tests/cases/stray_hold_cell.def DDC_SDC=tests/cases/late_port_register.sdc DDC_VCD=tests/cases/ports_only.vcd DDC_REPORT=$(abspath $(BUILD))/checks/power_groups_stray_cell.txt $(CHECK_RUN) scripts/power_groups.tcl)
+	@grep -q "FAIL, 1 instances match no group, first: hold2 is named as a hold buffer but NAND2x1_ASAP7_75t_R is no buffer" $(BUILD)/checks/power_groups_stray_cell.log \
+	    || (echo "check-measure-scripts: power_groups_stray_cell failed for another reason than the stray cell"; exit 1)
+
 # Worst setup and hold paths of a sign-off run, for the run records
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 

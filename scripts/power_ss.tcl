@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source [file join [file dirname [file normalize [info script]]] routed_corner.tcl]
+source [file join [file dirname [file normalize [info script]]] power_common.tcl]
 set_thread_count 4
 
 proc fail {message} {
@@ -47,12 +48,7 @@ if {[catch {read_routed_corner $input_path $corner [file rootname $report_path].
     fail $source
 }
 puts "power_ss: $corner, $source"
-set unmodelled [lmap cell [get_cells *] {
-    if {[get_property $cell liberty_cell] ne ""} {
-        continue
-    }
-    get_property $cell ref_name
-}]
+set unmodelled [unmodelled_masters]
 if {[llength $unmodelled] > 0} {
     fail "[llength $unmodelled] instances have no Liberty cell, first of [lindex $unmodelled 0]"
 }
@@ -67,20 +63,9 @@ set period_ps [get_property $clock period]
 # Measure the length of the dump
 # A dump that was cut off still annotates every pin named in its header, so
 # its last time stamp is printed for comparison with the run.
-set channel [open $dump_path]
-set header [read $channel 4096]
-seek $channel [expr {max(0, [file size $dump_path] - 4096)}]
-set tail [read $channel]
-close $channel
-set units {s 1e9 ms 1e6 us 1e3 ns 1 ps 1e-3 fs 1e-6}
-if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\M} $header -> step unit]} {
-    fail "the dump states no time scale in its header"
+if {[catch {dump_length_ns $dump_path} dump_ns]} {
+    fail $dump_ns
 }
-set stamps [regexp -all -inline -line {^#(\d+)\s*$} $tail]
-if {[llength $stamps] == 0} {
-    fail "the end of the dump holds no time stamp"
-}
-set dump_ns [expr {[lindex $stamps end] * $step * [dict get $units $unit]}]
 puts [format "power_ss: %s the dump covers %.1f ns, %.0f cycles of clk" $corner $dump_ns [expr {1000.0 * $dump_ns / $period_ps}]]
 if {1000.0 * $dump_ns < $period_ps} {
     fail "the dump holds no whole clock cycle"
@@ -88,30 +73,16 @@ if {1000.0 * $dump_ns < $period_ps} {
 
 # Read the workload activity
 puts "power_ss: $corner, reading the activity of $scope in $dump_path"
-set started [clock seconds]
-if {[catch {read_vcd -scope $scope $dump_path} message]} {
-    fail "the dump could not be read: $message"
+if {[catch {read_dump $scope $dump_path} seconds]} {
+    fail $seconds
 }
-puts "power_ss: $corner, dump read in [expr {[clock seconds] - $started}] s"
+puts "power_ss: $corner, dump read in $seconds s"
 
 # Count the pins that the dump annotates
-sta::redirect_string_begin
-report_activity_annotation
-set annotation [sta::redirect_string_end]
-set pin_count 0
-set dumped 0
-foreach line [split [string trim $annotation] \n] {
-    if {![regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> origin count]} {
-        fail "unexpected line in the activity annotation: $line"
-    }
-    incr pin_count $count
-    if {$origin eq "vcd"} {
-        set dumped $count
-    }
+if {[catch {dump_annotation} counts]} {
+    fail $counts
 }
-if {$pin_count == 0} {
-    fail "the design has no pins to annotate"
-}
+lassign $counts dumped pin_count
 set dumped_pct [expr {100.0 * $dumped / $pin_count}]
 puts [format "power_ss: %s activity from the dump on %d of %d pins (%.1f%%)" $corner $dumped $pin_count $dumped_pct]
 if {$dumped_pct < 95.0} {
@@ -120,45 +91,18 @@ if {$dumped_pct < 95.0} {
 }
 
 # Count the register clock pins by the source of their activity
-# The timer gives the pins of the free-running clock the activity of clk from
-# the constraints, and the pins behind a clock gate that of the dump, so the
-# gates' own idle cycles are counted.
-set clock_pins [all_registers -edge_triggered -clock_pins]
-set from_clock 0
-set from_dump 0
-foreach pin $clock_pins {
-    switch [lindex [get_property $pin activity] 2] {
-        clock { incr from_clock }
-        vcd { incr from_dump }
-    }
-}
+# (power_common.tcl tells which source a pin takes)
+lassign [clock_pin_sources] from_clock from_dump clock_pin_count
 puts [format "power_ss: %s register clock pins: %d on clk at %.1f ps, %d behind clock gates from the dump, %d from neither" \
-    $corner $from_clock $period_ps $from_dump [expr {[llength $clock_pins] - $from_clock - $from_dump}]]
+    $corner $from_clock $period_ps $from_dump [expr {$clock_pin_count - $from_clock - $from_dump}]]
 
-# Measure the power by group
-# design_power gives internal, switching, leakage and total for the whole
-# design, then for the sequential, combinational, clock, macro and pad groups.
-set values [sta::design_power [sta::cmd_corner]]
-if {[llength $values] != 24} {
-    fail "the timer gave [llength $values] power figures, not 24"
+# Measure the power by the timer's groups
+if {[catch {design_power_mw} values]} {
+    fail $values
 }
-set groups {total sequential combinational clock macro pad}
+array set power $values
 set parts {internal switching leakage total}
-set index 0
-foreach group $groups {
-    foreach part $parts {
-        set watts [lindex $values $index]
-        if {[catch {expr {$watts >= 0 && $watts < 1e3}} sane] || !$sane} {
-            fail "the $part power of the $group group is $watts W"
-        }
-        set power($group,$part) [expr {1000.0 * $watts}]
-        incr index
-    }
-}
 set total $power(total,total)
-if {$total <= 0} {
-    fail "the total power is zero"
-}
 
 # Print the figures
 # The SRAM Liberty files are typical only, at every corner, so the macro
