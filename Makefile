@@ -533,7 +533,7 @@ POWER_GROUPS_DUMP = $(if $(filter finish,$(POWER_STAGE)),$(POWER_DUMP),$(POWER_G
 POWER_GROUPS_NETLIST = $(if $(filter finish,$(POWER_STAGE)),,$(POWER_GROUPS_DIR)/$(DESIGN).v)
 POWER_GROUPS_LOG = $(POWER_GROUPS_DIR)/power_groups.log
 
-.PHONY: power-groups check-measure-scripts
+.PHONY: power-groups hold-buffers check-measure-scripts
 
 $(POWER_DUMP): $(FINISH_ODB)
 	@mkdir -p $(POWER_DIR)
@@ -558,13 +558,29 @@ power-groups: $(BUILD)/$(POWER_STAGE)/$(DESIGN).odb $(POWER_GROUPS_NETLIST) $(PO
 	        || { status=1; echo "power_groups: FAIL, the session stopped, see $(POWER_GROUPS_LOG)"; }; \
 	    exit $$status
 
-# Show that the power group script fails on its bad input
-# The case is a small layout of its own, so no stage needs building.
+# Hold buffers by the pins they lead to, on the finished layout or HOLD_STAGE
+HOLD_STAGE ?= finish
+HOLD_BUFFERS_DIR = $(BUILD)/hold_buffers
+
+hold-buffers: $(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb
+	@mkdir -p $(HOLD_BUFFERS_DIR)
+	@DDC_INPUT=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb DDC_REPORT=$(abspath $(HOLD_BUFFERS_DIR))/hold_buffers_$(HOLD_STAGE).txt \
+	    $(CHECK_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(HOLD_BUFFERS_DIR)/hold_buffers_$(HOLD_STAGE).log \
+	    | grep --line-buffered "^hold_buffers: "; status=$${PIPESTATUS[0]}; \
+	    grep -q "^hold_buffers: \(PASS\|FAIL\)" $(HOLD_BUFFERS_DIR)/hold_buffers_$(HOLD_STAGE).log \
+	        || { status=1; echo "hold_buffers: FAIL, the session stopped, see $(HOLD_BUFFERS_DIR)/hold_buffers_$(HOLD_STAGE).log"; }; \
+	    exit $$status
+
+# Show that the power group and hold buffer scripts fail on their bad inputs
+# Both cases are small layouts of their own, so no stage needs building.
 check-measure-scripts:
 	@mkdir -p $(BUILD)/checks
 	$(call expect_failure,power_groups_stray_cell,DDC_INPUT=tests/cases/stray_hold_cell.def DDC_SDC=tests/cases/late_port_register.sdc DDC_VCD=tests/cases/ports_only.vcd DDC_REPORT=$(abspath $(BUILD))/checks/power_groups_stray_cell.txt $(CHECK_RUN) scripts/power_groups.tcl)
 	@grep -q "FAIL, 1 instances match no group, first: hold2 is named as a hold buffer but NAND2x1_ASAP7_75t_R is no buffer" $(BUILD)/checks/power_groups_stray_cell.log \
 	    || (echo "check-measure-scripts: power_groups_stray_cell failed for another reason than the stray cell"; exit 1)
+	$(call expect_failure,hold_buffers_open,DDC_INPUT=tests/cases/hold_open.def DDC_REPORT=$(abspath $(BUILD))/checks/hold_buffers_open.txt $(CHECK_RUN) scripts/hold_buffers.tcl)
+	@grep -q "FAIL, 3 of 5 hold buffers cannot be resolved: 1 open, 1 closing a loop, 0 at pins of no known kind, 1 leading to those; first hold3: its net open_end drives nothing" $(BUILD)/checks/hold_buffers_open.log \
+	    || (echo "check-measure-scripts: hold_buffers_open failed for another reason than the open buffer and the loop"; exit 1)
 
 # Worst setup and hold paths of a sign-off run, for the run records
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
