@@ -26,8 +26,8 @@ proc flow_hook::loaded {} {
 # laypnr's own round extracts, repairs, routes again and takes back a round
 # that lost slack. The plain round of the ECO stage rerouted nets around the
 # crowded store gap after its repair and once lost 26 ps of setup.
-proc flow_hook::repair_routed {} {
-    repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+proc flow_hook::repair_routed {hold_margin} {
+    repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $::rcx_rules] \
         -design_args {-slew_margin 10 -cap_margin 10} \
         -route_args [list -droute_end_iter $::route_iterations]
