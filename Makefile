@@ -80,7 +80,7 @@ $(eval $(call stage_rules,place,$(BUILD)/scan_swap/$(DESIGN).odb))
 $(eval $(call stage_rules,scan_stitch,$(BUILD)/place/$(DESIGN).odb))
 $(eval $(call stage_rules,spares,$(BUILD)/scan_stitch/$(DESIGN).odb,flow/spare_units.tcl))
 $(eval $(call stage_rules,detail_place,$(BUILD)/spares/$(DESIGN).odb))
-$(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_units.tcl))
+$(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_units.tcl flow/scan_chains.tcl))
 $(eval $(call stage_rules,route,$(BUILD)/cts/$(DESIGN).odb))
 $(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call stage_rules,finish,$(BUILD)/eco/$(DESIGN).odb,flow/merge_gds.py))
@@ -227,14 +227,14 @@ $(ECO_DIR)/synth/inputs.sha: $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk FO
 $(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
 	$(call run_synthesis,$(ECO_DIR)/synth,$(ECO_RTL))
 
-$(ECO_DIR)/finish/inputs.sha: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/metal_eco.tcl \
+$(ECO_DIR)/finish/inputs.sha: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/cts/chains.txt flow/metal_eco.tcl \
         $(ECO_CONNECTIONS) $(FLOW_COMMON) flow/spare_units.tcl flow/merge_gds.py FORCE
 	$(stamp)
 
 # The scan chains are those of the release, and the checks read them here.
 $(ECO_ODB): $(ECO_DIR)/finish/inputs.sha
 	@mkdir -p $(ECO_DIR)/scan_stitch
-	@cp $(BUILD)/scan_stitch/chains.txt $(ECO_DIR)/scan_stitch/
+	@cp $(BUILD)/cts/chains.txt $(ECO_DIR)/scan_stitch/
 	@echo "flow: running the change $(ECO) in metal only"
 	@DDC_BUILD=$(abspath $(ECO_DIR)) DDC_BASE=$(BUILD)/finish/$(DESIGN).odb DDC_CONNECTIONS=$(ECO_CONNECTIONS) \
 	    DDC_FLOW_HOOKS=$(PNR_HOOKS) /usr/bin/time -f "%e s, peak %M kB" -o $(ECO_DIR)/finish/time.txt \
@@ -451,7 +451,7 @@ sram-paths: $(FINISH_ODB)
 # Scan shift through every chain of the final netlist
 scan-check: $(FINISH_ODB)
 	@DDC_SIM="$(SIM_NETLIST_RUN)" tclsh scripts/scan_shift.tcl $(BUILD)/finish/$(DESIGN).v \
-	    $(BUILD)/scan_stitch/chains.txt $(BUILD)/scan_shift
+	    $(BUILD)/cts/chains.txt $(BUILD)/scan_shift
 
 # Four-state reset check on the RTL
 xcheck:
@@ -591,7 +591,7 @@ timing-paths:
 # Show that the scan checks fail on their bad inputs
 check-scan-scripts: $(FINISH_ODB)
 	@mkdir -p $(BUILD)/checks
-	$(call expect_failure,scan_shift_swap,DDC_SIM="$(SIM_NETLIST_RUN)" tclsh scripts/scan_shift.tcl $(BUILD)/finish/$(DESIGN).v $(BUILD)/scan_stitch/chains.txt $(BUILD)/checks/scan_shift --swap)
+	$(call expect_failure,scan_shift_swap,DDC_SIM="$(SIM_NETLIST_RUN)" tclsh scripts/scan_shift.tcl $(BUILD)/finish/$(DESIGN).v $(BUILD)/cts/chains.txt $(BUILD)/checks/scan_shift --swap)
 	$(call expect_failure,scan_hold_cut,DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef DDC_CUT_CLOCK=1 DDC_REPORT=$(BUILD)/checks/scan_hold_cut.txt $(CHECK_RUN) scripts/scan_hold.tcl)
 	$(call expect_failure,xcheck_drop_reset,DDC_SIM="$(SIM_RUN)" tclsh scripts/xcheck.tcl $(BUILD)/checks/xcheck --drop-reset reset_mid)
 	$(call expect_failure,power_ss_ports_only,DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef DDC_VCD=tests/cases/ports_only.vcd DDC_REPORT=$(BUILD)/checks/power_ss_ports_only.txt $(CHECK_RUN) scripts/power_ss.tcl)

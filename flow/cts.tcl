@@ -447,6 +447,86 @@ foreach inst $clock_cells {
     }
 }
 
+# Stitch the chains again leaf by leaf
+# The chains of the placement stage follow the places alone. With the tree
+# built, each domain is walked leaf by leaf, so that most links join two
+# flops of one leaf and need no hold buffer. The spare flip-flops join the
+# chains of their leaves' domains, so that a spare put to use by a change in
+# metal only is already on a chain.
+source [file join $flow_dir scan_chains.tcl]
+set members [dict create]
+set centres [dict create]
+set leaves [dict create]
+set domains [dict create]
+set sizes [dict create]
+set sums [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set centre [inst_centre $inst]
+    set domain [clock_domain $inst]
+    dict set centres $inst $centre
+    dict set leaves $inst [[[$inst findITerm CLK] getNet] getName]
+    dict set domains [$inst getName] $domain
+    dict lappend members $domain $inst
+    dict incr sizes $domain
+    lassign {0.0 0.0} sum_x sum_y
+    if {[dict exists $sums $domain]} {
+        lassign [dict get $sums $domain] sum_x sum_y
+    }
+    dict set sums $domain [list [expr {$sum_x + [lindex $centre 0]}] [expr {$sum_y + [lindex $centre 1]}]]
+}
+set domain_centres [dict create]
+dict for {domain sum} $sums {
+    set size [dict get $sizes $domain]
+    dict set domain_centres $domain [list [expr {[lindex $sum 0] / $size}] [expr {[lindex $sum 1] / $size}]]
+}
+lassign [plan_domains $sizes $domain_centres $scan_chains] order planned
+set ordered {}
+set boundaries {}
+set x 0.0
+set y 0.0
+foreach domain $order {
+    set reverse [expr {[llength $boundaries] % 2}]
+    set walked [leaf_walk [dict get $members $domain] $centres $leaves $x $y $scan_leaf_column $reverse]
+    lappend ordered {*}$walked
+    lappend boundaries [llength $ordered]
+    lassign [dict get $centres [lindex $walked end]] x y
+}
+set spare_flops [dict create]
+foreach inst $ordered {
+    if {[spare_of $inst] ne ""} {
+        dict set spare_flops $inst 1
+    }
+}
+lassign [plan_chains $ordered $scan_chains $centres $domains $spare_flops [expr {$die_width - $scan_end_reach}]] \
+    chains end_flops
+set crossings [stitch_chains $block $chains $domains $build_dir/$stage/chains.txt]
+set links 0
+set leaf_steps 0
+foreach chain $chains {
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        incr links
+        if {[dict get $leaves [lindex $chain $i]] ne [dict get $leaves [lindex $chain [expr {$i - 1}]]]} {
+            incr leaf_steps
+        }
+    }
+}
+
+# Buffer the long links
+# A chain's end or a step between domains can leave a long wire on a QN
+# that also drives the logic, which slowed its paths until the repair below
+# gave up on others.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+set lengths [lmap chain $chains { llength $chain }]
+puts "cts: [llength $ordered] flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to\
+    [tcl::mathfunc::max {*}$lengths], domains in the order $order"
+puts "cts: $crossings domain crossings ($planned planned), $end_flops flops taken from the east for chain ends,\
+    $leaf_steps of $links links between two leaves"
+
 # Time with the tree
 # The constraints are read again, so that the port budgets count from the mean
 # arrival of the tree.

@@ -10,26 +10,54 @@ file mkdir $build_dir/$stage
 # Time on extracted wires
 extract_wires $stage
 report_stage_timing ${stage}_extracted
-set setup_short [expr {[sta::worst_slack -max] < $eco_setup_margin}]
-set hold_short [expr {[sta::worst_slack -min] < $eco_hold_margin}]
+
+# Find the scan links inside a domain
+# A link between two flops of one gated domain sees none of the skew between
+# gated trees that the ECO margin allows for, so its hold is repaired to the
+# scan margin. Links that cross domains, and the first flop of each chain,
+# keep the ECO margin.
+set inner_links {}
+set previous_domain ""
+set channel [open $build_dir/cts/chains.txt]
+foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line chain position name domain
+    if {$position > 0 && $domain eq $previous_domain} {
+        lappend inner_links $name/SI
+    }
+    set previous_domain $domain
+}
+close $channel
+set inner_pins [get_pins $inner_links]
+puts "eco: [llength $inner_links] scan links inside a domain, repaired to $scan_hold_margin ps of hold"
 
 # Mend the last misses and thin margins
 # Sign-off's own extraction read hold up to 7.6 ps tighter than this one,
 # where a lane's gated tree captures from the store's, and setup up to 2 ps
 # tighter, so the round repairs to margins of its own. It legalizes the
 # changed cells and routes again only the nets it touched.
-if {($setup_short || $hold_short) && [info commands ::flow_hook::repair_routed] ne ""} {
-    puts "eco: repairing setup to $eco_setup_margin ps and hold to $eco_hold_margin ps in rounds"
-    ::flow_hook::repair_routed
-    puts "eco: [detailed_route_num_drvs] router violations"
-    extract_wires $stage
-} elseif {$setup_short || $hold_short} {
-    puts "eco: repairing setup to $eco_setup_margin ps and hold to $eco_hold_margin ps"
+proc repair_round {hold_margin} {
+    global eco_setup_margin route_iterations build_dir stage
+    set setup_short [expr {[sta::worst_slack -max] < $eco_setup_margin}]
+    set hold_short [expr {[sta::worst_slack -min] < $hold_margin}]
+    if {!$setup_short && !$hold_short} {
+        puts "eco: every end meets setup $eco_setup_margin ps and hold $hold_margin ps on extracted wires"
+        return
+    }
+    puts "eco: repairing setup to $eco_setup_margin ps and hold to $hold_margin ps"
+    if {[info commands ::flow_hook::repair_routed] ne ""} {
+        ::flow_hook::repair_routed $hold_margin
+        puts "eco: [detailed_route_num_drvs] router violations"
+        extract_wires $stage
+        return
+    }
     global_route -start_incremental
     if {$setup_short} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $hold_margin
 
     # Repair the slew of the new buffers
     # A hold buffer on a long net broke the 320 ps slew limit of the kit's
@@ -42,9 +70,13 @@ if {($setup_short || $hold_short) && [info commands ::flow_hook::repair_routed] 
     detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
     puts "eco: [detailed_route_num_drvs] router violations"
     extract_wires $stage
-} else {
-    puts "eco: every end meets the margins on extracted wires, nothing to mend"
 }
+
+# Repair the other ends first, then the links inside domains
+set_false_path -hold -to $inner_pins
+repair_round $eco_hold_margin
+unset_path_exceptions -hold -to $inner_pins
+repair_round $scan_hold_margin
 
 # Mend the scan inputs that the repair cannot
 # The routed repair changes only a few cells near an end where the wires are
@@ -80,9 +112,9 @@ if {[llength $short] > 0} {
     extract_wires $stage
     puts "eco: [llength $short] buffers before scan inputs under $hold_mend_floor ps of hold,\
         [llength [short_scan_inputs $hold_mend_floor]] still under it"
-    if {[sta::worst_slack -min] < $eco_hold_margin && [info commands ::flow_hook::repair_routed] ne ""} {
-        puts "eco: repairing setup to $eco_setup_margin ps and hold to $eco_hold_margin ps again"
-        ::flow_hook::repair_routed
+    if {[sta::worst_slack -min] < $scan_hold_margin && [info commands ::flow_hook::repair_routed] ne ""} {
+        puts "eco: repairing setup to $eco_setup_margin ps and hold to $scan_hold_margin ps again"
+        ::flow_hook::repair_routed $scan_hold_margin
         extract_wires $stage
     }
     puts "eco: [detailed_route_num_drvs] router violations"
@@ -90,6 +122,52 @@ if {[llength $short] > 0} {
     puts "eco: no scan input under $hold_mend_floor ps of hold"
 }
 run_hook mended
+
+# Give the flops with slack the RVT twin
+# The clock pin of the RVT SDFHx1 draws about 6% less internal power than
+# that of the LVT one, and its footprint and pins are the same, so the swap
+# needs no new wires. A flop is swapped where every path into and out of it
+# keeps flop_swap_reserve ps over the ECO margin; the slower clock to output
+# and setup take about half of that. Flops on ends that then fall under the
+# margin go back.
+set swapped {}
+foreach cell [get_cells -filter "ref_name == $flop_swap_from"] {
+    set name [get_full_name $cell]
+    set slack ""
+    foreach pin {D QN} {
+        set pin_slack [get_property [get_pins $name/$pin] slack_max]
+        if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
+            set slack $pin_slack
+        }
+    }
+    if {$slack ne "" && $slack > $eco_setup_margin + $flop_swap_reserve} {
+        replace_cell $cell $flop_swap_to
+        lappend swapped $name
+    }
+}
+set returned 0
+for {set round 0} {$round < 3 && [sta::worst_slack -max] < $eco_setup_margin} {incr round} {
+    set kept {}
+    foreach name $swapped {
+        set slack ""
+        foreach pin {D QN} {
+            set pin_slack [get_property [get_pins $name/$pin] slack_max]
+            if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
+                set slack $pin_slack
+            }
+        }
+        if {$slack ne "" && $slack < $eco_setup_margin} {
+            replace_cell [get_cells $name] $flop_swap_from
+            incr returned
+        } else {
+            lappend kept $name
+        }
+    }
+    set swapped $kept
+}
+puts "eco: [llength $swapped] flops swapped to [lindex [split $flop_swap_to _] end], $returned taken back,\
+    setup WNS [format %.1f [sta::worst_slack -max]] ps"
+
 report_stage_timing $stage
 report_check_types -max_slew -max_capacitance -violators > $build_dir/$stage/electrical.txt
 puts "eco: [expr {[file size $build_dir/$stage/electrical.txt] > 0 ? "slew or capacitance violators, see electrical.txt" : "no slew or capacitance violator"}]"

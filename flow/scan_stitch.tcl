@@ -21,8 +21,12 @@ if {$flop_count < $scan_chains} {
 }
 
 # Cut the strip into one band a chain
-# The scan ports are on the east edge and scan_out is timed as a functional
-# output, so every chain starts and ends at the east end. Each band holds the
+# These chains hold the scan pins until the clock tree exists, and follow the
+# places alone, because the clock stage stitches them again within each gated
+# domain, leaf by leaf. Stitched by domain here, the links ran 40% longer and
+# the loads they put on the flops' outputs cost 37 ps of setup before the
+# tree. The scan ports are on the east edge and scan_out is timed as a
+# functional output, so every chain starts and ends at the east end. Each band holds the
 # next share of flops from south to north, so the chain lengths differ by one
 # flop at most.
 set flops [lsort -real -index 2 $flops]

@@ -101,7 +101,10 @@ set m9_resistance 8.9e-3
 
 # Scan
 set scan_chains 16
-set scan_length_spread 2
+set scan_length_spread 1
+set scan_leaf_column 20.0
+# Most distance from the east edge of a chain's first and last flops
+set scan_end_reach 120.0
 set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
@@ -187,7 +190,17 @@ set route_setup_margin 5
 # to 20 ps. Scan inputs that it leaves under 10 ps get buffers of their own.
 set eco_setup_margin 14
 set eco_hold_margin 20
+# A scan link inside one gated domain joins flops of one leaf, or of leaves
+# of one tree, so it has no such gap. At FF an LVT SDFHx1 gives about 29 ps
+# from clock to QN against a scan input hold of -3 to -7 ps and 8 ps of hold
+# uncertainty, so at 20 ps nearly every link drew a buffer. These links are
+# repaired to 15 ps, which leaves 5 ps over the specification's 10 ps for
+# the gap between the two extractions inside one tree.
+set scan_hold_margin 15
 set hold_mend_cell BUFx2_ASAP7_75t_R
+set flop_swap_from SDFHx1_ASAP7_75t_L
+set flop_swap_to SDFHx1_ASAP7_75t_R
+set flop_swap_reserve 25
 set hold_mend_floor 10
 
 # Finish

@@ -4,8 +4,11 @@
 # and checks the spare groups against the flow's settings, which the
 # specification (Spare cells) states:
 #   - spare_group_count groups, each with every kind of the mix in its count;
-#   - every input of a free spare gate or flop tied to a spare tie cell,
-#     every tie cell driving spare inputs only, every free spare output open;
+#   - every input of a free spare gate tied to a spare tie cell, and the
+#     data input of a free spare flop too, every tie cell driving spare
+#     inputs only, every free spare gate output open;
+#   - every free spare flop on a scan chain: scan enable on scan_en, scan
+#     input driven by the chain, output leading to scan inputs alone;
 #   - every input of a used spare driven, and its output loaded;
 #   - every spare flip-flop clocked from a buffer that also clocks the
 #     design's registers, that is from a register leaf of the tree;
@@ -85,6 +88,7 @@ puts "check_spares: by kind: [join [lmap kind [dict keys $wanted] { format "%s %
 set tied 0
 set open 0
 set clocked 0
+set chained 0
 set used {}
 set bad_connections {}
 foreach group $groups {
@@ -139,7 +143,31 @@ foreach group $groups {
                 }
                 continue
             }
-            if {[$iterm getIoType] eq "OUTPUT"} {
+            set flop [string match SDF* [[$inst getMaster] getName]]
+            if {$flop && [$mterm getName] eq "QN"} {
+                if {[scan_only $net]} {
+                    incr chained
+                } else {
+                    lappend bad_connections "$pin leads to no scan input alone"
+                }
+            } elseif {$flop && [$mterm getName] eq "SE"} {
+                if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+                    lappend bad_connections "$pin is not on scan_en"
+                }
+            } elseif {$flop && [$mterm getName] eq "SI"} {
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other getIoType] eq "OUTPUT"} {
+                            set driver [[$other getInst] getMaster]
+                        }
+                    }
+                }
+                if {$net eq "NULL" || ([llength [$net getBTerms]] == 0
+                        && ($driver eq "" || ![regexp {^(SDF|BUF)} [$driver getName]]))} {
+                    lappend bad_connections "$pin is on no scan chain"
+                }
+            } elseif {[$iterm getIoType] eq "OUTPUT"} {
                 if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                     lappend bad_connections "$pin is not open"
                 } else {
@@ -182,7 +210,7 @@ foreach group $groups {
         }
     }
 }
-puts "check_spares: $tied inputs tied, $open outputs open, $clocked flip-flops on register leaves"
+puts "check_spares: $tied inputs tied, $open outputs open, $clocked flip-flops on register leaves, $chained on scan chains"
 puts "check_spares: [llength $used] spares used[expr {[llength $used] ? ": [join [lsort $used]]" : ""}]"
 if {[llength $bad_connections] > 0} {
     lappend failures "[llength $bad_connections] connections wrong, first: [lindex $bad_connections 0]"

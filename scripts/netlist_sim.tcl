@@ -89,10 +89,11 @@ proc delayed_netlist {netlist delay_srams} {
             lappend lines $line
         }
     }
-    # A spare flip-flop (spare_g*) has no output net, so it has none to delay
+    # A spare flip-flop (spare_g*) off the scan chains has no output net, so
+    # it has none to delay
     set flop_total 0
-    foreach {match name} [regexp -all -inline -line {^\s*SDFH\w+\s+\\?(\S+)\s*\(} $netlist] {
-        if {![string match spare_g* $name]} {
+    foreach {match name body} [regexp -all -inline {\n\s*SDFH\w+\s+\\?(\S+)\s*\(([^;]*);} $netlist] {
+        if {![string match spare_g* $name] || [string match *.QN(* $body]} {
             incr flop_total
         }
     }

@@ -12,6 +12,24 @@ synth = "$synth_dir/ddc_slice.synth.v"
 def = "$layout_dir/ddc_slice.def"
 gds = "$layout_dir/ddc_slice.gds"
 
+# margins that the release keeps (specification, Margins)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 61.6
+
+[[goal]]
+figure = "macro_power_mw"
+min = 67.0
+
 # hand-off views, written by flow/views.tcl and scripts/spare_list.tcl, and
 # copied by make update-views
 [[rebuilt]]
