@@ -172,7 +172,7 @@ check-floorplan: place
 	@DDC_INPUT=$(BUILD)/floorplan/$(DESIGN).def $(CHECK_RUN) scripts/utilization.tcl | grep "^utilization: "
 	@DDC_INPUT=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl | grep "^check_floorplan: "
 
-# Spare cell groups: census, ties, open outputs, clocks and reach
+# Spare cell groups: census, ties, open outputs, clocks, reach and span
 # CI runs it on the routed layout of the ECO stage, make signoff on the
 # finished one.
 SPARE_STAGE ?= finish
@@ -312,6 +312,12 @@ check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	$(call expect_failure,check_spares_dropped,DDC_INPUT=$(BUILD)/checks/spares_dropped.def DDC_REPORT=$(BUILD)/checks/spares_dropped.txt $(CHECK_RUN) scripts/check_spares.tcl)
 	@grep -q "FAIL, 55 groups, not 56" $(BUILD)/checks/check_spares_dropped.log \
 	    || (echo "check-scripts: check_spares_dropped failed for another reason than the missing group"; exit 1)
+	@DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_OUTPUT=$(abspath $(BUILD))/checks/spare_moved.def \
+	    $(CHECK_RUN) tests/move_spare_cell.tcl > $(BUILD)/checks/move_spare_cell.log 2>&1 \
+	    || (tail -5 $(BUILD)/checks/move_spare_cell.log; exit 1)
+	$(call expect_failure,check_spares_moved,DDC_INPUT=$(BUILD)/checks/spare_moved.def DDC_REPORT=$(BUILD)/checks/spare_moved.txt $(CHECK_RUN) scripts/check_spares.tcl)
+	@grep -q "^check_spares: FAIL, group 00 spans [0-9.]* x [0-9.]* um, more than 10.0 x 5.0 um$$" $(BUILD)/checks/check_spares_moved.log \
+	    || (echo "check-scripts: check_spares_moved failed for another reason than the spread group"; exit 1)
 	$(call expect_failure,sram_paths_no_sram,DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/sram_paths_no_sram.txt $(CHECK_RUN) scripts/sram_paths.tcl)
 
 # Show that the checks of a change in metal only fail on their bad inputs

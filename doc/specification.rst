@@ -537,13 +537,29 @@ check-spares``) holds every listed register within 25 um of the centre of a
 group that holds every kind**, which leaves 6.5 um for legalization and for
 the registers that the repairs move.
 
-**Spread group.** The lower-left corners of the cells of group 30 span
-25.5 x 17.0 um (x 300.0 to 325.6 um, y 2.2 to 19.2 um), in the flag register
-regions, while those of every other group span at most 7.7 x 3.5 um
-(``views/ddc_slice_spares.txt``). The check measures reach from a group's
-centre, so it does not show how far the members of a spread group are.
-Moving the group would change the base layers, so it stays as it is and is
-to be placed again at the next change of the base.
+**Compact groups.** Release 1.3 laid each group's cells side by side on one
+row over the legalized cells and left them to the legalizer of
+``detail_place``, which moved each cell to a free site of its own; the
+legalizer of the clock tree stage moved them again. The legalizer keeps every
+cell that is not a member of a region (the flag registers' regions, the
+reference row registers' region) out of it, so a group whose place lay in a
+region was pushed out of it cell by cell: the lower-left corners of the cells
+of group 30 spanned 25.5 x 17.0 um (x 300.0 to 325.6 um, y 2.2 to 19.2 um),
+in the flag register regions, while those of every other group spanned at
+most 7.7 x 3.5 um (``views/ddc_slice_spares.txt`` of release 1.3). The
+stage now puts each group's cells on free sites of a box next to its place,
+within ``spare_shift`` (20 um), as few rows as the free sites allow (a row
+weighs eight times its height against the box's width), and holds them there
+(FIRM), in a region too: every later legalization moves the other cells and
+leaves the groups as they are. **Each group's cells, tie cells included, lie
+within a box of 10 x 5 um** (``spare_group_width`` and
+``spare_group_height``, the bounding box of their outlines), which the check
+also holds. On a build of this flow from the RTL of commit bb3a63c, the
+widest group spans 9.0 x 0.5 um and the tallest 6.2 x 1.1 um, every group's
+centre lies within 4.6 um of its place, six groups stand in regions, and every
+listed register lies within 19.5 um of a group; the same RTL with the groups
+of release 1.3 spread group 22 over 15.3 x 2.7 um and left a register
+31.3 um from every group.
 
 **Area and utilization.** The 56 groups take 116.8 um2, 0.98% of the cell
 area of S6 (11,907 um2), and 896 cells. The outline and the starting

@@ -10,8 +10,11 @@
 #   - every spare flip-flop clocked from a buffer that also clocks the
 #     design's registers, that is from a register leaf of the tree;
 #   - every register of the units in spare_units within spare_reach um of the
-#     centre of a whole group.
-# Writes the census and the distances to DDC_REPORT.
+#     centre of a whole group;
+#   - every group's cells, tie cells included, within a box of
+#     spare_group_width x spare_group_height um (the bounding box of their
+#     outlines).
+# Writes the census, the spans and the distances to DDC_REPORT.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow spare_units.tcl]
@@ -188,6 +191,58 @@ if {[llength $bad_connections] > 0} {
     lappend failures "[llength $bad_connections] connections wrong, first: [lindex $bad_connections 0]"
 }
 
+# Span of each group: the bounding box of its cells' outlines, ties included
+set spans [dict create]
+foreach group $groups {
+    set box_x0 ""
+    foreach inst [dict get $members $group] {
+        if {![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$box_x0 eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] box_x0 box_y0 box_x1 box_y1
+        }
+        set box_x0 [expr {min($box_x0, [$box xMin])}]
+        set box_y0 [expr {min($box_y0, [$box yMin])}]
+        set box_x1 [expr {max($box_x1, [$box xMax])}]
+        set box_y1 [expr {max($box_y1, [$box yMax])}]
+    }
+    if {$box_x0 ne ""} {
+        dict set spans $group [list [expr {double($box_x1 - $box_x0) / $dbu}] [expr {double($box_y1 - $box_y0) / $dbu}]]
+    }
+}
+set spread {}
+set widest ""
+set tallest ""
+dict for {group span} $spans {
+    lassign $span span_x span_y
+    if {$widest eq "" || $span_x > [lindex [dict get $spans $widest] 0]} {
+        set widest $group
+    }
+    if {$tallest eq "" || $span_y > [lindex [dict get $spans $tallest] 1]} {
+        set tallest $group
+    }
+    # Spans are whole sites and rows, so a margin of 1 nm only takes off rounding
+    if {$span_x > $spare_group_width + 0.001 || $span_y > $spare_group_height + 0.001} {
+        lappend spread [list $group $span_x $span_y [expr {max($span_x / $spare_group_width, $span_y / $spare_group_height)}]]
+    }
+}
+if {$widest ne ""} {
+    puts [format "check_spares: largest group span %.2f x %.2f um (widest, group %02d), %.2f x %.2f um (tallest, group %02d), limit %.1f x %.1f um" \
+        {*}[dict get $spans $widest] $widest {*}[dict get $spans $tallest] $tallest $spare_group_width $spare_group_height]
+}
+if {[llength $spread] > 0} {
+    lassign [lindex [lsort -real -decreasing -index 3 $spread] 0] group span_x span_y
+    set message [format "group %02d spans %.1f x %.1f um, more than %.1f x %.1f um" $group $span_x $span_y \
+        $spare_group_width $spare_group_height]
+    if {[llength $spread] > 1} {
+        set more [expr {[llength $spread] - 1}]
+        append message " (and $more more group[expr {$more > 1 ? "s" : ""}])"
+    }
+    lappend failures $message
+}
+
 # Centre of each whole group
 set centres {}
 foreach group $whole {
@@ -252,13 +307,17 @@ if {$far_units > 0} {
     lappend failures [format "%d units have registers more than %.1f um from a whole group" $far_units $spare_reach]
 }
 
-# Write the census and the distances
+# Write the census, the spans and the distances
 set report [open $report_path w]
 puts $report "# Written by scripts/check_spares.tcl from $input_path"
-puts $report "# group, centre x um, centre y um, cells"
+puts $report "# group, centre x um, centre y um, cells, span x um, span y um"
 foreach centre $centres {
     lassign $centre group cx cy
-    puts $report [format "group %02d %.2f %.2f %d" $group $cx $cy [llength [dict get $members $group]]]
+    lassign {0 0} span_x span_y
+    if {[dict exists $spans $group]} {
+        lassign [dict get $spans $group] span_x span_y
+    }
+    puts $report [format "group %02d %.2f %.2f %d %.2f %.2f" $group $cx $cy [llength [dict get $members $group]] $span_x $span_y]
 }
 puts $report "# unit, registers, median and largest distance to the nearest whole group (um), that group"
 foreach row $rows {

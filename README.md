@@ -219,7 +219,7 @@ against 33.3 ps), so it was not signed off. Release 1.1 replaces it.
 make synth | floorplan | place | cts | route | finish   # the layout flow, one database a stage
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
 make update-views # copy the LEF, Liberty and spare list into views/
-make check-spares # spare cell census, ties, clocks and reach
+make check-spares # spare cell census, ties, clocks, reach and span
 make eco          # release 1.4: the class order change in metal only on the finished layout
 make eco-views    # its views, spare list and changed GDS layers; eco-update-views copies them
 make eco-checks   # the project checks on its layout
