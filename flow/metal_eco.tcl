@@ -119,6 +119,38 @@ foreach connection $connections {
     lappend touched_nets $net
 }
 set touched_nets [lsort -unique $touched_nets]
+
+# Check the drivers of the touched nets
+# A spare output may join only a net without a driver, and a net name that the
+# layout lacks is created, so a wrong name in the table shows up here as a net
+# with two drivers or with loads and none.
+foreach net $touched_nets {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        } else {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend drivers "port [$bterm getName]"
+        } else {
+            incr loads
+        }
+    }
+    if {[llength $drivers] > 1} {
+        puts "metal_eco: FAIL, net [$net getName] has [llength $drivers] drivers: [join [lsort $drivers] {, }]"
+        exit 1
+    }
+    if {[llength $drivers] == 0 && $loads > 0} {
+        puts "metal_eco: FAIL, net [$net getName] has loads and no driver"
+        exit 1
+    }
+}
+
 foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -149,9 +181,8 @@ foreach name $unloaded_after {
 puts "metal_eco: [llength $unloaded_new] cells left without a load by the change[expr {[llength $unloaded_new] ? ": [join $unloaded_new]" : ""}]"
 
 # Write the netlist and the parasitics
-# These are the last steps of the finish stage, repeated here: that stage
-# also fills the rows, which the change must not do, and a procedure shared
-# with it would change the scripts that release 1.3 is built from.
+# These are the last steps of the finish stage, repeated here, because that
+# stage also fills the rows, which the change must not do.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/$stage/$design.v
 extract_wires $stage
 report_stage_timing $stage

@@ -205,6 +205,9 @@ def main():
     parser.add_argument("--arrivals", help="latest arrival of each net in ps, as lines 'net arrival'")
     parser.add_argument("--forms", type=int, default=3, help="forms printed for each kind")
     arguments = parser.parse_args()
+    if not arguments.register and not arguments.same:
+        print("eco_cones: FAIL, no --register or --same given")
+        return 1
 
     print("eco_cones: reading Liberty")
     cells = read_liberty(arguments.lib)
@@ -225,6 +228,7 @@ def main():
 
     # Check the registers that keep their next state
     for register in arguments.same:
+        cone_nets.update(old.cone(old.d_net(register)) | {old.d_net(register)})
         old_values = old.evaluate([old.d_net(register)], stimulus.value, {})
         new_values = new.evaluate([new.d_net(register)], stimulus.value, {})
         if np.array_equal(old_values[old.d_net(register)], new_values[new.d_net(register)]):
