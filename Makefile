@@ -51,12 +51,8 @@ define run_synthesis
 endef
 
 # Synthesis
-# A sub-make with ECO_CHECKS set runs the checks and views on the layout of a
-# change in metal only (BUILD names its folder), so it defines no rule that
-# builds a stage.
 synth: $(NETLIST)
 
-ifndef ECO_CHECKS
 $(BUILD)/synth/inputs.sha: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
@@ -84,7 +80,6 @@ $(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_uni
 $(eval $(call stage_rules,route,$(BUILD)/cts/$(DESIGN).odb))
 $(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
 $(eval $(call stage_rules,finish,$(BUILD)/eco/$(DESIGN).odb,flow/merge_gds.py))
-endif
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/detail_place/$(DESIGN).odb
@@ -173,8 +168,8 @@ check-floorplan: place
 	@DDC_INPUT=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl | grep "^check_floorplan: "
 
 # Spare cell groups: census, ties, open outputs, clocks and reach
-# CI runs it on the routed layout of the ECO stage, make signoff on the
-# finished one.
+# CI runs it on the routed and repaired layout (SPARE_STAGE=eco), make
+# signoff on the finished one.
 SPARE_STAGE ?= finish
 
 check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
@@ -186,56 +181,33 @@ check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
 	        || { status=1; echo "check_spares: FAIL, the session stopped, see $(BUILD)/checks/spares_$(SPARE_STAGE).log"; }; \
 	    exit $$status
 
-# Change in metal only of release 1.4
-# The sources of the release stay as they are. eco-source applies the
-# change's patch to a copy of the RTL, model, bench and cases, synthesis
-# builds the copy's netlist, and the ECO stage rewires spare cells of the
-# finished layout of the release from the connection table.
-# signoff/ddc_slice_eco.toml judges the result against that layout.
-ECO := class_order
+# Change in metal only
+# The change stage rewires the finished layout from a connection table and
+# routes only the touched nets. tests/eco_test_table.tcl writes the test table
+# from the layout, since a change of the flow can rename the cells that it
+# takes. The table re-ties one spare input and puts a spare buffer ahead of one
+# scan input, which leaves the function as it is.
 ECO_DIR := build/$(DESIGN)_eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/$(ECO).patch
-ECO_CONNECTIONS := eco/$(ECO)_connections.txt
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).synth.v
 ECO_ODB := $(ECO_DIR)/finish/$(DESIGN).odb
-ECO_SOURCES := $(RTL) $(sort $(shell find tb model tests/cases -type f)) design.json
+ECO_TEST_TABLE := $(ECO_DIR)/test_connections.txt
+ECO_CONNECTIONS ?= $(ECO_TEST_TABLE)
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_VIEWS := $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_spares.txt $(DESIGN)_gds_layers.txt
+ECO_LAYERS := $(ECO_DIR)/$(DESIGN)_gds_layers.txt
 
-.PHONY: eco-source eco-synth eco eco-views eco-checks eco-update-views class-paths eco-ci check-eco-scripts eco-cones
+.PHONY: eco eco-table eco-layers eco-spares eco-cones class-paths eco-ci check-eco-scripts
 
-ifndef ECO_CHECKS
-$(ECO_DIR)/src.sha: $(ECO_SOURCES) $(ECO_PATCH) scripts/relocate_design.py FORCE
+$(ECO_TEST_TABLE): $(BUILD)/finish/$(DESIGN).odb tests/eco_test_table.tcl scripts/spare_use.tcl flow/spare_units.tcl
+	@mkdir -p $(@D)
+	@DDC_INPUT=$(BUILD)/finish/$(DESIGN).odb DDC_OUTPUT=$(abspath $@) $(CHECK_RUN) tests/eco_test_table.tcl \
+	    > $(ECO_DIR)/test_table.log 2>&1 || (tail -5 $(ECO_DIR)/test_table.log; exit 1)
+	@grep -h "^eco_test_table: " $(ECO_DIR)/test_table.log
+
+$(ECO_DIR)/finish/inputs.sha: $(BUILD)/finish/$(DESIGN).odb flow/metal_eco.tcl $(ECO_CONNECTIONS) $(FLOW_COMMON) \
+        flow/spare_units.tcl flow/merge_gds.py FORCE
 	$(stamp)
 
-$(ECO_DESIGN): $(ECO_DIR)/src.sha
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb model design.json $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
-	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	@python3 scripts/relocate_design.py $(ECO_SRC) $@
-
-$(ECO_RTL): $(ECO_DESIGN) ;
-
-$(ECO_DIR)/synth/inputs.sha: $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-
-$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
-	$(call run_synthesis,$(ECO_DIR)/synth,$(ECO_RTL))
-
-$(ECO_DIR)/finish/inputs.sha: $(BUILD)/finish/$(DESIGN).odb $(BUILD)/scan_stitch/chains.txt flow/metal_eco.tcl \
-        $(ECO_CONNECTIONS) $(FLOW_COMMON) flow/spare_units.tcl flow/merge_gds.py FORCE
-	$(stamp)
-
-# The scan chains are those of the release, and the checks read them here.
 $(ECO_ODB): $(ECO_DIR)/finish/inputs.sha
-	@mkdir -p $(ECO_DIR)/scan_stitch
-	@cp $(BUILD)/scan_stitch/chains.txt $(ECO_DIR)/scan_stitch/
-	@echo "flow: running the change $(ECO) in metal only"
+	@echo "flow: running the change in metal only from $(ECO_CONNECTIONS)"
 	@DDC_BUILD=$(abspath $(ECO_DIR)) DDC_BASE=$(BUILD)/finish/$(DESIGN).odb DDC_CONNECTIONS=$(ECO_CONNECTIONS) \
 	    DDC_FLOW_HOOKS=$(PNR_HOOKS) /usr/bin/time -f "%e s, peak %M kB" -o $(ECO_DIR)/finish/time.txt \
 	    $(PNR_RUN) flow/metal_eco.tcl > $(ECO_DIR)/finish/log.txt 2>&1 \
@@ -243,27 +215,56 @@ $(ECO_ODB): $(ECO_DIR)/finish/inputs.sha
 	@grep -h "^flow: \|^metal_eco: " $(ECO_DIR)/finish/log.txt
 	@echo "flow: the change took $$(tail -1 $(ECO_DIR)/finish/time.txt)"
 
-# The list of GDS layers that differ from the release's
-$(ECO_DIR)/views/$(DESIGN)_gds_layers.txt: $(ECO_ODB) $(BUILD)/finish/$(DESIGN).odb scripts/gds_layers.py
-	@mkdir -p $(@D)
-	@$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/finish/$(DESIGN).gds $(ECO_DIR)/finish/$(DESIGN).gds $@
+eco-table: $(ECO_TEST_TABLE)
+eco: $(ECO_ODB)
+
+# GDS layers that differ from the base's
+$(ECO_LAYERS): $(ECO_ODB) $(BUILD)/finish/$(DESIGN).odb scripts/gds_layers.py
+	@$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    $(BUILD)/finish/$(DESIGN).gds $(ECO_DIR)/finish/$(DESIGN).gds $@ > $(ECO_DIR)/gds_layers.log 2>&1; status=$$?; \
+	    grep -h "^gds_layers: .*\(differ\|PASS\|FAIL\)" $(ECO_DIR)/gds_layers.log; exit $$status
+
+eco-layers: $(ECO_LAYERS)
+
+# Spare check on the changed layout, which must hold a used spare
+eco-spares: $(ECO_ODB)
+	@mkdir -p $(ECO_DIR)/checks
+	@DDC_INPUT=$(ECO_ODB) DDC_REPORT=$(abspath $(ECO_DIR))/checks/spares.txt $(CHECK_RUN) scripts/check_spares.tcl \
+	    > $(ECO_DIR)/checks/spares.log 2>&1; status=$$?; \
+	    grep -h "^check_spares: \([0-9]* spares used\|PASS\|FAIL\)" $(ECO_DIR)/checks/spares.log; \
+	    grep -q "^check_spares: \(PASS\|FAIL\)" $(ECO_DIR)/checks/spares.log \
+	        || { status=1; echo "check_spares: FAIL, the session stopped, see $(ECO_DIR)/checks/spares.log"; }; \
+	    if grep -q "^check_spares: 0 spares used" $(ECO_DIR)/checks/spares.log; then \
+	        status=1; echo "eco-spares: FAIL, the changed layout uses no spare"; \
+	    fi; exit $$status
+
+# Cone comparison of registers in the final netlist and in ECO_NETLIST, and
+# the arrivals of their nets at SS
+# By default it compares the final netlist with the synthesized one, whose
+# function is the same. For a change, name the new netlist and the changed
+# registers (ECO_REGISTERS) and those that keep their next state (ECO_SAME).
+ECO_CONE_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+                 $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(sram).lib)
+ECO_CLASS_BITS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,0 1,lane_slice[$(lane)].u_filter.class_s9[$(bit)]))
+ECO_NETLIST ?= $(NETLIST)
+ECO_REGISTERS ?=
+ECO_SAME ?= $(ECO_CLASS_BITS)
+ECO_CONES_DIR := $(ECO_DIR)/cones
+
+ECO_CONES_RUN = python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) \
+    $(addprefix --lib ,$(ECO_CONE_LIBS)) $(addprefix --register ,$(ECO_REGISTERS)) $(addprefix --same ,$(ECO_SAME))
+
+eco-cones: $(BUILD)/finish/$(DESIGN).odb $(ECO_NETLIST)
+	@mkdir -p $(ECO_CONES_DIR)
+	@$(ECO_CONES_RUN) --nets $(ECO_CONES_DIR)/nets.txt > $(ECO_CONES_DIR)/first.log; status=$$?; \
+	    grep -h "^eco_cones: .*\(unchanged\|changed\|FAIL\|PASS\)" $(ECO_CONES_DIR)/first.log; exit $$status
+	@DDC_NETS=$(ECO_CONES_DIR)/nets.txt DDC_REPORT=$(abspath $(ECO_CONES_DIR))/arrivals.txt $(CHECK_RUN) scripts/net_arrivals.tcl \
+	    > $(ECO_CONES_DIR)/arrivals.log 2>&1 || (tail -5 $(ECO_CONES_DIR)/arrivals.log; exit 1)
+	@grep -h "^net_arrivals: [0-9]* nets" $(ECO_CONES_DIR)/arrivals.log
+ifneq ($(ECO_REGISTERS),)
+	@$(ECO_CONES_RUN) --arrivals $(ECO_CONES_DIR)/arrivals.txt --forms 5 > $(ECO_CONES_DIR)/forms.txt
+	@echo "eco-cones: forms in $(ECO_CONES_DIR)/forms.txt"
 endif
-
-eco-source: $(ECO_DESIGN)
-eco-synth: $(ECO_NETLIST)
-eco: $(ECO_ODB) $(ECO_NETLIST)
-
-# Hand-off views and project checks of the change, on its own folder
-eco-views: eco $(ECO_DIR)/views/$(DESIGN)_gds_layers.txt
-	@$(MAKE) --no-print-directory ECO_CHECKS=1 BUILD=$(ECO_DIR) views
-
-eco-checks: eco
-	@$(MAKE) --no-print-directory -k ECO_CHECKS=1 BUILD=$(ECO_DIR) scan-check scan-hold vt-mix store-slack \
-	    clock-skew sram-paths check-spares class-paths
-
-eco-update-views: eco-views
-	@mkdir -p views/eco
-	@for file in $(ECO_VIEWS); do cp $(ECO_DIR)/views/$$file views/eco/$$file; echo "views: updated views/eco/$$file"; done
 
 # Slack of every lane's class registers at SS and FF
 class-paths: $(BUILD)/finish/$(DESIGN).odb
@@ -315,40 +316,40 @@ check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	$(call expect_failure,sram_paths_no_sram,DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/sram_paths_no_sram.txt $(CHECK_RUN) scripts/sram_paths.tcl)
 
 # Show that the checks of a change in metal only fail on their bad inputs
-ECO_CONE_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
-                 $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(sram).lib)
-ECO_CLASS_BITS := $(foreach lane,0 1 2 3 4 5 6 7,lane_slice[$(lane)].u_filter.class_s9[1])
+# The cone case copies the cone of lane 0's class bit out of the final
+# netlist; the copy must pass and the copy with one gate swapped must fail.
+ECO_CASE_REGISTER := lane_slice[0].u_filter.class_s9[1]
 
-check-eco-scripts: eco
+check-eco-scripts: $(BUILD)/finish/$(DESIGN).odb $(ECO_ODB)
 	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,metal_eco_two_drivers,DDC_BUILD=$(abspath $(BUILD))/checks/metal_eco_two_drivers DDC_BASE=$(BUILD)/finish/$(DESIGN).odb DDC_CONNECTIONS=tests/cases/eco_two_drivers.txt DDC_FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/metal_eco.tcl)
+	@grep -q "^metal_eco: FAIL, net rst_n has 2 drivers: port rst_n, spare_g00_NAND2x1_0/Y$$" $(BUILD)/checks/metal_eco_two_drivers.log \
+	    || (echo "check-eco-scripts: metal_eco_two_drivers failed for another reason than the second driver"; exit 1)
 	$(call expect_failure,class_paths_margin,DDC_SDC=tests/cases/class_paths_margin.sdc DDC_REPORT=$(abspath $(BUILD))/checks/class_paths_margin.txt $(CHECK_RUN) scripts/class_paths.tcl)
+	@grep -q "^class_paths: SS FAIL, [0-9]* registers with negative slack$$" $(BUILD)/checks/class_paths_margin.log \
+	    || (echo "check-eco-scripts: class_paths_margin failed for another reason than the slack"; exit 1)
 	@DDC_INPUT=$(ECO_ODB) DDC_OUTPUT=$(abspath $(BUILD))/checks/spare_opened.def \
 	    $(CHECK_RUN) tests/open_used_spare.tcl > $(BUILD)/checks/open_used_spare.log 2>&1 \
 	    || (tail -5 $(BUILD)/checks/open_used_spare.log; exit 1)
 	$(call expect_failure,check_spares_opened,DDC_INPUT=$(BUILD)/checks/spare_opened.def DDC_REPORT=$(BUILD)/checks/spare_opened.txt $(CHECK_RUN) scripts/check_spares.tcl)
-	@grep -q "FAIL, 1 connections wrong, first: spare_g34_NAND2x1_0/Y of a used spare is open" $(BUILD)/checks/check_spares_opened.log \
-	    || (echo "check-eco-scripts: check_spares_opened failed for another reason than the open spare"; exit 1)
+	@spare=$$(sed -n 's/^open_used_spare: output of \([^ ]*\) disconnected.*/\1/p' $(BUILD)/checks/open_used_spare.log); \
+	    grep -q "FAIL, 1 connections wrong, first: $$spare/Y of a used spare is open" $(BUILD)/checks/check_spares_opened.log \
+	    || (echo "check-eco-scripts: check_spares_opened failed for another reason than the open spare $$spare"; exit 1)
 	@$${PYTHON_EXE:-python3} tests/gds_layer_case.py $(BUILD)/checks/layers_base.gds $(BUILD)/checks/layers_changed.gds > /dev/null
 	$(call expect_failure,gds_layers_base,$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/checks/layers_base.gds $(BUILD)/checks/layers_changed.gds $(BUILD)/checks/layers_case.txt)
-	$(call expect_failure,eco_cones_released,python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) $(addprefix --lib ,$(ECO_CONE_LIBS)) $(addprefix --same ,$(ECO_CLASS_BITS)))
-	@grep -q "FAIL, lane_slice.0..u_filter.class_s9.1.: next state changed" $(BUILD)/checks/eco_cones_released.log \
-	    || (echo "check-eco-scripts: eco_cones_released failed for another reason than the changed next state"; exit 1)
-
-# Cone comparison of the class registers and the arrivals of their nets, the
-# findings behind the connection table
-ECO_CONES_DIR := $(ECO_DIR)/cones
-
-ECO_CONES_RUN = python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(ECO_NETLIST) \
-    $(addprefix --lib ,$(ECO_CONE_LIBS)) \
-    $(foreach lane,0 1 2 3 4 5 6 7,--register lane_slice[$(lane)].u_filter.class_s9[1] --same lane_slice[$(lane)].u_filter.class_s9[0])
-
-eco-cones: $(BUILD)/finish/$(DESIGN).odb $(ECO_NETLIST)
-	@mkdir -p $(ECO_CONES_DIR)
-	@$(ECO_CONES_RUN) --nets $(ECO_CONES_DIR)/nets.txt > $(ECO_CONES_DIR)/first.log
-	@DDC_NETS=$(ECO_CONES_DIR)/nets.txt DDC_REPORT=$(abspath $(ECO_CONES_DIR))/arrivals.txt $(CHECK_RUN) scripts/net_arrivals.tcl \
-	    > $(ECO_CONES_DIR)/arrivals.log 2>&1 || (tail -5 $(ECO_CONES_DIR)/arrivals.log; exit 1)
-	@$(ECO_CONES_RUN) --arrivals $(ECO_CONES_DIR)/arrivals.txt --forms 5 | tee $(ECO_CONES_DIR)/forms.txt | grep -v "form "
-	@echo "eco-cones: forms in $(ECO_CONES_DIR)/forms.txt"
+	@grep -q "^gds_layers: FAIL, base layers differ: \[(11, 0)\]$$" $(BUILD)/checks/gds_layers_base.log \
+	    || (echo "check-eco-scripts: gds_layers_base failed for another reason than the Active layer"; exit 1)
+	@python3 tests/cone_case.py $(BUILD)/finish/$(DESIGN).v $(BUILD)/checks/cone_same.v $(BUILD)/checks/cone_swapped.v \
+	    --register '$(ECO_CASE_REGISTER)' $(addprefix --lib ,$(ECO_CONE_LIBS)) > $(BUILD)/checks/cone_case.log \
+	    || (tail -5 $(BUILD)/checks/cone_case.log; exit 1)
+	@grep -h "^cone_case: .* swapped" $(BUILD)/checks/cone_case.log
+	@python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(BUILD)/checks/cone_same.v \
+	    $(addprefix --lib ,$(ECO_CONE_LIBS)) --same '$(ECO_CASE_REGISTER)' > $(BUILD)/checks/eco_cones_same.log \
+	    || (tail -5 $(BUILD)/checks/eco_cones_same.log; echo "check-eco-scripts: eco_cones rejects the copied cone"; exit 1)
+	@echo "check-scripts: eco_cones accepts the copied cone"
+	$(call expect_failure,eco_cones_swapped,python3 scripts/eco_cones.py --old $(BUILD)/finish/$(DESIGN).v --new $(BUILD)/checks/cone_swapped.v $(addprefix --lib ,$(ECO_CONE_LIBS)) --same '$(ECO_CASE_REGISTER)')
+	@grep -q "FAIL, lane_slice.0..u_filter.class_s9.1.: next state changed" $(BUILD)/checks/eco_cones_swapped.log \
+	    || (echo "check-eco-scripts: eco_cones_swapped failed for another reason than the changed next state"; exit 1)
 
 # Feed points of the supply for sign-off
 feed-points: floorplan
@@ -372,16 +373,13 @@ check-route: $(BUILD)/eco/$(DESIGN).odb
 	@DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=$(BUILD)/eco/slack.tcl \
 	    $(CHECK_RUN) scripts/check_route.tcl | grep "^check_route: "; exit $${PIPESTATUS[0]}
 
-# Whole sign-off of release 1.3 and of the change of release 1.4, each
-# followed by the project's own checks on its layout
-# Every check runs, whatever the verdicts, and the target fails if any did.
+# Whole sign-off, followed by the project's own checks on the layout
+# Every check runs, whatever the verdict, and the target fails if any did.
 SIGNOFF_ARGS ?=
-signoff: finish views eco-views
+signoff: finish views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew \
 	        power-ss sram-factors sram-paths check-spares || status=1; \
-	    signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory eco-checks || status=1; \
 	    exit $$status
 
 # Bench, mutants and coverage of the sign-off, on the RTL alone
@@ -389,17 +387,18 @@ function-checks:
 	signoff run signoff/ddc_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_function
 
 # Checks for every landing: the function checks, the flow through detailed
-# routing, its equivalence, the project checks and the early sign-off
+# routing, its equivalence, the project checks and the early sign-off, then
+# the finished layout and the test of the change tools on it
 ci: function-checks xcheck check-scripts check-floorplan check-route early
 	@$(MAKE) --no-print-directory check-spares SPARE_STAGE=eco
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=route
 	@$(MAKE) --no-print-directory eco-ci
 
-# The change of release 1.4 on the finished layout: its frozen base layers
-# and the equivalence of its netlist with the changed RTL, and the bench on
-# that RTL
-eco-ci: eco check-eco-scripts
-	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,frozen,equiv --out $(ECO_DIR)/signoff_ci
+# Test of the change tools on the finished layout
+# The goals of the sign-off configuration need figures of a whole run, so
+# CI leaves them out.
+eco-ci: eco check-eco-scripts eco-spares eco-layers eco-cones
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv --out $(ECO_DIR)/signoff_ci -v
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
 
