@@ -12,7 +12,7 @@ layout of commit fdac2f8, unless a row names another source. Release 1.4
 (S8, ``runs/007_class_order.rst``) keeps the pins, the LEF, the clock
 arrival at the port registers, the port register spread, the static drop
 and the power of release 1.3; its setup slack is +14.9 ps and its hold slack
-+10.0 ps, and its Liberty models are in ``views/eco``.
++10.0 ps, and its Liberty models are in ``views/eco`` of commit eef2357.
 
 Placement and pins
 ------------------
@@ -226,58 +226,81 @@ classifiers and rounding of each lane, the configuration decoder, the frame
 control and the reset fan-out lies within 25 um of a whole group
 (``make check-spares``).
 
-A change in metal only is made on the released database, not by a new run
-of the flow, which would place everything again. The sources of the release
-stay as they are, so one checkout builds both the release and the change,
-without its git history:
+A change in metal only is made on the finished database, not by a new run of
+the flow, which would place everything again:
 
-1. Build the release (``make finish views``). The views equal the committed
-   ones, so ``build/ddc_slice/finish`` holds the released database, and its
-   DEF is the start of the change.
+1. Build the base (``make finish views``). ``build/ddc_slice/finish`` then
+   holds the finished database, and its DEF is the start of the change.
 2. Put the change of the RTL, model, bench and cases into a patch under
-   ``eco/``. ``make eco-source`` applies it to a copy of the sources in
-   ``build/ddc_slice_eco/src`` and writes the copy's design description
-   ``build/ddc_slice_eco/design.json``; ``make eco-synth`` synthesizes the
-   copy's RTL.
-3. Map the change onto spares. No tool computes the patch: ``make
-   eco-cones`` compares the changed registers' cones in the released netlist
-   and in the new one, and lists the forms that give each new next state
-   from nets of the released cone, with their arrivals at SS. Write the
-   connections into a table under ``eco/`` (instance, pin, net). A pin of a
-   spare may take any net, and an input of another cell may move to another
-   net; no cell is added, moved, resized or removed.
-4. ``make eco`` runs ``flow/metal_eco.tcl`` on the released database: it
-   makes the connections, routes only the touched nets (an incremental global
-   route, then a detailed route), extracts, and writes the DEF, GDS, netlist
-   and SPEF into ``build/ddc_slice_eco/finish``. Cells that the change leaves
-   without a load stay in place, and the stage lists them.
-5. ``make eco-views`` writes the change's views into
-   ``build/ddc_slice_eco/views``, with the spare list and
-   ``ddc_slice_gds_layers.txt``, the GDS layers that differ from the
-   release's (``scripts/gds_layers.py``, which fails on any base layer).
-   ``make eco-update-views`` copies the Liberty files, the spare list and the
-   layer list into ``views/eco``.
-6. Judge the change with ``signoff run signoff/ddc_slice_eco.toml``. That
-   configuration shares the release's limits, modes, macros and scan
-   settings, reads the copy's design and the change's layout, proves its
-   final netlist equal to the new synthesized one, and its ``[frozen]``
-   table keeps the base layers (the same cells in the same places, spares
-   and fill included), the ports, the pins, their order and the outline of
-   the released DEF. ``make eco-checks`` runs the project's own checks on
-   the change's layout, and ``make signoff`` runs both sign-offs with their
-   checks.
+   ``eco/``, apply it to a copy of the sources and synthesize the copy.
+   Commit eef2357 holds the make steps of release 1.4 that do this
+   (``make eco-source``, ``make eco-synth``).
+3. Map the change onto spares. No tool computes the patch. ``make eco-cones
+   ECO_NETLIST=NEW.v ECO_REGISTERS="..." ECO_SAME="..."`` compares the cones
+   of the named registers in the final netlist and in the new one, fails
+   when a register of ``ECO_SAME`` changes its next state, and lists the
+   forms that give each changed next state from nets of the final netlist,
+   ranked by their arrivals at SS.
+4. Write the connections into a table, one line for each pin: instance, pin,
+   net. A pin of a spare may take any net, and an input of another cell may
+   move to another net. No cell is added, moved, resized or removed.
+5. ``make eco ECO_CONNECTIONS=TABLE`` runs ``flow/metal_eco.tcl`` on the
+   finished database. It makes the connections and fails when a net that it
+   touches has two drivers, or loads and no driver, which is what a wrong
+   name in the table gives. It then routes only the touched nets (an
+   incremental global route, then a detailed route), extracts, and writes the
+   DEF, GDS, netlist and SPEF into ``build/ddc_slice_eco/finish``. Cells that
+   the change leaves without a load stay in place, and the stage lists them.
+6. ``make eco-layers`` lists the GDS layers that differ from the base's and
+   fails on any base layer, and ``make eco-spares`` runs the spare check on
+   the changed layout. The other project checks take the changed database
+   through ``DDC_INPUT``.
+7. Judge the change with a sign-off configuration of its own, made from
+   ``signoff/ddc_slice_eco.toml`` with the copy's design, the new synthesized
+   netlist and the change's targets. Its ``[frozen]`` table keeps the base
+   layers (the same cells in the same places, spares and fill included), the
+   ports, the pins, their order and the outline of the finished DEF, and its
+   goals allow no cell to be added, removed, resized or moved.
 
-Release 1.4 is such a change: the class order (:doc:`interface`,
-Classification, and the specification, Class order change), in
-``eco/class_order.patch`` and ``eco/class_order_connections.txt``. It takes
-13 spare cells of groups 05, 13, 17, 34 and 51 (marked ``used`` in
-``views/eco/ddc_slice_spares.txt``) and moves the B2 input of two AO32 cells
-of the release. Only metal 2 to metal 7 and vias 1 to 6 differ from the GDS
-of release 1.3 (``views/eco/ddc_slice_gds_layers.txt``); the LEF is that of
-release 1.3, and the Liberty files of release 1.4 are in ``views/eco``.
-Five of the spares are BUFx6f cells that delay the clock pin of the class
-register of lanes 0, 3, 5, 6 and 7, which moves the insertion delay of those
-five registers only and none at the ports.
+Release 1.4 was such a change, the class order on the layout of release 1.3
+(``runs/007_class_order.rst``). Release 2.0 has the class order in its RTL,
+so this checkout holds no change, and ``signoff/ddc_slice_eco.toml`` judges
+the test below.
+
+Test of the change tools
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI tests these tools on the finished layout of the base with a change that
+leaves the function as it is. ``tests/eco_test_table.tcl`` writes its table
+from the layout into ``build/ddc_slice_eco/test_connections.txt``, because a
+change of the flow can rename the cells that it takes. In the first group
+whose spares are all free, it moves input A of the first NAND2 to another tie
+cell of the group, and puts the group's BUFx6f ahead of the scan input of the
+nearest scan flip-flop, so that the layout holds one used spare.
+``make eco-ci`` makes the change and runs the tests below, and
+``make check-eco-scripts`` feeds each check its bad input.
+
+=======================  =================================================  =======================================
+test                     input                                              passes when
+=======================  =================================================  =======================================
+``make eco``             the test table                                     no router violation
+``make eco-spares``      the changed layout                                 ``PASS`` with at least one used spare
+``make eco-layers``      the GDS of the base and of the change              no base layer differs
+``make eco-cones``       the final and the synthesized netlist of the base  every ``class_s9`` bit unchanged
+sign-off ``frozen``,     the changed layout against the finished DEF and    both checks pass, no cell is added,
+``equiv`` and ``goals``  the synthesized netlist of the base                removed, resized or moved, and at most
+                                                                            10 nets are rerouted
+bad table                ``tests/cases/eco_two_drivers.txt``, a spare       ``metal_eco`` fails on the two drivers
+                         output on the net of the port ``rst_n``            of ``rst_n``
+class register slack     ``tests/cases/class_paths_margin.sdc``, 100 ps     ``class_paths`` fails on negative slack
+                         of setup uncertainty
+used spare left open     the changed layout with the used spare's           ``check_spares`` fails on the open
+                         output taken off (``tests/open_used_spare.tcl``)   output
+base layer changed       two small layouts whose Active box differs         ``gds_layers`` fails on ``(11, 0)``
+                         (``tests/gds_layer_case.py``)
+changed next state       the cone of lane 0's ``class_s9[1]`` copied        the copy passes, and the copy with the
+                         from the final netlist (``tests/cone_case.py``)    register's D driver swapped fails
+=======================  =================================================  =======================================
 
 Hand-off figures
 ----------------
