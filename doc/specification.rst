@@ -554,61 +554,23 @@ filler cells as before, around the spares.
 Class order change
 ------------------
 
-Release 1.4 changes the class order (:doc:`interface`, Classification) in
-metal only, on the finished layout of release 1.3. Mask writers round the
-corners of features, and the difference from that rounding spreads over the
-pixels inside a corner, where the gradient is small and the curvature high.
-With the flat rule first these pixels take the flat thresholds, the tightest
-of the table, and are flagged as false defects. With the corner rule first
-they take the corner thresholds. No table setting gives this, since a lower
-``E`` would class edge pixels as flat too. The order of release 1.3 stays
-the function of the base design: its RTL, bench and scripts are unchanged,
-and ``eco/class_order.patch`` changes a copy of them (``make eco-source``).
+Release 1.4 changed the class order (:doc:`interface`, Classification) in
+metal only, on the finished layout of release 1.3, and release 2.0 has the
+new order in its RTL. Mask writers round the corners of features, and the
+difference from that rounding spreads over the pixels inside a corner, where
+the gradient is small and the curvature high. With the flat rule first these
+pixels take the flat thresholds, the tightest of the table, and are flagged
+as false defects. With the corner rule first they take the corner
+thresholds. No table setting gives this, since a lower ``E`` would class
+edge pixels as flat too.
 
 **Logic.** Bit 0 of the class is unchanged. Bit 1 becomes
 ``corner | (~flat & line-end)``, which is the old bit 1 OR the corner term,
-since a corner is never a line-end. In every lane the corner term, the flat
-term and the line-end term arrive within about 70 ps of each other at SS,
-so the new bit is made by one gate behind them where the lane's cone holds
-the terms in the right form:
-
-- lanes 1, 3, 5 and 6: one spare AOI22 or OAI22 as
-  ``~(not_corner & (flat | not_line_end))``;
-- lane 0: the same AOI22 behind a spare inverter, since its cone holds the
-  corner term only in true form;
-- lane 7: a spare inverter and NAND2 as ``~(not_corner & ~old_bit1)``;
-- lanes 2 and 4: no spare. Their released driver is an AO32 whose B1 input
-  is the corner term, and its B2 input moves from the not-flat term to the
-  corner term, so that it gives ``line-end & ~flat | corner``.
-
-``scripts/eco_cones.py`` finds these forms by simulating both netlists from
-their common registers, and ``eco/class_order_connections.txt`` lists the
-connections. The spare gates are RVT and stand 5 to 30 um from the
-registers they serve, so lanes 0, 3, 5, 6 and 7 fell short of setup at SS.
-In those lanes a spare BUFx6f between the leaf net of the lane's gated tree
-and the clock pin of ``class_s9[1]`` delays its clock by 24 to 37 ps at SS:
-the paths into the register gain that much and the paths out of it, which
-had 48 to 82 ps of setup to spare, lose it. The released drivers of the D pins of lanes 0, 1,
-3, 5 and 6 are left in place without a load. The change takes 13 spare
-cells of groups 05, 13, 17, 34 and 51, and the latency stays 12 cycles.
-
-**Targets of the change.** These are goals of ``signoff/ddc_slice_eco.toml``,
-besides every limit of the specification:
-
-===================================  ==============================================
-item                                 target
-===================================  ==============================================
-cells of the release                 none added, removed, resized or moved
-base layers, ports, pins, outline    those of release 1.3 (``[frozen]``)
-rerouted nets                        at most 60: the 52 nets that the change
-                                     touches, and few neighbours
-latency                              12 cycles, as in release 1.3
-class registers                      setup and hold slack of every path into and
-                                     out of each ``class_s9`` bit at least 0 at SS
-                                     and FF (``make class-paths``)
-hand-off views                       LEF equal to that of release 1.3, no base
-                                     layer in the list of changed GDS layers
-===================================  ==============================================
+since a corner is never a line-end. The filter lane tests the corner rule
+ahead of the flat rule, and the latency stays 12 cycles. Release 1.4 built
+the new bit from 13 spare cells and two moved inputs of released cells, and
+delayed the clock of five class registers by spare buffers to meet setup
+(``runs/007_class_order.rst``). Commit eef2357 builds that release.
 
 Power and static drop
 ---------------------

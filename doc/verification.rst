@@ -12,7 +12,7 @@ and ``tb/README.rst`` the checks in detail.
 Runs
 ----
 
-The bench has nine runs, one for each case in ``tests/cases/``. Each starts
+The bench has ten runs, one for each case in ``tests/cases/``. Each starts
 with a reset, loads a class table, swaps it in and ends with an internal row,
 a quiet window and a reset inside that window.
 
@@ -39,33 +39,32 @@ run               what it exercises                                             
                   reset ends
 ``reset_sweep``   one-cycle resets at 28 positions of a row, from a random start, each   reset at minimum
                   followed by a checked swath                                             length
+``class_order``   pixels at every boundary of the class rules, each class with its own   class order
+                  pair of flags
 ================  =====================================================================  ======================
 
 Every run asserts that each steady flag beat leaves exactly L = 12 cycles
 after its reference beat and prints ``FIGURE latency_cycles``.
 
-Class order of release 1.4
---------------------------
+Class order
+-----------
 
-The class order change of release 1.4 is verified on the patched copy of the
-sources that ``make eco-source`` writes (``eco/class_order.patch``). Its model
-tests the corner rule first, and its cases are generated again with that
-model, so the nine runs above expect the classes of release 1.4. A tenth run,
-``class_order``, puts pixels at every boundary of the rules, with the table
-entry of each set from the pixel's own ``det`` and ``mag2``: ``det > C`` with
-``mag2 <= E`` (the changed case, in three forms), ``det = C`` with
-``mag2 <= E``, ``det > C`` and ``det = C`` with ``mag2 > E``, ``-det > T``
-with ``mag2 <= E`` and ``mag2 > E``, and ``-det = T`` with both. The flag
-thresholds of each entry make every class give its own pair of flags, and
-the case generator asserts the intended class and flags of each pixel.
-The patched bench reads its cases from the folder that ``+cases=`` names.
-The copy's ``model/README.rst`` and ``tb/README.rst`` give the pixels.
+The class is the first rule that holds, with the corner rule first
+(:doc:`interface`, Classification). ``class_order`` puts pixels at every
+boundary of the rules, with the table entry of each set from the pixel's own
+``det`` and ``mag2``: ``det > C`` with ``mag2 <= E`` (the case that the order
+decides, in three forms), ``det = C`` with ``mag2 <= E``, ``det > C`` and
+``det = C`` with ``mag2 > E``, ``-det > T`` with ``mag2 <= E`` and
+``mag2 > E``, and ``-det = T`` with both. The flag thresholds of each entry
+make every class give its own pair of flags, and the case generator asserts
+the intended class and flags of each pixel. ``model/README.rst`` and
+``tb/README.rst`` give the pixels.
 
-On the RTL of release 1.3, every one of the ten runs of the patched bench
-fails, on flag bits only; the first miss of ``class_order`` is a pixel that
-changes class. The bench of release 1.3 is unchanged and passes on the base.
-``signoff run signoff/ddc_slice_eco.toml`` runs the bench, coverage, mutants
-and the gate-level runs on the copy (S8 in ``runs/007_class_order.rst``).
+Every case expects the corner rule first. On the RTL of release 1.3, which
+tests the flat rule first, all ten runs fail, on flag bits only, and the
+first miss of ``class_order`` is a pixel that changes class
+(``runs/007_class_order.rst``, where release 1.4 made the change in metal
+only).
 
 Reset tests
 -----------
@@ -115,6 +114,6 @@ routed design gate                 ``make check-route``: router violations, open
                                    unless ``signoff/pending`` lists them
 class register paths               ``make class-paths``: setup and hold into and out of every
                                    ``class_s9`` bit at SS and FF
-checks of a change in metal only   ``make eco-checks``: the checks above that judge a layout, on
-                                   the layout of release 1.4
+tools of a change in metal only    ``make eco-ci``: a change of no function on the finished layout,
+                                   its frozen base layers and equivalence (:doc:`integration`)
 =================================  ================================================================
