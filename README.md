@@ -105,6 +105,11 @@ registers free (not paired one to one), with `scan_en` held at 0
 
 ## Release 1.4
 
+Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
+this checkout no longer holds the change of release 1.4. Their layouts were
+signed off at commit a3a178a (S8), and commit eef2357 has their final
+documents.
+
 Release 1.4 is the layout of release 1.3 with the class order change made in
 metal only. It builds from commit a3a178a, signed off as S8; its views
 are `views/eco/ddc_slice_ss.lib`, `views/eco/ddc_slice_ff.lib` and
