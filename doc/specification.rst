@@ -46,8 +46,8 @@ picked again. At 4 lanes a row is 512 words of 80 bits, which fits two
 with them. The design is built and signed off at 8 lanes only. Trial
 synthesis at 8 lanes gave 57,463 cells (8,657 um2, 12,739 flip-flops), under
 the early estimate of 80,000, so ``LANES`` stays 8 and the size estimate is
-about 58,000 cells. Synthesis of the RTL of commit cdc902e (``make synth``)
-gave 57,660 cells (8,636 um2), 12,741 flip-flops and 42 clock gates.
+about 58,000 cells. Synthesis of the RTL of release 2.0 (``make synth``)
+gives 57,527 cells (8,666 um2) and 12,741 flip-flops.
 
 Units
 -----
@@ -64,7 +64,7 @@ module                     function
 ``ddc_capture_buffer``     4 captured rows: one written and three read each beat
 ``ddc_reference_buffer``   3 reference rows: one written and two read each beat
 ``ddc_context_delay``      6 x 256 flip-flops that hold each beat's region context for
-                           one row, in 32 groups of eight entries with a write gate each
+                           one row
 ``ddc_class_table``        two 64x256 tables, one active and one loading
 ``ddc_window_store``       4 rows x 16 columns of captured pairs, 16 read ports of 40 bits
 ``ddc_align_lane``         bilinear resampling of both captured images
@@ -184,18 +184,10 @@ the gaps between rows vary. Each slot reads the entry of its beat index before
 the current beat writes it, so a read and a write of one entry on the same
 edge return the old context.
 
-A beat writes one entry, so each entry loads once a row. To save clock
-power, the array is split into 32 groups of eight entries (48 flip-flops
-each), and each group is clocked by a write gate of its own
-(``write_group[g].u_write_gate``, behind the context gate). The gate of group
-``g`` is enabled by ``write_enable`` and ``write_index[7:3]`` = ``g``, so it
-opens only on the edge at which a beat is written into the group. Without
-these gates all 1,536 flip-flops would take the clock on every edge of the
-context gate, which is open for every beat and slot. The upper five bits of
-the beat index are decoded only in the gate enables, so the gate is also what
-confines a write to its group, and the low three bits choose the entry within
-it. The test enable of each write gate is ``scan_en``, as for every clock
-gate, so in scan shift every entry takes the clock.
+Each entry loads once a row, yet all 1,536 flip-flops take the clock behind
+the context gate on every beat. Write gates for groups of entries would stop
+that clock, and were tried for release 2.0, but every layout with them failed
+detailed routing (see Margins), so the array keeps the one gate.
 
 Each class table is a ``fakeram7_64x256``. The active table of the beat's row
 is read at the context's address from an S5 register, and the 256-bit word is
@@ -244,34 +236,11 @@ Clocking
 --------
 
 ``clk`` is the only clock, 666.7 ps in mode ``func`` and 5 ns in mode
-``shift``. The slice has 42 kit clock gates (``ICGx*_ASAP7_75t_L``, behind the
-wrapper ``ddc_clock_gate``): one for each of the eight lanes, the store gate,
-the context gate and 32 write gates behind the context gate. The test enable
-of every gate is ``scan_en``, so all of them pass the clock in scan shift.
-Control registers and the SRAM clocks are never gated.
-
-=========================================  =====  ==============================  =============================
-gate                                       count  open while                      clocks
-=========================================  =====  ==============================  =============================
-``lane_slice[i].u_gate``                   8      any stage of the lane holds a   the lane's stages, and in
-                                                  valid slot                      lanes 1, 3 and 6 also the
-                                                                                  table word and its broadcast
-                                                                                  copies
-``u_store_gate``                           1      ``slot_valid_s3``               the window store and the
-                                                                                  reference holds
-``u_context_gate``                         1      a beat is written, or a slot's  the read registers of the
-                                                  context is read or on its way   context delay line, and the
-                                                  to S5                           write gates
-``u_context.write_group[g].u_write_gate``  32     a beat is written into group    entries ``8g`` to ``8g+7`` of
-                                                  ``g`` (``write_enable`` and     the context delay line
-                                                  ``write_index[7:3]`` = ``g``)
-=========================================  =====  ==============================  =============================
-
-A lane's valid slots cover a beat, the slot after TLAST and the internal row.
-The write gates take their clock from the context gate's output. Their write
-enable (``context_write``, ``write_enable`` inside ``u_context``) is also a
-term of the context gate's enable, so the context gate is open whenever a
-write gate opens.
+``shift``. Each lane, the window store and the context delay line have their
+own kit clock gate (``ICGx*_ASAP7_75t_L``), whose test enable is ``scan_en``.
+A lane's gate is open while any stage of that lane holds a valid slot, which
+covers a beat, the slot after TLAST and the internal row. Control registers
+and the SRAM clocks are never gated.
 
 The tree enters at the north centre and runs as a balanced trunk east and west
 along the strip's centre line. The lane clock gates sit at their lanes. The
@@ -727,8 +696,7 @@ throughput                         8 pixels a cycle          8.00               
 
 The setup and hold goals keep at least the slack of release 1.4. Outside the
 macros release 1.4 drew 136.2 - 67.7 = 68.5 mW at TT on the workload, and the
-goal is 10% under it (61.65 mW, rounded down to 61.6 mW). The write gates of
-the context delay line (Clocking) serve that goal. The floor on the macro
+goal is 10% under it (61.65 mW, rounded down to 61.6 mW). The floor on the macro
 power keeps the SRAM share within about 1% of release 1.4's, so that both
 releases are compared on the same SRAM activity. The SRAM power and every SRAM path figure rest on typical-only
 views and are estimates.

@@ -353,7 +353,6 @@ module ddc_slice #(
 
     ddc_context_delay u_context (
         .clk           (context_clk),
-        .scan_en       (scan_en),
         .write_enable  (context_write),
         .write_index   (write_index),
         .write_context (ref_context_s1),
