@@ -133,6 +133,9 @@ run_hook mended
 set swapped {}
 foreach cell [get_cells -filter "ref_name == $flop_swap_from"] {
     set name [get_full_name $cell]
+    if {[string match spare_g* $name]} {
+        continue
+    }
     set slack ""
     foreach pin {D QN} {
         set pin_slack [get_property [get_pins $name/$pin] slack_max]

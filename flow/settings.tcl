@@ -145,13 +145,11 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 12
 set spare_group_count 56
 set spare_reach 25.0
-# Each group's cells, tie cells included, lie within a box of
+# Each group's cells, tie cells included, should lie within a box of
 # spare_group_width x spare_group_height um (the bounding box of their
-# outlines), on free sites that the spare stage finds within spare_shift um
-# of the group's place, and are held there through the later legalizations.
+# outlines); make check-spares holds them to it.
 set spare_group_width 10.0
 set spare_group_height 5.0
-set spare_shift 20.0
 # unit name, then the patterns of its register instances
 set spare_units {}
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -85,6 +85,31 @@ dict for {key count} $census {
 puts "check_spares: [llength $groups] groups, [llength $whole] whole, [dict size $census] group and kind pairs"
 puts "check_spares: by kind: [join [lmap kind [dict keys $wanted] { format "%s %d" $kind [expr {[dict exists $kinds_total $kind] ? [dict get $kinds_total $kind] : 0}] }] {, }]"
 
+# Tell whether a net is scan_en or a buffered branch of it
+# The repairs buffer scan_en with buffers and pairs of inverters.
+proc from_scan_enable {net} {
+    set inverted 0
+    for {set step 0} {$step < 128 && $net ne "NULL"} {incr step} {
+        if {[$net getName] eq "scan_en"} {
+            return [expr {!$inverted}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Ties, open outputs and clocks
 # A used spare is part of the logic, so its inputs must be driven and its
 # output loaded.
@@ -154,7 +179,7 @@ foreach group $groups {
                     lappend bad_connections "$pin leads to no scan input alone"
                 }
             } elseif {$flop && [$mterm getName] eq "SE"} {
-                if {$net eq "NULL" || [$net getName] ne "scan_en"} {
+                if {![from_scan_enable $net]} {
                     lappend bad_connections "$pin is not on scan_en"
                 }
             } elseif {$flop && [$mterm getName] eq "SI"} {
@@ -167,7 +192,7 @@ foreach group $groups {
                     }
                 }
                 if {$net eq "NULL" || ([llength [$net getBTerms]] == 0
-                        && ($driver eq "" || ![regexp {^(SDF|BUF)} [$driver getName]]))} {
+                        && ($driver eq "" || ![regexp {^(SDF|BUF|HB|INV)} [$driver getName]]))} {
                     lappend bad_connections "$pin is on no scan chain"
                 }
             } elseif {[$iterm getIoType] eq "OUTPUT"} {

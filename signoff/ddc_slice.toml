@@ -47,3 +47,7 @@ built = "$views_dir/ddc_slice_ff.lib"
 [[rebuilt]]
 committed = "views/ddc_slice_spares.txt"
 built = "$views_dir/ddc_slice_spares.txt"
+
+[[rebuilt]]
+committed = "views/ddc_slice_chains.txt"
+built = "$views_dir/ddc_slice_chains.txt"
