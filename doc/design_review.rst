@@ -140,7 +140,7 @@ Closure review
 --------------
 
 The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
-(C8), S5 (C9), S6 (C10 to C12) and S7 (F1 to F3). Each row gives the finding, the change and the run that shows it
+(C8), S5 (C9), S6 (C10 to C12), S7 (F1 to F3) and S9 (F2 to F5). Each row gives the finding, the change and the run that shows it
 (``runs/``).
 
 .. list-table::
@@ -288,14 +288,39 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
        17.0 um, and those of every other group at most 7.7 x 3.5 um. The spare
        check measures reach from a group's centre and so hides how far the
        members of a spread group are.
-     - None in release 1.4, since moving the group changes the base layers.
-       The specification (Spare cells) lists it, to be placed again at the
-       next change of the base.
-     - ``views/ddc_slice_spares.txt``
+     - ``make check-spares`` fails on a group wider or taller than 10 x 5 um
+       (``tests/move_spare_cell.tcl`` shows it). Groups held on compact boxes
+       met the bound, but no layout of release 2.0 with them routed, so the
+       release keeps the placement of release 1.3, and the item stays open in
+       ``signoff/pending``.
+     - ``make check-spares`` on the layout of S9, and runs 73 to 78
+       (``runs/008_release_2_0.rst``)
    * - F3
      - The post-route repair buffers scan inputs for hold, because the scan
        stitching by location chains flip-flops of different gated trees.
-     - None in release 1.4, since it changes the base. It is left for a
-       later change of the base, which should stitch each chain within one
-       gated tree.
-     - ``make scan-hold`` (S7 and S8)
+     - Release 2.0 stitches the chains again after the clock tree, within
+       each gated domain and leaf by leaf, and repairs links inside a domain
+       to a hold margin of their own (:doc:`specification`, Scan).
+     - S9, ``make hold-buffers`` and ``make scan-hold``
+       (``runs/008_release_2_0.rst``)
+   * - F4
+     - Hold buffers are 17.6% of the placed cells of release 1.4: 14,940
+       cells named ``hold*``, 9,445 of them on paths that end at scan
+       inputs, in series of up to 10.
+     - The scan chains of F3. ``scripts/hold_buffers.tcl`` counts the hold
+       buffers by the pins that they lead to and fails on a load that it
+       cannot resolve.
+     - ``make hold-buffers`` on the layouts of release 1.3 and of S9
+       (``runs/008_release_2_0.rst``)
+   * - F5
+     - Outside the SRAMs the power goes to clocking and buffering: at TT on
+       the workload 29.5 mW in the flip-flops, nearly all at the clock pin,
+       15.7 mW in the clock tree and 3.5 mW in hold buffers, of 68.9 mW.
+     - ``scripts/power_groups.tcl`` gives the power by group and by unit from
+       a layout's own timing session. Release 2.0 cuts the hold buffers and
+       gives flip-flops with slack the RVT twin. Write gates for the context
+       delay line cut 3.5 mW more at the clock tree stage, but no layout with
+       them routed. The goal of 61.6 mW is not met and stands in
+       ``signoff/pending``.
+     - ``make power-groups`` on the layouts of release 1.3 and of S9
+       (``runs/008_release_2_0.rst``)

@@ -289,14 +289,45 @@ cleared, because a swath's first row replaces all history by the border rule.
 Scan
 ----
 
-Full scan uses 16 chains of balanced length, stitched by location after the
-first global placement, with every flip-flop swapped to its ``SDFH*`` scan
+Full scan uses 16 chains, with every flip-flop swapped to its ``SDFH*`` scan
 twin. The ASAP7 scan flip-flops have only an inverted output, so each chain
 inverts at every stage, which the shift test allows for. Mode ``shift`` holds
 ``scan_en`` at 1 and mode ``func`` holds it at 0 by case analysis. The flow's
 own constraints leave ``scan_en`` free, because the timer passes no clock
 through an ASAP7 clock gate whose test enable is held at 1, and the shift
 paths then get hold repair in the flow.
+
+The chains are stitched twice. After the first global placement they are
+stitched by place, in one band a chain, only to give the scan pins a net
+until the clock tree exists. Once the tree is built, the clock stage stitches
+them again within the gated domains: each lane gate, the store gate, the
+context gate and the free clock. Each domain is walked leaf by leaf, with the
+leaves in columns 20 um wide and the flops of a leaf by nearest neighbour,
+so that most links join two flops of one leaf and have the skew of that leaf
+alone. The 112 spare flip-flops join the chains of their leaves' domains, so
+a spare that a change in metal only puts to use is already on a chain.
+
+The domains follow one another in the order that puts the most domain
+boundaries on chain ends. Every chain starts and ends within 120 um of the
+scan ports on the east edge, because ``scan_out`` has the functional output
+budget in mode ``func`` and the flow times ``scan_in`` with the functional
+input budget. A chain whose walk ends farther west takes a flop from the east
+at that end, one of its own domain where there is one, else a spare flop, and
+is cut shorter by as many flops, so the 16 chains differ by one flop at most.
+Each link from one domain into another is a hold path between two gated
+trees. It gets no lock-up latch. All domains are branches of one clock, and
+their skew at a crossing is a few tens of ps at most, so the flow repairs
+each crossing to the ECO hold margin of 20 ps and the sign-off times it like
+any other hold path. ``build/ddc_slice/cts/chains.txt`` lists every chain
+position with its domain, and ``make scan-check`` shifts through every chain.
+
+The ECO stage repairs hold to 20 ps because sign-off reads up to 7.6 ps less
+than the router's extraction where one gated tree captures from another. A
+link inside one domain has no such gap. At FF an LVT SDFHx1 gives about 29 ps
+from clock to QN, against a scan-input hold of -3 to -7 ps and 8 ps of hold
+uncertainty, so at 20 ps nearly every link drew a buffer. Links inside a
+domain are therefore repaired to 15 ps, 5 ps over the 10 ps hold goal, and
+every other end to 20 ps.
 
 Memories
 --------
@@ -572,20 +603,17 @@ reference row registers' region) out of it, so a group whose place lay in a
 region was pushed out of it cell by cell: the lower-left corners of the cells
 of group 30 spanned 25.5 x 17.0 um (x 300.0 to 325.6 um, y 2.2 to 19.2 um),
 in the flag register regions, while those of every other group spanned at
-most 7.7 x 3.5 um (``views/ddc_slice_spares.txt`` of release 1.3). The
-stage now puts each group's cells on free sites of a box next to its place,
-within ``spare_shift`` (20 um), as few rows as the free sites allow (a row
-weighs eight times its height against the box's width), and holds them there
-(FIRM), in a region too: every later legalization moves the other cells and
-leaves the groups as they are. **Each group's cells, tie cells included, lie
-within a box of 10 x 5 um** (``spare_group_width`` and
-``spare_group_height``, the bounding box of their outlines), which the check
-also holds. On a build of this flow from the RTL of commit bb3a63c, the
-widest group spans 9.0 x 0.5 um and the tallest 6.2 x 1.1 um, every group's
-centre lies within 4.6 um of its place, six groups stand in regions, and every
-listed register lies within 19.5 um of a group; the same RTL with the groups
-of release 1.3 spread group 22 over 15.3 x 2.7 um and left a register
-31.3 um from every group.
+most 7.7 x 3.5 um (``views/ddc_slice_spares.txt`` of release 1.3). **Each
+group's cells, tie cells included, should lie within a box of 10 x 5 um**
+(``spare_group_width`` and ``spare_group_height``, the bounding box of their
+outlines), and ``make check-spares`` fails on a wider or taller group.
+Release 2.0 does not meet that bound. Placed on free sites of a compact box
+next to its place and held there, every group fitted (the widest 9.2 x
+0.5 um), but no layout of the new base with such groups finished detailed
+routing (``runs/008_release_2_0.rst``). Release 2.0 therefore places the
+groups as release 1.3 did: group 22 spans 14.2 x 5.1 um, one more group
+exceeds the bound, and one register of the lane 2 compare stage lies 30.1 um
+from a group, over the reach of 25 um. ``signoff/pending`` lists both.
 
 **Area and utilization.** The 56 groups take 116.8 um2, 0.98% of the cell
 area of S6 (11,907 um2), and 896 cells. The outline and the starting

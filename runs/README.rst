@@ -78,6 +78,23 @@ E1     sign-off of run 56   full            +14.5     0          +9.7      0    
        moved
 E2     sign-off of run 58   full            +14.9     0          +10.0     0         0      12,116    57,527
 S8     1.3 and 1.4, clean   full            +14.9     0          +10.0     0         0      12,116    57,527
+60     2.0: class order     GDS             +16.0     0          +20.1     10.6k     0
+       in the RTL
+62     write gates, chains  route           -59.4     -258       0.0       10.5k     934
+       by domain
+A      write gates, flow    route           -30.8     -686       -26.2     11.0k     1,903
+       of release 1.3
+71     decoded write gates  route           -55.5     -378       -2.6      12.3k     1,604
+E      run 71, clusters 32  route           -83.3     -1,105     -5.3      12.4k     1,416
+F      8 write gates        route           -64.1     -545       -2.1      12.9k     2,083
+D      chains by the tree   GDS             +13.9     0          +14.0     11.4k     0
+73     compact spares       route           -2.6      -6.7       -17.8     11.4k     1,004
+75     spares off SRAM      route           -17.5     -18.1      -23.7     11.6k     1,437
+       pin edges
+78     chains off SRAM      route           -2.3      -2.3       -48.6     11.7k     1,485
+       edges
+79     run D for 2.0        GDS             +13.9     0          +14.0     11.4k     0      11,816    57,527
+S9     sign-off of run 79   full            +6.2      0          +3.1      0         0      11,816    57,527
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):
@@ -258,3 +275,7 @@ inconclusive.
 Run 1 is synthesis's own estimate with ideal clocks and fan-out wires. The
 DRC column of the flow runs is the router's count; of the sign-off runs, the
 KLayout deck's markers in rules that stock blocks do not break.
+
+Runs 60 to 79 and S9 are those of release 2.0 (``008_release_2_0.rst``).
+Their overflow column gives global routing's tracks over the adjusted
+capacity, and the DRC column the router's count after detailed routing.

@@ -1,0 +1,258 @@
+Runs 60 to 79 and sign-off S9: the new base of release 2.0
+==========================================================
+
+Release 2.0 lays the slice out again with the class order of release 1.4
+(corner first) in its RTL, model and cases. The regenerated cases equal those
+that ``eco/class_order.patch`` of commit eef2357 gives, byte for byte. The
+scan chains are stitched again after the clock tree, within each gated
+domain, and the ECO stage gives flip-flops with slack the RVT twin. Power is
+measured by ``scripts/power_groups.tcl`` at TT on the workload, from each
+layout's own timing session, and the hold buffers by
+``scripts/hold_buffers.tcl``.
+
+The release goes out without two of its targets. The power outside the
+macros stays at about 68.5 mW against the goal of 61.6 mW, and the spare
+groups keep the placement of release 1.3, with two groups wider than
+10 x 5 um and one register 30.1 um from a group. Both stand in
+``signoff/pending``. Every layout with compact spare groups, and every layout
+with write gates in the context delay line, failed detailed routing.
+
+Sums of the cases
+-----------------
+
+The SHA-256 of the ten cases, which ``model/make_cases.py`` writes and which
+equal those that ``eco/class_order.patch`` of commit eef2357 gives:
+
+::
+
+    393121c97fdda43ec66665b0920cc8baddeeeb5a048d4049a22a39a1f33f3d48  tests/cases/class_order.hold.hex
+    f1b9ad572d9e1b72441af1f24a37bfac8965462b154be125c7cebaee8549c2b7  tests/cases/class_order.in.hex
+    8a692cc28fbb3e65596ed6473dd5d0828c0c0258dcbfe8f87de367df5c7ce96d  tests/cases/class_order.out.hex
+    1283ca4e2fc9660d8d690a91d271d6e54c106cefb354f1878ee7ce75ae2e275f  tests/cases/class_order.sts.hex
+    30984f2fcf65017270776a15e5251521ade9a23c9a34f1050af8a26e9960e8a2  tests/cases/config.hold.hex
+    a3f9d7b4da6bdd3b9a6d05192c1a858a2a456aa449b3c66dd7436af15e42b510  tests/cases/config.in.hex
+    eb144f163b43b9798bf8641bbdf16b0664dd793050ab1ec2c431dd7815905a86  tests/cases/config.out.hex
+    09a2fb129a5a2ca3416f55b84e2ea4aa20a3d5ac2d362bc482c004034874cb3f  tests/cases/config.sts.hex
+    554793c88b1a761d923d31ec1a516eef67c588395d1ea9faec9c7d2e255fea55  tests/cases/gaps.hold.hex
+    8419c2d0ecd797aae286b873fa67b348540bb271c6e85375dff1cb3e47e7bdc2  tests/cases/gaps.in.hex
+    151cffc7c53a99c51ce617fca0f14c4bcdaa01b6a2b031aaa4b6574202ce912b  tests/cases/gaps.out.hex
+    72b623ed9a8710fb5a2e0fa26be8de85df5d70828b2a7a642b86362b25b82655  tests/cases/gaps.sts.hex
+    20cdb2989e3def3074f4d082a953a3e3cac4c13880c5db3b935d285e4b54d10e  tests/cases/protocol.hold.hex
+    1676c862621a434859cf706c4938b1e5a9cdc9bad05bdc6a909792e4de4694eb  tests/cases/protocol.in.hex
+    77241d9d86d2a334cca6e67cb7025792badd544d216a8d8037fef9ebbccc224d  tests/cases/protocol.out.hex
+    dcbd7f73f481cb791106740407f25b9e1c24b4fd9a3fdeab2b38b039dc7d5fe9  tests/cases/protocol.sts.hex
+    5b8c10053122443634a7eb5c4685db5884a3ed56485346bba3eb24eb299ecf26  tests/cases/reset_mid.hold.hex
+    f9c562aff6bf76a4da14c319256df20085a079ce31b9c57b59701b05df2fea5e  tests/cases/reset_mid.in.hex
+    d40e99eaee41ddea06000eb0e406c13d08f424d850036b5423119b204e1c7a30  tests/cases/reset_mid.out.hex
+    7bf4420b7d439908a001c211859dd874a8816ec26e8d0144564f1de328212bcf  tests/cases/reset_mid.sts.hex
+    a70089e47f2d82c3d3bcb98e3958c0bfaba561cdd56ac586a2d02d382d1edb47  tests/cases/reset_sweep.hold.hex
+    9b20370a839a34f08cd992de870c35b209217466f6c57561eddd3536f529bc6b  tests/cases/reset_sweep.in.hex
+    a525338cd041baf74fc2876a435e7c4cbdc8ec410e0fa948cf21ce372928cff6  tests/cases/reset_sweep.out.hex
+    74cf851458f5618b74d9c6be3a209728647a0aadf7c17c81f5c00420b34a657b  tests/cases/reset_sweep.sts.hex
+    b28e1d862d646d217ad4df812e1b0ea23814c0959ac39389cfa557b79fea7b14  tests/cases/row_edges.hold.hex
+    24a4d505738bfdb654b8b0e6a46ff8916c0eea13352dd606d59f64faf81286b1  tests/cases/row_edges.in.hex
+    a2470a7d2124a4a5a94ab3e9097b615e729b5c6e542a7f12c58518fd55f61e03  tests/cases/row_edges.out.hex
+    889e3192dcf9fad7d67219a9a48218d4a4132ca890168cd3d06b635fe15158c3  tests/cases/row_edges.sts.hex
+    cd42ddc622a0e3556aa34db6cf3e75f543a9bbdcc5d0b371bc42d7ee5b8c2167  tests/cases/settings.hold.hex
+    33a9b3cecf2759490e8faaa01624ee47fb9dc30d9dfda6cc18e4fce5d5df0b0b  tests/cases/settings.in.hex
+    9a1b8c7108900b72e7b16f77fbbbacc36cf53b1140c2b62679702ad293f55d89  tests/cases/settings.out.hex
+    aa48c8ced405c38142b0dcaa9f8790d20c3983183527c74a064d8e0ffc6afd32  tests/cases/settings.sts.hex
+    6453ed9af7d37a4ddff38ee1278621989f74c4fc51960e3a6ff3c367f3b0ec57  tests/cases/swath_end.hold.hex
+    d14c95deabf6304ff32d409057636e32e82ec0f554ddd76fc3391e1149deeb81  tests/cases/swath_end.in.hex
+    f0b53bd2b9b57a1f11e789176259e124b85862f8e8481a6808b40ad7446984df  tests/cases/swath_end.out.hex
+    0b4a47c6d4da3dd5a5b7a7dab8f30ce73d13601ef25adc067894aec002bcff3c  tests/cases/swath_end.sts.hex
+    7ca09317d34d29ba48dd1656654797d4bc3bb94b90b88503c5bcbf067d9e983c  tests/cases/workload.hold.hex
+    2b868edd69c68f1909c61d2e860356208346fc228585866bc0f9d0d925d3549d  tests/cases/workload.in.hex
+    9ec6764af542a40e89f93313420373fe82a491728f5879a95e3408da6cde8290  tests/cases/workload.out.hex
+    26bb963d444145407d5fb202adcc29b2e0281ee3eb0334b1f2d3c396cdb1b373  tests/cases/workload.sts.hex
+
+Release 1.3 as measured
+-----------------------
+
+``make power-groups`` on the finished layout of release 1.3 (the rebuild of
+S7's DEF) gives 136.72 mW in total, 0.4% over the sign-off's 136.2 mW, and
+67.78 mW in the macros, against the sign-off's 67.7 mW. Its groups add up to
+the session's own total. ``make hold-buffers`` gives 14,940 hold buffers.
+
+==========================  ============  ============  ============
+group (mW, TT, workload)    1.3 at cts    1.3 finish    run D2
+==========================  ============  ============  ============
+registers                   29.38         29.50         28.81
+clock tree                  15.64         15.69         15.97
+clock gates                 0.04          0.04          0.04
+hold buffers                2.18          3.54          2.15
+other buffers, inverters    8.88          9.68          10.49
+logic                       10.35         10.49         11.01
+outside the macros          66.47         68.94         68.48
+==========================  ============  ============  ============
+
+The flip-flops take 26.0 mW of internal power, nearly all at the clock pin,
+and the clock tree 15.7 mW, of which 8.7 mW switch its wires and the
+flip-flops' clock pins. Leakage outside the macros is 0.14 mW, so a Vt swap
+buys little at TT beyond the clock pin's internal power.
+
+Hold buffers by end pin
+-----------------------
+
+=================================  ===========  ===========
+hold buffers that lead             release 1.3  run 79
+=================================  ===========  ===========
+only to scan inputs (SI)           8,818        433
+to SI and other pins               627          10
+only to D pins                     1,737        2,047
+only to SE pins                    84           282
+only to SRAM pins                  1,960        2,178
+only to other cells' inputs        1,690        2,173
+only to output ports               0            282
+mixes without SI                   24           25
+total                              14,940       7,430
+on a path to a scan input          9,445        443
+longest series                     10           17
+=================================  ===========  ===========
+
+The buffers on paths to scan inputs fell from 9,445 to 443, under the
+target of 1,000. The total of 7,430 misses the target of 7,000. Of the
+rest, 282 lead to SE pins, where the flow times ``scan_en`` from the clock's
+source edge, and 282 to output ports, most of them the ``scan_out`` ports of
+chains that end on early leaves.
+
+Attempts on power
+-----------------
+
+Attempt 1, write gates in the context delay line (runs 61 to 72, E, F)
+    Each of the 256 entries loads once a row, yet its flip-flops take the
+    clock on every beat. With 32 write gates of eight entries each, the
+    layout of run 69 drew 62.99 mW outside the macros at the clock tree
+    stage (registers 27.32, clock tree 14.76, hold buffers 1.33, other
+    buffers 9.12, logic 10.39 mW), 3.5 mW under release 1.3 at the same
+    stage. No layout with gates routed. With the low index bits shared by
+    all groups the delay line moved 57 um east in placement, and routing
+    left 1,903 violations with the chains of release 1.3 (run A) and 934
+    with chains by domain (run 62). With every entry decoding the whole
+    index the delay line stayed west, and routing left 1,604 (runs 71 and
+    72) and 1,416 with leaf clusters of 32 (run E). Eight gates of 32
+    entries left 2,083 (run F). A region for the delay line's registers
+    (run 64) could not be legalized. The RTL of release 2.0 keeps the single
+    context gate.
+
+Attempt 2, scan chains by the clock tree and two hold margins (run D2)
+    The chains within gated domains, repaired to 15 ps inside a domain and
+    20 ps elsewhere, cut the hold buffers from 14,940 to 7,430 and their
+    power from 3.54 to 2.15 mW.
+
+Attempt 3, RVT flip-flops where slack allows (run D2)
+    The ECO stage gave 11,171 flip-flops the RVT SDFHx1, whose clock pin
+    draws about 6% less internal power, and took 193 back. The registers'
+    internal power fell from 26.0 to 25.2 mW.
+
+Attempts 2 and 3 are measured together on run D2. Together they saved
+2.1 mW in the hold buffers and registers, but the new base's buffers, logic
+and clock tree drew 1.6 mW more than release 1.3's, so the power outside the
+macros is 68.48 mW against 68.94 mW. What limits it is the clock: 44.8 mW of
+the 68.5 mW are the registers and the tree, and the only large cut found,
+the write gates, left the layout unroutable.
+
+Routing on the new base
+-----------------------
+
+The class order change alone moved placement: global placement of the new
+RTL gives 723.7 mm of wire against 698.8 mm for release 1.3, and global
+routing 10.6k tracks over the adjusted capacity against 6.5k, with the peak
+over the captured SRAMs west of the store gap, where M6 is the only layer
+that runs east and west and the 8 um SRAMs have their pins facing the gap.
+The flow of release 1.3 still routed it clean (run 60). Every violation of
+the runs that failed lies on M6 between x = 200 and 214 um, and the router
+stopped each time because the count fell too slowly.
+
+=====  =====================================  ===========  =========
+run    change                                 GR overflow  DRT left
+=====  =====================================  ===========  =========
+60     fold, flow of release 1.3              10.6k        0
+A      write gates, flow of release 1.3       11.0k        1,903
+62     write gates, chains by domain          10.5k        934
+71     decoded write gates, chains by tree    12.3k        1,604
+E      run 71, leaf clusters of 32            12.4k        1,416
+F      eight write gates of 32 entries        12.9k        2,083
+D      fold, chains by tree                   11.4k        0
+73     run D with compact spare groups        11.4k        1,004
+74     run 73, router time for new starts     11.4k        1,004
+75     spare groups off SRAM pin edges        11.6k        1,437
+76     run 75, wires between tracks           11.6k        1,437
+78     chain columns kept off SRAM edges      11.7k        1,485
+79     run D again, for the release           11.4k        0
+=====  =====================================  ===========  =========
+
+Ripping up the nets of run 76's violations and routing them again in five
+rounds went from 1,437 to 680, 564, 830, 726 and 755, so that did not close
+either. Run 79 repeats run D with the committed files and reproduces its
+placement, tree and routing.
+
+Chains, domains and crossings
+-----------------------------
+
+Run 79 stitches 12,853 flip-flops, the 112 spare flip-flops among them, into
+16 chains of 803 and 804. The domains are ordered for the fewest crossings,
+and 14 links cross from one domain into another, 21 of them through flops
+taken from the east for chain ends (each such flop is a crossing where it
+comes from another domain). Of the 12,837 links, 700 join two leaves and
+the rest join flops of one leaf. Each crossing is a hold path between two
+gated trees of one clock, repaired to 20 ps, with no lock-up latch.
+
+Spare groups
+------------
+
+Compact groups (every group within 10 x 5 um, the widest 9.2 x 0.5 um and the
+tallest 1.7 x 4.3 um) routed in the flow of release 1.3 but not in any
+layout of runs 73 to 78. Run 79 keeps the spare placement of release 1.3:
+two groups exceed 10 x 5 um (group 22 spans 14.2 x 5.1 um), and one
+register of the lane 2 compare stage lies 30.1 um from a whole group,
+against the limit of 25 um. ``make check-spares`` fails on both, and
+``signoff/pending`` lists them.
+
+Sign-off S9
+-----------
+
+S9 is ``make signoff SIGNOFF_ARGS=--record`` on the layout of run 79, at
+commit 2ed5458. It ended SIGNOFF FAIL: 27 checks passed, ``goals`` failed on
+three items and ``equiv`` on one.
+
+::
+
+    FAIL  goals        5 of 8 items passed
+    ERROR equiv        5 of 6 items passed
+            error registers: 78 of 12827 registers' next states are undecided:
+            spare_g00_SDFHx1_0, spare_g00_SDFHx1_1, ... and 73 more
+    figures: ... setup_slack_ns=0.0062 hold_slack_ns=0.003133 power_mw=135.58
+             logic_power_mw=67.885 macro_power_mw=67.70 cell_area_um2=11816
+             wire_length_um=8.9897e+05 placed_cells=79562 ir_drop_pct=1.68
+
+The worst setup path at SS runs from ``ref_data_s1[137]``, which the ECO
+stage gave the RVT twin, into class table B (+6.2 ps): the swap kept 25 ps
+over the router's margin, which sign-off's extraction does not leave. The
+worst hold path at FF runs from the port ``s_ref_tdata[64]`` into its port
+register (+3.1 ps). The undecided registers are spare flip-flops that the
+chains now pass through, whose next state with ``scan_en`` at 0 is their
+tied-low data input; ``make equiv`` proves the finished netlist equal to the
+RTL with ``scan_en`` at 0. The window store's worst read port has +13.9 ps
+at SS against +55.7 ps in S8.
+
+=========================  ==============  ==============  ==============
+figure                     S7 (1.3)        S8 (1.4)        S9 (2.0)
+=========================  ==============  ==============  ==============
+setup at SS                +22.2 ps        +14.9 ps        +6.2 ps
+hold                       +14.3 ps        +10.0 ps        +3.1 ps
+window store read          +55.7 ps        +55.7 ps        +13.9 ps
+port register skew, SS     10.2 ps         10.2 ps         13.4 ps
+clock pin slew, TT         33.5 ps         33.5 ps         31.2 ps
+static IR, VSS             1.68%           1.68%           1.68%
+SLVT                       10.9%           10.9%           14.3%
+power at TT                136.2 mW        136.2 mW        135.6 mW
+outside the macros         68.5 mW         68.5 mW         67.9 mW
+placed cells               84,775          84,775          79,562
+cell area                  12,116 um2      12,116 um2      11,816 um2
+wire length                not recorded    not recorded    899.0 mm
+=========================  ==============  ==============  ==============
+
+The power at SS of S9's layout and the SRAM factor and path checks ran in
+the project checks after S9; their results are in the commit that follows.
+CI ran from a clean checkout of commit 2ed5458 beside S9.
