@@ -173,9 +173,13 @@ the line buffers and the class tables are not cleared (:doc:`interface`).
 Scan
 ----
 
-Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, of 796
-and 797 flip-flops, shifted with ``scan_en`` at 1 at up to 200 MHz (mode
-``shift``). The ASAP7 scan flip-flops have only an inverted output, so a
+Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, of 803
+and 804 flip-flops in release 2.0 (796 and 797 in releases 1.3 and 1.4),
+shifted with ``scan_en`` at 1 at up to 200 MHz (mode ``shift``). Release 2.0
+stitches each chain within one gated domain after the clock tree, and the
+112 spare flip-flops are on the chains, so the chain order of earlier
+releases no longer holds: ``views/ddc_slice_chains.txt`` gives every chain
+position, and the chip's test program must take it from there. The ASAP7 scan flip-flops have only an inverted output, so a
 chain of odd length gives the complement of its input. ``scan_en`` must be 0
 in functional operation, and mode ``func`` holds it there by case analysis.
 The clock gates pass the clock whenever ``scan_en`` is 1.
@@ -304,6 +308,15 @@ changed next state       the cone of lane 0's ``class_s9[1]`` copied        the 
 
 Hand-off figures
 ----------------
+
+For the chip, release 2.0 changes nothing at the boundary: the LEF equals
+that of release 1.3 byte for byte, with the same outline, pins and layers.
+Its Liberty views at SS and FF carry new arcs and timing checks, since the
+layout is new, and its scan chain order is new (see Scan). Release 2.0 is
+not signed off (``signoff/pending``): its setup is +6.2 ps at SS and its
+hold +3.1 ps at FF, with 13.4 ps of port register spread at SS, 14.3% SLVT
+and +13.9 ps of window store read slack at SS (S9). The table below gives the
+figures of the signed-off releases.
 
 =================================  ===============================================
 figure                             value (S7 unless named)

@@ -82,12 +82,11 @@ transfer between clocks to reset in.
 Sign-off checks of the function
 -------------------------------
 
-The function checks ran on the RTL, bench and cases of commit cdc902e, with
-``signoff run signoff/ddc_slice.toml --only lock,design,bench,mutants,coverage
---out build/signoff_function`` (signoff 1.6d, the command of
-``make function-checks`` with an output folder of its own) and
-``make xcheck``. The sign-off command ended with SIGNOFF PARTIAL, as
-``--only`` does, and every check that ran passed:
+The function checks of release 2.0 ran in sign-off S9 on the RTL, bench
+and cases of commit 2ed5458 (the RTL of commit bb3a63c, with the class order
+of release 1.4), and ``make xcheck`` ran after it. Every one of these checks
+passed, although S9 as a whole failed on goals and equivalence
+(``runs/008_release_2_0.rst``):
 
 ==========================  =============================================================
 check                       result
@@ -97,41 +96,24 @@ check                       result
 ``bench``                   pass, every one of the ten runs ends with ``BENCH PASS``,
                             latency 12 cycles in every run, 8.00 pixels a cycle in
                             ``workload``
-``coverage``                pass, lines 100% (398 of 398) and branches 100% (129 of
-                            129), against at least 90%
+``coverage``                pass, lines 100% and branches 100%, against at least 90%
 ``mutants``, general draw   pass, 30 of 30 caught (at least 85%), one mutant set aside
                             by rule and drawn again
-``mutants``, control logic  pass, 20 of 20 caught (at least 70%)
+``mutants``, control logic  pass, 19 of 20 caught (at least 70%)
+``gatesim``                 pass, 20 of 20 items, on the synthesized and the final
+                            netlist
 ``make xcheck``             pass, ``reset_mid`` and ``reset_sweep`` in the four-state
                             simulator, no control output unknown after the first reset
 ==========================  =============================================================
 
-The mutant set aside (number 13, ``ddc_class_table.v:24``, bit 2 of the
-class table B address inverted) was put aside by the command's own rule for
-changes that touch only a RAM's idle pins, unused reads or the order of its
-words, without a proof, and drawn again. No mutant survived. These mutants of
-the changed RTL were drawn and caught:
+The one survivor of the control draw (number 109, ``ddc_frame_control.v:340``,
+``u_frame.pipe_rst_n`` stuck at 1 in the logic of ``u_frame.slot_valid_s3``)
+is the lost reset of the S3 slot-valid register, as in releases 1.3 and 1.4.
+The write gates of the context delay line, whose mutants an earlier draw on
+commit cdc902e caught, are not in the RTL of release 2.0.
 
-======  ============================================================  ===============
-mutant  change                                                        caught by
-======  ============================================================  ===============
-9       the clock pin of ``write_group[21]``'s gate stuck at 1, so    ``class_order``
-        entries 168 to 175 never load (``ddc_clock_gate.v:10``)
-91      ``write_index[7:3] == group`` stuck at 1 in the enable of     ``class_order``
-        ``write_group[24]``'s gate, so every write also loads that
-        group (``ddc_context_delay.v:30``)
-3       bit 2 of ``place`` inverted in ``entry[place]``, so each      ``class_order``
-        group's outputs take the entry four places away
-        (``ddc_context_delay.v:41``)
-29      bit 4 of entry 178 (``u_context.entries[1072]``) stuck at 1   ``row_edges``
-        (``ddc_context_delay.v:41``)
-1       bit 1 of the flat class code inverted in lane 6, so flat      ``class_order``
-        pixels are classed as corners (``ddc_filter_lane.v:185``)
-======  ============================================================  ===============
-
-The lost reset of the S3 slot-valid register, which survived the control
-draws of releases 1.3 and 1.4, was not drawn on commit cdc902e. A copy of that
-RTL without the reset still passes all ten runs (Verilator, the bench's
+The lost reset of the S3 slot-valid register survives. A copy of the RTL
+without the reset passes all ten runs (Verilator, the bench's
 default start), so it would survive again. It gives the window store one more
 clock edge after a reset. The store is loaded again before any flag beat
 reads it, so the fault changes ``m_flag_tdata`` only in the cycle before the
