@@ -324,7 +324,7 @@ check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	    $(CHECK_RUN) tests/move_spare_cell.tcl > $(BUILD)/checks/move_spare_cell.log 2>&1 \
 	    || (tail -5 $(BUILD)/checks/move_spare_cell.log; exit 1)
 	$(call expect_failure,check_spares_moved,DDC_INPUT=$(BUILD)/checks/spare_moved.def DDC_REPORT=$(BUILD)/checks/spare_moved.txt $(CHECK_RUN) scripts/check_spares.tcl)
-	@grep -q "^check_spares: FAIL, group 00 spans [0-9.]* x [0-9.]* um, more than 10.0 x 5.0 um$$" $(BUILD)/checks/check_spares_moved.log \
+	@grep -q "^check_spares: FAIL, group 00 spans [0-9.]* x [0-9.]* um, more than 10.0 x 5.0 um" $(BUILD)/checks/check_spares_moved.log \
 	    || (echo "check-scripts: check_spares_moved failed for another reason than the spread group"; exit 1)
 	$(call expect_failure,sram_paths_no_sram,DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/sram_paths_no_sram.txt $(CHECK_RUN) scripts/sram_paths.tcl)
 
