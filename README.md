@@ -254,12 +254,12 @@ against 33.3 ps), so it was not signed off. Release 1.1 replaces it.
 ```
 make synth | floorplan | place | cts | route | finish   # the layout flow, one database a stage
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
-make update-views # copy the LEF, Liberty and spare list into views/
+make update-views # copy the LEF, Liberty, spare list and scan chain order into views/
 make check-spares # spare cell census, ties, clocks, reach and span
-make eco          # release 1.4: the class order change in metal only on the finished layout
-make eco-views    # its views, spare list and changed GDS layers; eco-update-views copies them
-make eco-checks   # the project checks on its layout
-make signoff      # both releases: views, the whole sign-off, then every project check
+make eco          # the test of the change tools: a table that re-ties one spare input, on the finished layout
+make power-groups # power at TT on the workload by group and by unit (POWER_STAGE= a stage before routing)
+make hold-buffers # hold buffers by the pins that they lead to
+make signoff      # views, the whole sign-off, then every project check
 make sram-factors # the SRAM corner factors from the kit's cells, against the constraints
 make sram-paths   # SRAM path slack by kind and pin group, both modes, SS, TT and FF
 make ci           # the test command that CI runs
@@ -267,11 +267,12 @@ make ci           # the test command that CI runs
 
 `make ci` runs the sign-off's lock, design, bench, mutant and coverage
 checks, the four-state reset check, the project's check scripts on their bad
-inputs, the floorplan and scan check (flag register span per lane included), the flow through detailed routing, the spare cell check, the
-early sign-off on the placed design and the equivalence proof of the routed
-netlist against the RTL; then the finish stage, the change of release 1.4,
-the bad inputs of its checks, and its sign-off's design, bench, `frozen` and
-equivalence checks.
+inputs, the floorplan and scan check, the flow through detailed routing, the
+spare cell check, the early sign-off on the placed design and the
+equivalence proof of the routed netlist against the RTL; then the finish
+stage, the test change of the change tools, the bad inputs of their checks,
+and the `frozen` and equivalence checks of that change. A project check that
+fails lets CI go on only where `signoff/pending` lists it.
 
 The project needs the sign-off command `signoff` and the installed synthesis,
 place-and-route, simulation and equivalence tools, which `tools/README.rst`
