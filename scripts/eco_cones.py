@@ -56,10 +56,18 @@ def read_netlist(path):
         text = file.read()
     text = re.sub(r"//[^\n]*", "", text)
     body = text[text.index(";") + 1:]
+    outputs = set()
+    for declaration in re.finditer(r"\boutput\s+(?:\[[^\]]*\]\s*)?([^;]+);", body):
+        outputs.update(name.strip() for name in declaration.group(1).split(","))
     instances = []
     for statement in body.split(";"):
         statement = statement.strip()
         if not statement or statement.startswith(("input", "output", "wire", "endmodule", "inout")):
+            continue
+
+        # An output port that takes a net by an assign feeds no cell
+        assign = re.match(r"assign\s+([^\s\[=]+)(\[\d+\])?\s*=", statement)
+        if assign and assign.group(1) in outputs:
             continue
         match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
         if not match:
