@@ -269,3 +269,7 @@ No ``--release`` run was made, since items are open. CI ran from a clean
 checkout beside the end of S9; its first run stopped in ``check-scripts``,
 whose moved-spare case required that nothing but the moved group fail, and
 the case was changed to require that the check name the moved group first.
+The second run (753 s) stopped in ``check-eco-scripts``: the netlist joins
+a ``scan_out`` port to a chained spare flip-flop by an ``assign``, which
+``scripts/eco_cones.py`` did not read. It now passes over assigns to output
+ports. The third run started from commit 20d9965.
