@@ -272,4 +272,8 @@ the case was changed to require that the check name the moved group first.
 The second run (753 s) stopped in ``check-eco-scripts``: the netlist joins
 a ``scan_out`` port to a chained spare flip-flop by an ``assign``, which
 ``scripts/eco_cones.py`` did not read. It now passes over assigns to output
-ports. The third run started from commit 20d9965.
+ports. The third run from commit 20d9965 (1,358 s, empty ``HOME``) passed
+every step up to the test change's sign-off, whose ``frozen`` check passed
+(no cell added, removed, resized or moved, 4 nets rerouted) and whose
+``equiv`` failed on the chained spare flip-flops as S9's did.
+``signoff/pending`` then gained that row; CI was not run again after it.
