@@ -127,15 +127,10 @@ run_hook mended
 # The clock pin of the RVT SDFHx1 draws about 6% less internal power than
 # that of the LVT one, and its footprint and pins are the same, so the swap
 # needs no new wires. A flop is swapped where every path into and out of it
-# keeps flop_swap_reserve ps over the ECO margin; the slower clock to output
-# and setup take about half of that. Flops on ends that then fall under the
-# margin go back.
-set swapped {}
-foreach cell [get_cells -filter "ref_name == $flop_swap_from"] {
-    set name [get_full_name $cell]
-    if {[string match spare_g* $name]} {
-        continue
-    }
+# keeps flop_swap_reserve ps over the ECO margin, and flops on ends that then
+# fall under the margin go back. The reserve is judged on this stage's
+# extraction, and in S9 a swapped flop still set the worst setup path.
+proc flop_slack {name} {
     set slack ""
     foreach pin {D QN} {
         set pin_slack [get_property [get_pins $name/$pin] slack_max]
@@ -143,6 +138,15 @@ foreach cell [get_cells -filter "ref_name == $flop_swap_from"] {
             set slack $pin_slack
         }
     }
+    return $slack
+}
+set swapped {}
+foreach cell [get_cells -filter "ref_name == $flop_swap_from"] {
+    set name [get_full_name $cell]
+    if {[string match spare_g* $name]} {
+        continue
+    }
+    set slack [flop_slack $name]
     if {$slack ne "" && $slack > $eco_setup_margin + $flop_swap_reserve} {
         replace_cell $cell $flop_swap_to
         lappend swapped $name
@@ -152,13 +156,7 @@ set returned 0
 for {set round 0} {$round < 3 && [sta::worst_slack -max] < $eco_setup_margin} {incr round} {
     set kept {}
     foreach name $swapped {
-        set slack ""
-        foreach pin {D QN} {
-            set pin_slack [get_property [get_pins $name/$pin] slack_max]
-            if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
-                set slack $pin_slack
-            }
-        }
+        set slack [flop_slack $name]
         if {$slack ne "" && $slack < $eco_setup_margin} {
             replace_cell [get_cells $name] $flop_swap_from
             incr returned

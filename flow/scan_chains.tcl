@@ -2,8 +2,8 @@
 
 # Find the gated domain of a flop
 # The domain is the clock gate nearest the clock pin on the way up from the
-# flop's clock pin, or clk for the free clock. The context delay line's write
-# gates sit behind the context gate, so their flops are in its domain.
+# flop's clock pin, or clk for the free clock, so a gate behind another gate
+# counts with the outer one.
 proc clock_domain {inst} {
     set domain clk
     set net [[$inst findITerm CLK] getNet]
@@ -39,12 +39,13 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Order the domains for the fewest crossings
-# Chains have the length L or L + 1, and a chain crosses a domain boundary
-# unless the boundary falls on a chain end. The search over sets of domains
-# keeps the order with the most boundaries on chain ends, and among those
-# the shortest hops between the centres of the domains at the other
-# boundaries. Returns the order and the number of crossings.
+# Order the domains
+# With chains of the length L or L + 1 cut from one walk, a chain crosses a
+# domain boundary unless the boundary falls on a chain end. The search over
+# sets of domains keeps the order with the most boundaries on such ends, and
+# among those the shortest hops between the centres of the domains at the
+# other boundaries. Returns the order and its number of crossings, which the
+# end flops of plan_chains then add to.
 proc plan_domains {sizes centres chain_count} {
     set names [dict keys $sizes]
     set count [llength $names]
@@ -113,67 +114,6 @@ proc plan_domains {sizes centres chain_count} {
     }
     lassign $chosen score distance order
     return [list [lmap i $order { lindex $names $i }] [expr {$count - 1 - $score}]]
-}
-
-# Cut one ordered list of flops into chains
-# Chains have the length L or L + 1. Each domain boundary that can end a
-# chain does so, and the long chains are spread to make that possible.
-proc cut_chains {flops boundaries chain_count {short {}}} {
-    set total [llength $flops]
-    set length [expr {$total / $chain_count}]
-    set long [expr {$total % $chain_count}]
-
-    # Fix the chain ends that fall on boundaries
-    set fixed [dict create 0 0 $chain_count $long]
-    foreach sum $boundaries {
-        set chain [expr {$sum / $length}]
-        set extra [expr {$sum - $chain * $length}]
-        if {$chain >= $chain_count || $extra > $chain || $extra > $long || $long - $extra > $chain_count - $chain} {
-            continue
-        }
-        set fits 1
-        dict for {other other_extra} $fixed {
-            set gap [expr {abs($chain - $other)}]
-            set step [expr {($chain > $other) ? $extra - $other_extra : $other_extra - $extra}]
-            if {$other == $chain || $step < 0 || $step > $gap} {
-                set fits 0
-            }
-        }
-        if {$fits} {
-            dict set fixed $chain $extra
-        }
-    }
-
-    # Size the chains between the fixed ends
-    set sizes {}
-    set points [lsort -integer [dict keys $fixed]]
-    for {set i 1} {$i < [llength $points]} {incr i} {
-        set from [lindex $points [expr {$i - 1}]]
-        set to [lindex $points $i]
-        set extra [expr {[dict get $fixed $to] - [dict get $fixed $from]}]
-        set order {}
-        for {set chain $from} {$chain < $to} {incr chain} {
-            if {$chain ni $short} {
-                lappend order $chain
-            }
-        }
-        for {set chain $from} {$chain < $to} {incr chain} {
-            if {$chain in $short} {
-                lappend order $chain
-            }
-        }
-        set long [lrange $order 0 [expr {$extra - 1}]]
-        for {set chain $from} {$chain < $to} {incr chain} {
-            lappend sizes [expr {$length + ($chain in $long ? 1 : 0)}]
-        }
-    }
-    set chains {}
-    set first 0
-    foreach size $sizes {
-        lappend chains [lrange $flops $first [expr {$first + $size - 1}]]
-        incr first $size
-    }
-    return $chains
 }
 
 proc scan_port_net {block name} {
@@ -333,8 +273,9 @@ proc nearest_tour {points x y} {
 # flops, and the flops of each leaf by nearest neighbour, so that a chain
 # steps between leaves once for each leaf and every other link has the skew
 # of one leaf alone. Every other domain is walked from east to west, so that
-# a chain that crosses into the next domain does so at one end. A tour of the leaves by nearest neighbour left long
-# jumps across the window store's channel, where M6 is already full.
+# a chain that crosses into the next domain does so at one end. A tour of the
+# leaves by nearest neighbour left long jumps across the window store's
+# channel, where M6 is already full.
 proc leaf_walk {flops centres leaves x y column_width reverse} {
     set members [dict create]
     foreach inst $flops {
@@ -412,6 +353,9 @@ proc plan_chains {ordered chain_count centres domains spares east_limit} {
         }
         if {$found eq $needs} {
             break
+        }
+        if {$round == 5} {
+            error "scan: the chain ends did not settle in six rounds"
         }
         set needs $found
 

@@ -6,6 +6,7 @@ open_stage place ss
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join $flow_dir scan_chains.tcl]
 
 # Collect the scan flops with their places
 set flops {}
@@ -26,9 +27,9 @@ if {$flop_count < $scan_chains} {
 # domain, leaf by leaf. Stitched by domain here, the links ran 40% longer and
 # the loads they put on the flops' outputs cost 37 ps of setup before the
 # tree. The scan ports are on the east edge and scan_out is timed as a
-# functional output, so every chain starts and ends at the east end. Each band holds the
-# next share of flops from south to north, so the chain lengths differ by one
-# flop at most.
+# functional output, so every chain starts and ends at the east end. Each
+# band holds the next share of flops from south to north, so the chain
+# lengths differ by one flop at most.
 set flops [lsort -real -index 2 $flops]
 set base [expr {$flop_count / $scan_chains}]
 set extra [expr {$flop_count % $scan_chains}]
@@ -75,29 +76,6 @@ proc loop_order {band column_width} {
     return [concat [walk $north $column_width 0] [walk $south $column_width 1]]
 }
 
-proc net_of_port {block name} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-        error "scan_stitch: no port $name"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_out"]
-        $iterm connect $net
-    }
-    return $net
-}
-
 # Free a scan output from its tie cell
 # Synthesis drives the scan outputs with tie cells until the chains exist.
 proc free_output_port {block name} {
@@ -132,14 +110,14 @@ puts $report "# chain position instance (SI takes the QN of the position before;
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set ordered [loop_order [lindex $bands $chain] $column_width]
-    set source [net_of_port $block "scan_in\[$chain\]"]
+    set source [scan_port_net $block "scan_in\[$chain\]"]
     set position 0
     foreach flop $ordered {
         set inst [lindex $flop 0]
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $source
-        set source [output_net $inst]
+        set source [scan_output_net $inst]
         puts $report "$chain $position [$inst getName]"
         incr position
     }

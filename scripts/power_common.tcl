@@ -117,3 +117,32 @@ proc unmodelled_masters {} {
     }
     return $masters
 }
+
+# Pick the layout, the activity and the report
+# DDC_INPUT, DDC_VCD, DDC_VCD_SCOPE and DDC_REPORT name others than those of
+# the finished layout. Sets input_path, dump_path, scope and report_path in
+# the caller.
+proc power_inputs {default_report} {
+    upvar input_path input_path dump_path dump_path scope scope report_path report_path
+    set input_path $::build_dir/finish/$::design.odb
+    if {[info exists ::env(DDC_INPUT)]} {
+        set input_path $::env(DDC_INPUT)
+    }
+    set dump_path $::build_dir/power_ss/workload.vcd
+    if {[info exists ::env(DDC_VCD)]} {
+        set dump_path $::env(DDC_VCD)
+    }
+    set scope ddc_slice_tb/dut
+    if {[info exists ::env(DDC_VCD_SCOPE)]} {
+        set scope $::env(DDC_VCD_SCOPE)
+    }
+    set report_path $default_report
+    if {[info exists ::env(DDC_REPORT)]} {
+        set report_path $::env(DDC_REPORT)
+    }
+    foreach path [list $input_path $dump_path] {
+        if {![file exists $path] || [file size $path] == 0} {
+            fail "no file $path, or it is empty"
+        }
+    }
+}

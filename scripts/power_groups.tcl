@@ -15,27 +15,7 @@ proc say {message} {
 }
 
 # Pick the layout, the activity and the report
-set input_path $build_dir/finish/$design.odb
-if {[info exists ::env(DDC_INPUT)]} {
-    set input_path $::env(DDC_INPUT)
-}
-set dump_path $build_dir/power_ss/workload.vcd
-if {[info exists ::env(DDC_VCD)]} {
-    set dump_path $::env(DDC_VCD)
-}
-set scope ddc_slice_tb/dut
-if {[info exists ::env(DDC_VCD_SCOPE)]} {
-    set scope $::env(DDC_VCD_SCOPE)
-}
-set report_path $build_dir/power_groups/finish/power_groups.txt
-if {[info exists ::env(DDC_REPORT)]} {
-    set report_path $::env(DDC_REPORT)
-}
-foreach path [list $input_path $dump_path] {
-    if {![file exists $path] || [file size $path] == 0} {
-        fail "no file $path, or it is empty"
-    }
-}
+power_inputs $build_dir/power_groups/finish/power_groups.txt
 foreach variable {DDC_SIGNOFF_MW DDC_TARGET_MW} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""
             && (![string is double -strict $::env($variable)] || $::env($variable) <= 0)} {

@@ -19,27 +19,7 @@ if {[info exists ::env(DDC_CORNER)]} {
 if {$corner ni {SS TT}} {
     fail "unknown corner $corner"
 }
-set input_path $build_dir/finish/$design.odb
-if {[info exists ::env(DDC_INPUT)]} {
-    set input_path $::env(DDC_INPUT)
-}
-set dump_path $build_dir/power_ss/workload.vcd
-if {[info exists ::env(DDC_VCD)]} {
-    set dump_path $::env(DDC_VCD)
-}
-set scope ddc_slice_tb/dut
-if {[info exists ::env(DDC_VCD_SCOPE)]} {
-    set scope $::env(DDC_VCD_SCOPE)
-}
-set report_path $build_dir/power_ss/power_$corner.txt
-if {[info exists ::env(DDC_REPORT)]} {
-    set report_path $::env(DDC_REPORT)
-}
-foreach path [list $input_path $dump_path] {
-    if {![file exists $path] || [file size $path] == 0} {
-        fail "no file $path, or it is empty"
-    }
-}
+power_inputs $build_dir/power_ss/power_$corner.txt
 file mkdir [file dirname $report_path]
 
 # Read the layout in mode func with the built tree
