@@ -307,18 +307,19 @@ so that most links join two flops of one leaf and have the skew of that leaf
 alone. The 112 spare flip-flops join the chains of their leaves' domains, so
 a spare that a change in metal only puts to use is already on a chain.
 
-The domains follow one another in the order that puts the most domain
-boundaries on chain ends. Every chain starts and ends within 120 um of the
+The domains follow one another in the order that, for a walk cut into
+equal chains, puts the most domain boundaries on chain ends. Every chain starts and ends within 120 um of the
 scan ports on the east edge, because ``scan_out`` has the functional output
 budget in mode ``func`` and the flow times ``scan_in`` with the functional
 input budget. A chain whose walk ends farther west takes a flop from the east
 at that end, one of its own domain where there is one, else a spare flop, and
 is cut shorter by as many flops, so the 16 chains differ by one flop at most.
 Each link from one domain into another is a hold path between two gated
-trees. It gets no lock-up latch. All domains are branches of one clock, and
-their skew at a crossing is a few tens of ps at most, so the flow repairs
-each crossing to the ECO hold margin of 20 ps and the sign-off times it like
-any other hold path. ``build/ddc_slice/cts/chains.txt`` lists every chain
+trees. It gets no lock-up latch: all domains are branches of one clock, so
+the flow repairs each crossing to the ECO hold margin of 20 ps and the
+sign-off times it like any other hold path. The end flops are taken after
+the domain order is chosen, so the chains cross more often than the order
+alone would have them (14 crossings against 9 in release 2.0). ``build/ddc_slice/cts/chains.txt`` lists every chain
 position with its domain, and ``make scan-check`` shifts through every chain.
 
 The ECO stage repairs hold to 20 ps because sign-off reads up to 7.6 ps less

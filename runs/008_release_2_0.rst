@@ -171,32 +171,41 @@ run    change                                 GR overflow  DRT left
 A      write gates, flow of release 1.3       11.0k        1,903
 62     write gates, chains by domain          10.5k        934
 71     decoded write gates, chains by tree    12.3k        1,604
-E      run 71, leaf clusters of 32            12.4k        1,416
-F      eight write gates of 32 entries        12.9k        2,083
+E      run 71, leaf clusters of 32            12.1k        1,416
+F      eight write gates of 32 entries        14.6k        2,083
 D      fold, chains by tree                   11.4k        0
 73     run D with compact spare groups        11.4k        1,004
 74     run 73, router time for new starts     11.4k        1,004
-75     spare groups off SRAM pin edges        11.6k        1,437
-76     run 75, wires between tracks           11.6k        1,437
-78     chain columns kept off SRAM edges      11.7k        1,485
+75     spare groups off SRAM pin edges        not kept     1,437
+76     run 75, wires between tracks           not kept     1,437
+78     chain columns kept off SRAM edges      not kept     1,485
 79     run D again, for the release           11.4k        0
 =====  =====================================  ===========  =========
 
 Ripping up the nets of run 76's violations and routing them again in five
 rounds went from 1,437 to 680, 564, 830, 726 and 755, so that did not close
-either. Run 79 repeats run D with the committed files and reproduces its
-placement, tree and routing.
+either. Run 79 repeats run D with the committed files: it gives the same slack at
+every stage, the same counts of the clock stage's chains and 0 router
+violations. Run 80 rebuilds it from the scan stitch on, after the scan and
+ECO scripts were tidied without a change of function: the placed chains, the
+clock stage's chain list and the ECO stage's database came out byte for
+byte as in run 79, so the finish stage did not run again.
 
 Chains, domains and crossings
 -----------------------------
 
 Run 79 stitches 12,853 flip-flops, the 112 spare flip-flops among them, into
-16 chains of 803 and 804. The domains are ordered for the fewest crossings,
-and 14 links cross from one domain into another, 21 of them through flops
-taken from the east for chain ends (each such flop is a crossing where it
-comes from another domain). Of the 12,837 links, 700 join two leaves and
-the rest join flops of one leaf. Each crossing is a hold path between two
-gated trees of one clock, repaired to 20 ps, with no lock-up latch.
+16 chains of 803 and 804. The domains are ordered so that 9 domain
+boundaries fall inside chains when the walk is cut into equal chains, the
+least that the search over domain orders finds. The chains that end west
+then take 21 flops from the east as their first or last flops, and cutting
+the walk around them gives 14 crossings in all, so the plan does not keep to
+its 9: ``flow/scan_chains.tcl`` does not cut at domain boundaries once it
+takes end flops. Of the 12,837 links, 700 join two leaves and the rest join
+flops of one leaf. Each crossing is a hold path between two gated trees of
+one clock, repaired to 20 ps, with no lock-up latch, because the trees are
+branches of one clock and the flow's hold repair and sign-off's hold check
+time every crossing; ``make scan-hold`` passed on the layout.
 
 Spare groups
 ------------
@@ -226,7 +235,8 @@ three items and ``equiv`` on one.
              logic_power_mw=67.885 macro_power_mw=67.70 cell_area_um2=11816
              wire_length_um=8.9897e+05 placed_cells=79562 ir_drop_pct=1.68
 
-The worst setup path at SS runs from ``ref_data_s1[137]``, which the ECO
+``runs/s9_timing_paths.txt`` is the output of ``make timing-paths`` on S9's
+reports. The worst setup path at SS runs from ``ref_data_s1[137]``, which the ECO
 stage gave the RVT twin, into class table B (+6.2 ps): the swap kept 25 ps
 over the router's margin, which sign-off's extraction does not leave. The
 worst hold path at FF runs from the port ``s_ref_tdata[64]`` into its port

@@ -41,7 +41,7 @@ rebuild of the same DEF repeated. The source column names the run or check.
 | hold | SS and FF, 8 ps uncertainty | +3.1 ps at FF (goal +10, open) | met: +10.0 ps | +14.3 ps | S8, S7 |
 | scan shift mode | 200 MHz | met, both modes in the slack check | met, both modes in the slack check | met | S8, S7 |
 | class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | not run | worst +3.6 ps setup at SS (lane 0) in the router's timing, +14.9 ps in S8's; +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8's layout of 1.4 and on a rebuild of 1.3 with S7's DEF |
-| SRAM timing | typical-only views scaled as the kit's cells | slack check passed; `make sram-paths` result in the run record | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
+| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +15.3 ps setup at SS in the router's extraction (`make sram-paths`, run 79); the sign-off slack check passed | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
 | scan input hold with scan_en free | FF | met (`make scan-hold`) | met: +10.0 ps | +19.7 ps | `make scan-hold` (S8, S7) |
 | clock slew at TT | 60 ps | 31.2 ps at any clock pin, 22.5 ps at the SRAM pins | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
 | port register skew | 5% of the period (33.3 ps) | 13.4 ps at SS, 9.0 at FF | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
@@ -54,11 +54,11 @@ rebuild of the same DEF repeated. The source column names the run or check.
 | change in metal only (1.4) | no cell added, removed, resized or moved; base layers of 1.3 | tested on the base in CI (re-tie table) | 0, 0, 0, 0; base layers, ports, pins and outline unchanged; 53 nets rerouted; only M2 to M7 and V1 to V6 differ in the GDS | | S8 `frozen`, goals, `views/eco/ddc_slice_gds_layers.txt` |
 | spare cells | groups by the likely changes, about 1% of the cell area | placement of 1.3; two groups over 10 x 5 um, one register 30.1 um from a group (open) | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | the same | `make check-spares` (S8, S7) |
 | Vt mix | SLVT on at most 25% of cells | 14.3% SLVT | 10.9% of the final netlist | 10.9% | `make vt-mix` (S8, S7) |
-| flag registers | one leaf cluster over their pins | not run | every lane within its 40 um and 20 um bounds | the same | `make check-floorplan` |
+| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds (CI's `make check-floorplan`, commit 20d9965) | every lane within its 40 um and 20 um bounds | the same | `make check-floorplan` |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | S8, S7 routing |
 | static IR drop | 2% per rail | 1.68% (11.8 mV) | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | the same | S8, S7 |
 | power | | 135.6 mW at TT, SRAMs 67.7 mW (estimate), 67.9 mW outside them (goal 61.6, open) | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S8, S7 |
-| power at SS | | not run | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
+| power at SS | | 123.8 mW with the workload's activity, SRAMs 67.76 mW (estimate) (`make power-ss`, run 79) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
 | SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW, estimate | 67.7 mW | S8, S7 goal |
 | window store read | one cycle | +13.9 ps (target +40, open) | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (S8, S7) |
 | DRC | no class beyond a stock block's | 0 | 0 | 0 | S8, S7 |
