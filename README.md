@@ -22,7 +22,10 @@ macros (67.9 mW against 61.6) failed, as did the equivalence check, which left
 Those items, the spare group span and reach, the hold buffer count and the
 window store read slack stand in `signoff/pending`, and
 `runs/008_release_2_0.rst` records the attempts. The `--release` run was not
-made, since items are open.
+made, since items are open. CI has not been seen to pass on release 2.0: its
+third clean run (commit 20d9965, 1,358 s, empty `HOME`) failed in the test
+change's equivalence check on the same spare flip-flops, and the pending row
+for that item was added after it.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
