@@ -62,22 +62,42 @@ proc read_routed_mode {path corner mode scratch_spef} {
     if {[info exists ::env(DDC_SDC)]} {
         set sdc_file $::env(DDC_SDC)
     }
-    read_constraints
-    set_propagated_clock [all_clocks]
     if {[info exists ::env(DDC_SPEF)]} {
         if {![file exists $::env(DDC_SPEF)]} {
             error "no parasitics $::env(DDC_SPEF)"
         }
-        read_spef $::env(DDC_SPEF)
+        read_wires $::env(DDC_SPEF)
         return "parasitics from $::env(DDC_SPEF)"
     }
     if {[catch {extract_parasitics -ext_model_file $rcx_rules} message]} {
         error "extraction stopped: $message"
     }
     write_spef $scratch_spef
-    read_spef $scratch_spef
+    read_wires $scratch_spef
     file delete $scratch_spef
     return "parasitics extracted with [file tail $rcx_rules]"
+}
+
+# Read the wires of a routed layout, then the constraints
+# The port budgets are set against the register whose clock arrives nearest
+# the tree's mean (at_mean_arrival), which is chosen when the constraints are
+# read. Read before the wires, the constraints took that register from clock
+# arrivals without wire delay. On the layout of run 79 the flow then read
+# +41.0 ps of hold at FF from s_ref_tdata[64] and +14.0 ps worst, and with
+# the constraints read again after the wires -0.8 ps worst, from
+# s_capr_tlast; sign-off read +3.1 ps from s_ref_tdata[64]. So the
+# constraints are read again once the wires are in. With corners given,
+# each corner reads the file.
+proc read_wires {spef {corners {}}} {
+    if {[llength $corners] == 0} {
+        read_spef $spef
+    } else {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
 }
 
 proc open_stage {stage corners} {
@@ -116,7 +136,7 @@ proc extract_wires {stage} {
     file mkdir $build_dir/$stage
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build_dir/$stage/$design.spef
-    read_spef $build_dir/$stage/$design.spef
+    read_wires $build_dir/$stage/$design.spef
 }
 
 proc save_stage {stage} {

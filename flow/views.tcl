@@ -78,7 +78,7 @@ if {$view eq "model"} {
     # wires, but each is extracted in its own run for a kit that has more.
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef
-    read_spef $spef
+    read_wires $spef
     puts "views: wrote [file tail $spef]"
 
     # Write the timing model
@@ -188,7 +188,7 @@ if {$view eq "model" && $corner eq "ss"} {
 
 if {$view ne "model"} {
     # Read the wires that the model run extracted at this corner
-    read_spef $spef
+    read_wires $spef
 
     # Write the constraints as read
     set as_read $view_dir/${design}_${view}_$corner.read.sdc

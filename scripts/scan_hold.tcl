@@ -35,9 +35,9 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_propagated_clock [all_clocks]
 
 # Find the scan flops
-# The spare flip-flops (spare_g*) are on no chain, and their scan inputs are
-# tied low, so they have no hold check; they are set aside and counted.
-# make check-spares checks their ties.
+# The spare flip-flops (spare_g*) are set aside and counted: their scan
+# inputs are not in the report, while the link out of each one is, at the
+# scan input of the flop after it. make check-spares checks their ties.
 set flops {}
 set spare_flops 0
 foreach flop [get_cells -filter "ref_name =~ SDFH*" *] {
@@ -70,13 +70,17 @@ if {[info exists ::env(DDC_REPORT)]} {
     set report_path $::env(DDC_REPORT)
 }
 if {[info exists ::env(DDC_SPEF)]} {
-    read_spef $::env(DDC_SPEF)
+    set spef_path $::env(DDC_SPEF)
 } else {
     set spef_path [file rootname $report_path].spef
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef_path
-    read_spef $spef_path
 }
+# The port budgets are taken again on the wires (read_wires in
+# flow/common.tcl), and the shift clock again after them
+read_wires $spef_path
+create_clock -name clk -period 5000 [get_ports clk]
+set_propagated_clock [all_clocks]
 
 # Take the hold slack of every scan input
 set report [open $report_path w]
