@@ -15,7 +15,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(wildcard $(PNR_HOOKS))
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route repair finish views check-floorplan check-spares check-scripts \
+.PHONY: all synth floorplan place cts route repair trim finish views check-floorplan check-spares check-scripts \
         equiv early signoff picture feed-points ci clean FORCE
 
 all: place
@@ -79,13 +79,36 @@ $(eval $(call stage_rules,detail_place,$(BUILD)/spares/$(DESIGN).odb))
 $(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_units.tcl flow/scan_chains.tcl))
 $(eval $(call stage_rules,route,$(BUILD)/cts/$(DESIGN).odb))
 $(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
-$(eval $(call stage_rules,finish,$(BUILD)/eco/$(DESIGN).odb,flow/merge_gds.py))
+
+# Vt trim, on OpenROAD's extraction of the ECO stage's wires
+# OpenROAD reads the layout as DEF and writes trim/$(DESIGN)_open.spef; the
+# router then swaps Vt at SS, takes back at FF and reports at SS, one corner
+# a session.
+OPEN_PNR_RUN := openroad -no_splash -exit
+$(BUILD)/trim/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/trim.tcl flow/open_extract.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/trim/$(DESIGN).odb: $(BUILD)/trim/inputs.sha
+	@mkdir -p $(BUILD)/trim $(BUILD)/trim_setup
+	@echo "flow: running trim"
+	@DDC_BUILD=$(abspath $(BUILD)) $(OPEN_PNR_RUN) flow/open_extract.tcl > $(BUILD)/trim/extract_log.txt 2>&1 \
+	    || (tail -30 $(BUILD)/trim/extract_log.txt; echo "flow: trim extraction failed, see $(BUILD)/trim/extract_log.txt"; exit 1)
+	@grep -h "^open_extract: " $(BUILD)/trim/extract_log.txt
+	@for step in setup hold report; do \
+	    DDC_TRIM_STEP=$$step DDC_BUILD=$(abspath $(BUILD)) DDC_FLOW_HOOKS=$(PNR_HOOKS) \
+	        $(PNR_RUN) flow/trim.tcl > $(BUILD)/trim/log_$$step.txt 2>&1 \
+	        || { tail -30 $(BUILD)/trim/log_$$step.txt; echo "flow: trim $$step failed, see $(BUILD)/trim/log_$$step.txt"; exit 1; }; \
+	    grep -h "^flow: \|^trim: " $(BUILD)/trim/log_$$step.txt; \
+	done
+
+$(eval $(call stage_rules,finish,$(BUILD)/trim/$(DESIGN).odb,flow/merge_gds.py))
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/detail_place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 repair: $(BUILD)/eco/$(DESIGN).odb
+trim: $(BUILD)/trim/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 
 # Hand-off views, one session a corner
@@ -382,8 +405,8 @@ early: place
 
 # Gate the routed design: router violations, open nets, macros, supplies
 # and slack that signoff/pending does not list
-check-route: $(BUILD)/eco/$(DESIGN).odb
-	@DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=$(BUILD)/eco/slack.tcl \
+check-route: $(BUILD)/trim/$(DESIGN).odb
+	@DDC_INPUT=$(BUILD)/trim/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=$(BUILD)/trim/slack.tcl \
 	    $(CHECK_RUN) scripts/check_route.tcl | grep "^check_route: "; exit $${PIPESTATUS[0]}
 
 # Whole sign-off, followed by the project's own checks on the layout

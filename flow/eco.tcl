@@ -129,7 +129,9 @@ run_hook mended
 # needs no new wires. A flop is swapped where every path into and out of it
 # keeps flop_swap_reserve ps over the ECO margin, and flops on ends that then
 # fall under the margin go back. The reserve is judged on this stage's
-# extraction, and in S9 a swapped flop still set the worst setup path.
+# extraction, and in S9 a swapped flop still set the worst setup path: the
+# trim stage (flow/trim.tcl) now takes back, on OpenROAD's extraction, each
+# swap on a path under the specification's margin.
 proc flop_slack {name} {
     set slack ""
     foreach pin {D QN} {

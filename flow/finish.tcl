@@ -3,7 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 set stage finish
 set ::clock_tree_built 1
-open_stage eco {ss ff}
+open_stage trim {ss ff}
 set_propagated_clock [all_clocks]
 file mkdir $build_dir/$stage
 

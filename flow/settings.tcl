@@ -193,7 +193,11 @@ set route_setup_margin 5
 # Sign-off reads hold up to 7.6 ps tighter than the router's extraction on
 # paths from the store's gated tree into a lane's, so the ECO repairs hold
 # to 20 ps. Scan inputs that it leaves under 10 ps get buffers of their own.
-set eco_setup_margin 14
+# Setup is repaired to the specification's 15 ps and 5 ps more: the router's
+# extraction read the SRAM read paths of run 79 up to 5 ps better than
+# OpenROAD's, and the Vt trim can do nothing on those whose cells are SLVT
+# already.
+set eco_setup_margin 20
 set eco_hold_margin 20
 # A scan link inside one gated domain joins flops of one leaf, or of leaves
 # of one tree, so it has no such gap. At FF an LVT SDFHx1 gives about 29 ps
@@ -205,8 +209,25 @@ set scan_hold_margin 15
 set hold_mend_cell BUFx2_ASAP7_75t_R
 set flop_swap_from SDFHx1_ASAP7_75t_L
 set flop_swap_to SDFHx1_ASAP7_75t_R
-set flop_swap_reserve 25
+set flop_swap_reserve 15
 set hold_mend_floor 10
+
+# Vt trim
+# The specification keeps +15 ps of setup at SS, +10 ps of hold and +40 ps
+# on the window store's reads (Margins). The trim times on OpenROAD's
+# extraction in one session of both corners, where sign-off takes one corner
+# a session, and keeps 5 ps over each for that difference. On the layout of
+# run 79 the router's timing read the worst setup path 0.2 ps above sign-off
+# once both read sign-off's wires.
+set trim_setup_target 20
+set trim_store_target 45
+set trim_hold_floor 15
+set trim_rounds 4
+# The scan flip-flop from slow to fast. On run 81 the read of a reference
+# SRAM into u_reference.row2_t_s3[61] had only SLVT cells and +12.5 ps; the
+# SLVT twin of its register took it to +19.2 ps.
+set trim_flop_ladder {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL}
+set trim_path_count 2000
 
 # Finish
 set fill_cells {}

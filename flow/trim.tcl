@@ -1,0 +1,264 @@
+# Vt trim of ddc_slice on OpenROAD's extraction
+# The last changes of the layout are Vt swaps, judged on the wires that
+# flow/open_extract.tcl extracted from the ECO stage's layout. A cell and its
+# twin of another Vt have the same footprint and pins in the kit (only the
+# implant layers differ), so a swap needs no new wire and leaves that
+# extraction valid. The stage runs twice, one corner a session as sign-off
+# times them, since the port budgets take their reference register in each
+# session (read_wires in common.tcl):
+#   DDC_TRIM_STEP=setup, at SS: each path under trim_setup_target ps, and
+#     each window store read under trim_store_target, gets faster twins:
+#     RVT to LVT first, from the flip-flops at either end, then LVT to SLVT,
+#     cell by cell. Flip-flops climb trim_flop_ladder. The swaps are listed
+#     in trim_setup/swaps.txt.
+#   DDC_TRIM_STEP=hold, at FF: a swap that leaves a hold end through the cell
+#     under trim_hold_floor ps goes back.
+#   DDC_TRIM_STEP=report, at SS: the stage's timing report, and slack.tcl
+#     with setup at SS and the worse hold of SS and FF.
+# Hold is not mended here: that needs new cells and wires, which the ECO
+# stage gives.
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set ::clock_tree_built 1
+set step $::env(DDC_TRIM_STEP)
+if {$step ni {setup hold report}} {
+    error "trim: DDC_TRIM_STEP is $step, not setup, hold or report"
+}
+set spef $build_dir/trim/${design}_open.spef
+if {![file exists $spef]} {
+    error "trim: no parasitics $spef; flow/open_extract.tcl writes them"
+}
+if {$step eq "setup"} {
+    set stage trim_setup
+    open_stage eco ss
+} elseif {$step eq "hold"} {
+    set stage trim
+    open_stage trim_setup ff
+} else {
+    set stage trim
+    open_stage trim ss
+}
+file mkdir $build_dir/$stage
+read_wires $spef
+if {$step eq "report"} {
+    source $build_dir/trim_hold/slack.tcl
+    set hold_ff_ps $hold_wns_ps
+    report_stage_timing trim
+    source $build_dir/trim/slack.tcl
+    set figures [open $build_dir/trim/slack.tcl w]
+    puts $figures "set setup_wns_ps $setup_wns_ps"
+    puts $figures "set setup_tns_ps $setup_tns_ps"
+    puts $figures "set hold_wns_ps [expr {min($hold_wns_ps, $hold_ff_ps)}]"
+    close $figures
+    puts "trim: setup WNS $setup_wns_ps ps at SS, hold WNS $hold_wns_ps ps at SS and $hold_ff_ps ps at FF"
+    exit 0
+}
+report_stage_timing ${stage}_before
+
+# The faster twin of a cell, or "" where there is none that the flow uses
+proc faster_twin {master} {
+    global dont_use_cells trim_flop_ladder
+    set rung [lsearch -exact $trim_flop_ladder $master]
+    if {$rung >= 0} {
+        return [lindex $trim_flop_ladder [expr {$rung + 1}]]
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL ""} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set twin $base$next
+    foreach pattern $dont_use_cells {
+        if {[string match $pattern $twin]} {
+            return ""
+        }
+    }
+    if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+        return ""
+    }
+    return $twin
+}
+
+# The instances of a path from its launching register to its end, in order
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[lsearch -exact $cells $name] < 0} {
+            lappend cells $name
+        }
+    }
+    return $cells
+}
+
+# The worst hold slack at FF of the paths through a cell
+proc hold_through {name} {
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Swap the cells of one path until it meets its target
+# Registers come first: their RVT twins were given by the ECO stage on the
+# router's extraction. Then the other cells, RVT to LVT before LVT to SLVT.
+# Returns the number of swaps kept.
+set swapped {}
+proc trim_path {path target paths_args} {
+    set end_pin [get_property $path endpoint]
+    set cells [path_cells $path]
+    set registers {}
+    set others {}
+    foreach name $cells {
+        set cell [get_cells $name]
+        if {[string match SDF* [get_property $cell ref_name]]} {
+            lappend registers $name
+        } else {
+            lappend others $name
+        }
+    }
+    set kept 0
+    foreach step {R L} {
+        foreach name [concat $registers $others] {
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            if {![string match *_ASAP7_75t_$step $master] || [string match spare_g* $name]} {
+                continue
+            }
+            set twin [faster_twin $master]
+            if {$twin eq ""} {
+                continue
+            }
+            replace_cell $cell $twin
+            lappend ::swapped [list $name $master $twin]
+            incr kept
+            set slack [get_property [lindex [find_timing_paths -path_delay max -to $end_pin {*}$paths_args] 0] slack]
+            if {$slack >= $target} {
+                return $kept
+            }
+        }
+    }
+    return $kept
+}
+
+# The paths under a target, worst first
+proc short_paths {target args} {
+    return [find_timing_paths -path_delay max -group_path_count $::trim_path_count -endpoint_path_count 1 \
+        -slack_max $target {*}$args]
+}
+
+if {$step eq "hold"} {
+    # Take back the swaps that cost hold at FF
+    set channel [open $build_dir/trim_setup/swaps.txt]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    # A cell may have been swapped twice; it goes back to its first master
+    set first [dict create]
+    foreach line $lines {
+        if {[string match #* $line] || $line eq ""} {
+            continue
+        }
+        lassign $line name from to
+        if {![dict exists $first $name]} {
+            dict set first $name $from
+        }
+    }
+    set kept 0
+    set taken_back {}
+    dict for {name from} $first {
+        # A port register keeps a short hold of its own, swapped or not: the
+        # swap goes back only where it costs hold
+        set hold [hold_through $name]
+        if {$hold ne "" && $hold < $trim_hold_floor} {
+            set twin [get_property [get_cells $name] ref_name]
+            replace_cell [get_cells $name] $from
+            set before [hold_through $name]
+            if {$before ne "" && $before > $hold} {
+                lappend taken_back $name
+                continue
+            }
+            replace_cell [get_cells $name] $twin
+        }
+        incr kept
+    }
+    puts "trim: $kept swapped cells kept, [llength $taken_back] taken back for hold under $trim_hold_floor ps at FF[expr {[llength $taken_back] ? ": [join $taken_back {, }]" : ""}]"
+    puts "trim: hold WNS [format %.1f [sta::worst_slack -min]] ps at FF"
+    report_stage_timing trim_hold
+    save_stage $stage
+    exit 0
+}
+
+# The window store reads: from the store's selects and rows to the lanes
+set store_from {}
+foreach pattern $store_select_patterns {
+    lappend store_from {*}[get_cells -quiet $pattern]
+}
+foreach cell [all_registers -edge_triggered -cells] {
+    if {[string match u_store.store_row* [get_full_name $cell]]} {
+        lappend store_from $cell
+    }
+}
+set store_to [get_pins -quiet -of_objects [get_cells -quiet $lane_input_pattern] -filter "lib_pin_name == D"]
+if {[llength $store_from] == 0 || [llength $store_to] == 0} {
+    error "trim: the window store's registers or the lanes' input registers were not found"
+}
+
+set slvt_start [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
+foreach {label target paths_args} [list \
+        setup $trim_setup_target {} \
+        store $trim_store_target [list -from $store_from -to $store_to]] {
+    for {set round 0} {$round < $trim_rounds} {incr round} {
+        set paths [short_paths $target {*}$paths_args]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set round_swaps 0
+        foreach path $paths {
+            set end_pin [get_property $path endpoint]
+            set now [lindex [find_timing_paths -path_delay max -to $end_pin {*}$paths_args] 0]
+            if {$now eq "" || [get_property $now slack] >= $target} {
+                continue
+            }
+            incr round_swaps [trim_path $now $target $paths_args]
+        }
+        puts "trim: $label round $round, [llength $paths] paths under $target ps, $round_swaps swaps"
+        if {$round_swaps == 0} {
+            break
+        }
+    }
+    set left [short_paths $target {*}$paths_args]
+    puts "trim: $label, [llength $left] paths still under $target ps"
+}
+
+set channel [open $build_dir/$stage/swaps.txt w]
+puts $channel "# instance, master before, master after"
+foreach swap $swapped {
+    puts $channel $swap
+}
+close $channel
+set slvt_end [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set flops [llength [lsearch -all -glob -index 1 $swapped SDFHx1_*]]
+puts "trim: [llength $swapped] swaps, $flops of them flip-flops, SLVT cells $slvt_start -> $slvt_end"
+puts "trim: setup WNS [format %.1f [sta::worst_slack -max]] ps at SS"
+report_stage_timing $stage
+save_stage $stage
