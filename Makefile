@@ -82,8 +82,8 @@ $(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
 
 # Vt trim, on OpenROAD's extraction of the ECO stage's wires
 # OpenROAD reads the layout as DEF and writes trim/$(DESIGN)_open.spef; the
-# router then swaps Vt at SS, takes back at FF and reports at SS, one corner
-# a session.
+# router then swaps Vt at SS and takes back at FF, twice, and reports at SS,
+# one corner a session.
 OPEN_PNR_RUN := openroad -no_splash -exit
 $(BUILD)/trim/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/trim.tcl flow/open_extract.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -94,11 +94,12 @@ $(BUILD)/trim/$(DESIGN).odb: $(BUILD)/trim/inputs.sha
 	@DDC_BUILD=$(abspath $(BUILD)) $(OPEN_PNR_RUN) flow/open_extract.tcl > $(BUILD)/trim/extract_log.txt 2>&1 \
 	    || (tail -30 $(BUILD)/trim/extract_log.txt; echo "flow: trim extraction failed, see $(BUILD)/trim/extract_log.txt"; exit 1)
 	@grep -h "^open_extract: " $(BUILD)/trim/extract_log.txt
-	@for step in setup hold report; do \
-	    DDC_TRIM_STEP=$$step DDC_BUILD=$(abspath $(BUILD)) DDC_FLOW_HOOKS=$(PNR_HOOKS) \
-	        $(PNR_RUN) flow/trim.tcl > $(BUILD)/trim/log_$$step.txt 2>&1 \
-	        || { tail -30 $(BUILD)/trim/log_$$step.txt; echo "flow: trim $$step failed, see $(BUILD)/trim/log_$$step.txt"; exit 1; }; \
-	    grep -h "^flow: \|^trim: " $(BUILD)/trim/log_$$step.txt; \
+	@for run in setup:eco:1 hold::1 setup:trim:2 hold::2 report::; do \
+	    IFS=: read step from round <<< "$$run"; log=$(BUILD)/trim/log_$$step$$round.txt; \
+	    DDC_TRIM_STEP=$$step DDC_TRIM_FROM=$$from DDC_BUILD=$(abspath $(BUILD)) DDC_FLOW_HOOKS=$(PNR_HOOKS) \
+	        $(PNR_RUN) flow/trim.tcl > $$log 2>&1 \
+	        || { tail -30 $$log; echo "flow: trim $$step failed, see $$log"; exit 1; }; \
+	    grep -h "^flow: \|^trim: " $$log; \
 	done
 
 $(eval $(call stage_rules,finish,$(BUILD)/trim/$(DESIGN).odb,flow/merge_gds.py))
@@ -326,6 +327,9 @@ check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	@grep -q "FAIL, flag registers" $(BUILD)/checks/check_floorplan_flags.log \
 	    || (echo "check-scripts: check_floorplan_flags failed for another reason than the flag registers"; exit 1)
 	$(call expect_failure,store_slack,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/slow_store_read.sdc DDC_SPEF=tests/cases/slow_store_read.spef DDC_REPORT=$(BUILD)/checks/store_slack_slow.txt $(CHECK_RUN) scripts/store_slack.tcl)
+	$(call expect_failure,store_slack_thin,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/thin_store_read.sdc DDC_SPEF=tests/cases/slow_store_read.spef DDC_REPORT=$(BUILD)/checks/store_slack_thin.txt $(CHECK_RUN) scripts/store_slack.tcl)
+	@grep -q "under the specification's margin" $(BUILD)/checks/store_slack_thin.log \
+	    || (echo "check-scripts: store_slack_thin failed for another reason than the margin"; exit 1)
 	$(call expect_failure,clock_skew,DDC_CORNER=SS DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/clock_skew_late.txt $(CHECK_RUN) scripts/clock_skew.tcl)
 	$(call expect_failure,timing_paths,python3 scripts/timing_paths.py tests/cases/cut_timing_report)
 	$(call expect_failure,feed_points,tclsh scripts/feed_points.tcl tests/cases/tiny_core_figures.tcl)

@@ -12,7 +12,10 @@
 #     cell by cell. Flip-flops climb trim_flop_ladder. The swaps are listed
 #     in trim_setup/swaps.txt.
 #   DDC_TRIM_STEP=hold, at FF: a swap that leaves a hold end through the cell
-#     under trim_hold_floor ps goes back.
+#     under trim_hold_floor ps goes back, one Vt at a time.
+#   The Makefile runs setup and hold twice: the second setup step, with
+#   DDC_TRIM_FROM=trim, starts from the first round's result and leaves the
+#   cells that were taken back as they are.
 #   DDC_TRIM_STEP=report, at SS: the stage's timing report, and slack.tcl
 #     with setup at SS and the worse hold of SS and FF.
 # Hold is not mended here: that needs new cells and wires, which the ECO
@@ -29,8 +32,27 @@ if {![file exists $spef]} {
     error "trim: no parasitics $spef; flow/open_extract.tcl writes them"
 }
 if {$step eq "setup"} {
+    # The first round starts from the ECO stage, the second from the trim
+    # that the first round's hold step wrote
     set stage trim_setup
-    open_stage eco ss
+    set from_stage [expr {[info exists ::env(DDC_TRIM_FROM)] ? $::env(DDC_TRIM_FROM) : "eco"}]
+    if {$from_stage ni {eco trim}} {
+        error "trim: DDC_TRIM_FROM is $from_stage, not eco or trim"
+    }
+    open_stage $from_stage ss
+    set frozen {}
+    if {$from_stage eq "eco"} {
+        file delete $build_dir/trim/taken_back.txt
+    } elseif {[file exists $build_dir/trim/taken_back.txt]} {
+        set channel [open $build_dir/trim/taken_back.txt]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {$line ne ""} {
+                lappend frozen [lindex $line 0]
+            }
+        }
+        close $channel
+    }
+    puts "trim: setup from $from_stage, [llength $frozen] cells left as the hold step took them back"
 } elseif {$step eq "hold"} {
     set stage trim
     open_stage trim_setup ff
@@ -142,7 +164,8 @@ proc trim_path {path target paths_args} {
         foreach name [concat $registers $others] {
             set cell [get_cells $name]
             set master [get_property $cell ref_name]
-            if {![string match *_ASAP7_75t_$step $master] || [string match spare_g* $name]} {
+            if {![string match *_ASAP7_75t_$step $master] || [string match spare_g* $name]
+                    || $name in $::frozen} {
                 continue
             }
             set twin [faster_twin $master]
@@ -169,39 +192,55 @@ proc short_paths {target args} {
 
 if {$step eq "hold"} {
     # Take back the swaps that cost hold at FF
+    # A cell's masters are walked back one Vt at a time while its hold stays
+    # under the floor. A port register keeps a short hold of its own, swapped
+    # or not, so a step goes back only where it gains hold. The cells taken
+    # back are listed in trim/taken_back.txt, and the next setup step leaves
+    # them as they are.
     set channel [open $build_dir/trim_setup/swaps.txt]
     set lines [split [string trim [read $channel]] \n]
     close $channel
-    # A cell may have been swapped twice; it goes back to its first master
-    set first [dict create]
+    set masters [dict create]
     foreach line $lines {
         if {[string match #* $line] || $line eq ""} {
             continue
         }
         lassign $line name from to
-        if {![dict exists $first $name]} {
-            dict set first $name $from
+        if {![dict exists $masters $name]} {
+            dict set masters $name [list $from]
         }
+        dict lappend masters $name $to
     }
     set kept 0
     set taken_back {}
-    dict for {name from} $first {
-        # A port register keeps a short hold of its own, swapped or not: the
-        # swap goes back only where it costs hold
+    dict for {name ladder} $masters {
+        set cell [get_cells $name]
+        set rung [expr {[llength $ladder] - 1}]
         set hold [hold_through $name]
-        if {$hold ne "" && $hold < $trim_hold_floor} {
-            set twin [get_property [get_cells $name] ref_name]
-            replace_cell [get_cells $name] $from
+        while {$rung > 0 && $hold ne "" && $hold < $trim_hold_floor} {
+            replace_cell $cell [lindex $ladder [expr {$rung - 1}]]
             set before [hold_through $name]
-            if {$before ne "" && $before > $hold} {
-                lappend taken_back $name
-                continue
+            if {$before eq "" || $before <= $hold} {
+                replace_cell $cell [lindex $ladder $rung]
+                break
             }
-            replace_cell [get_cells $name] $twin
+            incr rung -1
+            set hold $before
         }
-        incr kept
+        if {$rung < [llength $ladder] - 1} {
+            lappend taken_back [list $name [lindex $ladder $rung]]
+        }
+        if {$rung > 0} {
+            incr kept
+        }
     }
-    puts "trim: $kept swapped cells kept, [llength $taken_back] taken back for hold under $trim_hold_floor ps at FF[expr {[llength $taken_back] ? ": [join $taken_back {, }]" : ""}]"
+    set channel [open $build_dir/trim/taken_back.txt a]
+    foreach entry $taken_back {
+        puts $channel $entry
+    }
+    close $channel
+    set taken_back [lmap entry $taken_back { lindex $entry 0 }]
+    puts "trim: $kept swapped cells kept, [llength $taken_back] stepped back for hold under $trim_hold_floor ps at FF[expr {[llength $taken_back] ? ": [join $taken_back {, }]" : ""}]"
     puts "trim: hold WNS [format %.1f [sta::worst_slack -min]] ps at FF"
     report_stage_timing trim_hold
     save_stage $stage

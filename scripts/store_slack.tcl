@@ -77,4 +77,9 @@ puts [format "store_slack: worst read-port slack %.1f ps at SS, from %s to %s (p
 if {$slack < 0} {
     fail "the one-cycle store read misses"
 }
+# The specification's margin for the store read (Margins)
+set store_read_goal_ps 40.0
+if {$slack < $store_read_goal_ps} {
+    fail [format "the read keeps %.1f ps, under the specification's margin of %.1f ps" $slack $store_read_goal_ps]
+}
 puts "store_slack: PASS"
