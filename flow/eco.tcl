@@ -11,6 +11,41 @@ file mkdir $build_dir/$stage
 extract_wires $stage
 report_stage_timing ${stage}_extracted
 
+# Buffer the output ports that share a net with cell inputs
+# The clock stage joins each chain's last flop to its scan_out port, and the
+# flop's output may also feed logic. The hold buffers that the repair put at
+# such ports took that net apart until the port budgets were read after the
+# wires (run 81), when scan_out[15] was left on its flop's net with two gates,
+# which sign-off's electrical check fails. Each such port gets a buffer of
+# its own, and only the new nets are routed.
+proc shared_outputs {} {
+    set shared {}
+    foreach port [get_ports -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            lappend shared $port
+        }
+    }
+    return $shared
+}
+set shared [shared_outputs]
+if {[llength $shared] > 0} {
+    global_route -start_incremental
+    foreach port $shared {
+        insert_buffer -buffer_cell $port_buffer_cell -load_pins $port -buffer_name output_eco -net_name output_eco
+    }
+    detailed_placement
+    connect_supplies
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
+    extract_wires $stage
+}
+puts "eco: [llength $shared] output ports buffered[expr {[llength $shared] ? ": [join [lmap port $shared {get_full_name $port}] {, }]" : ""}],\
+    [llength [shared_outputs]] still sharing a net"
+
 # Find the scan links inside a domain
 # A link between two flops of one gated domain sees none of the skew between
 # gated trees that the ECO margin allows for, so its hold is repaired to the

@@ -207,6 +207,8 @@ set eco_hold_margin 20
 # the gap between the two extractions inside one tree.
 set scan_hold_margin 15
 set hold_mend_cell BUFx2_ASAP7_75t_R
+# The buffer for an output port that shares its driver's net
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set flop_swap_from SDFHx1_ASAP7_75t_L
 set flop_swap_to SDFHx1_ASAP7_75t_R
 set flop_swap_reserve 15
