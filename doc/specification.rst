@@ -730,6 +730,18 @@ power keeps the SRAM share within about 1% of release 1.4's, so that both
 releases are compared on the same SRAM activity. The SRAM power and every SRAM path figure rest on typical-only
 views and are estimates.
 
+The layout keeps the timing margins in three steps. The ECO stage repairs
+setup to 20 ps and hold to 20 ps (15 ps on scan links inside one gated
+domain) on the router's extraction, with the constraints read again once
+the wires are in, since the port budgets take their reference register
+from the clock arrivals at that moment. The trim stage then times the ECO
+stage's layout on OpenROAD's extraction, which equals sign-off's, one corner
+a session: each path under 20 ps at SS and each window store read under
+45 ps gets faster Vt twins, flip-flops first (RVT, LVT, SLVT), and a swap
+that leaves hold under 15 ps at FF steps back. A twin has the footprint and
+pins of its cell, so no wire changes. The 5 ps over each goal allow for the
+gap between a session of both corners and sign-off's sessions of one.
+
 Class order of earlier releases
 -------------------------------
 

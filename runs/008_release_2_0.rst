@@ -1,5 +1,5 @@
-Runs 60 to 79 and sign-off S9: the new base of release 2.0
-==========================================================
+Runs 60 to 84 and sign-offs S9 to S11: the new base of release 2.0
+==================================================================
 
 Release 2.0 lays the slice out again with the class order of release 1.4
 (corner first) in its RTL, model and cases. The regenerated cases equal those
@@ -287,3 +287,143 @@ every step up to the test change's sign-off, whose ``frozen`` check passed
 (no cell added, removed, resized or moved, 4 nets rerouted) and whose
 ``equiv`` failed on the chained spare flip-flops as S9's did.
 ``signoff/pending`` then gained that row; CI was not run again after it.
+
+Timing correlation and the Vt trim (runs 81 to 83)
+--------------------------------------------------
+
+S9's setup and hold misses were read again on run 79's layout, in sessions
+that are not part of the flow, with the ECO stage's and sign-off's
+parasitics:
+
+- The port budgets take their reference register (``at_mean_arrival``)
+  when the constraints are read, and every routed stage, the views and the
+  project checks read the constraints before the extracted wires. The
+  reference then came from clock arrivals without wire delay. The flow read
+  +41.0 ps of hold at FF from ``s_ref_tdata[64]`` and +14.0 ps worst; with
+  the constraints read again after the wires it read -0.8 ps worst (from
+  ``s_capr_tlast``), against sign-off's +3.1 ps from ``s_ref_tdata[64]``.
+  The flow's hold repair had never seen the port input misses.
+- The router's extraction and OpenROAD's, with the same rules and the kit's
+  RC file, differ: OpenROAD's equals sign-off's SPEF, the router's has 7%
+  more capacitance in all and 15% more on the clock nets. The router's
+  timing read +13.9 ps of worst setup at SS and +23.9 ps on the path from
+  ``ref_data_s1[137]`` into class table B; on sign-off's SPEF it read
+  +6.4 ps on that path, as OpenROAD and sign-off did (+6.2 ps).
+
+``read_wires`` in ``flow/common.tcl`` now reads the constraints again once
+the wires are in (commit 5060ad1), and a trim stage between the ECO and the
+finish swaps Vt on OpenROAD's extraction of the ECO stage's DEF
+(``flow/open_extract.tcl``, ``flow/trim.tcl``): paths under 20 ps at SS and
+window store reads under 45 ps get faster twins, flip-flops first, and a swap
+that leaves hold under 15 ps at FF steps back. Twins share footprint and
+pins, so the wires and the extraction stay valid. The ECO stage repairs setup
+to 20 ps (was 14) and swaps a flip-flop to RVT where 15 ps more are left
+(was 25).
+
+=====  ==========================================  =============  =============  ==============
+run    change                                      ECO, router    trim, before   trim, after
+=====  ==========================================  =============  =============  ==============
+81     constraints after the wires, ECO setup      +18.7 / +14.0  +6.3           +12.5 / +13.5
+       20 ps, trim with RVT and LVT flip-flops
+82     SLVT flip-flops in the trim                 +18.7 / +14.0  +6.3           +19.2 / +13.5
+83     trim in two rounds, stepping back one Vt    +18.7 / +14.0  +6.3           +19.2 / +13.5
+=====  ==========================================  =============  =============  ==============
+
+Figures are setup at SS / hold at FF in ps: the ECO stage's on the router's
+extraction, the trim's on OpenROAD's. Runs 81 and 82 rebuilt every stage:
+up to the clock tree they gave run 79's chain list and scan stitch DEF byte
+for byte, and run 82's ECO stage gave run 81's DEF byte for byte. Run 83
+redid the trim and the finish, and is the layout of commit d09c473. The
+ECO stage left 0 router violations. It now repairs the port inputs: its first
+timing on the router's extraction read -26.9 ps of hold, against +14.0 ps in
+run 79's ECO stage.
+
+In run 81 the worst path after the trim was the read of a reference SRAM into
+``u_reference.row2_t_s3[61]`` (+12.5 ps), whose cells were all SLVT; the SLVT
+twin of its register took it to +19.2 ps (run 82). Run 82 took 17 swaps
+back for hold, all lane input registers of the store read but one, and left
+the store read at +32.4 ps on OpenROAD's extraction. Run 83 steps a cell back
+one Vt at a time and runs a second setup round that leaves those cells as they
+are: the store read reads +45.0 ps.
+
+A partial sign-off of run 82 (``signoff run --only slack``, 230 s) read
+setup +19.4 ps and hold +13.5 ps. Run 82 has 7,253 hold buffers (447 only to
+scan inputs, 457 on paths to them, 282 to SE pins, 2,178 to SRAM pins and 65
+to output ports, from 282), and ``make power-groups`` reads 68.49 mW outside
+the macros (registers 28.83, clock tree 15.97, hold buffers 2.10, other
+buffers and inverters 10.52, logic 11.03 mW).
+
+Sign-offs S10 and S11
+---------------------
+
+S10 is ``make signoff SIGNOFF_ARGS=--record`` on the layout of run 83, at
+commit d09c473 (24.7 minutes). It ended SIGNOFF FAIL: 26 checks passed, the
+setup and hold goals among them (+19.4 and +13.5 ps), ``equiv`` and the power
+goal were open as listed, and ``electrical`` failed: ``scan_out[15]`` sat on
+the net of its chain's last flop with two gates. In run 79 hold buffers
+stood at such ports; with the port budgets read after the wires, none was
+needed there. The ECO stage now buffers every output port that shares its
+driver's net (commit a294af8). Run 84 buffered ``scan_out[15]``, ``[2]`` and
+``[3]``, kept 0 router violations, and the trim read +19.3 ps of setup at SS
+and +13.5 ps of hold at FF.
+
+S11 is ``make signoff SIGNOFF_ARGS=--record`` on the layout of run 84, at
+commit a294af8 (22.0 minutes). It ended SIGNOFF OPEN: 27 checks passed and
+the two that did not are listed in ``signoff/pending``.
+
+::
+
+    OPEN  equiv        5 of 6 items passed, 186 s
+            error registers: 78 of 12827 registers' next states are undecided:
+            spare_g00_SDFHx1_0, spare_g00_SDFHx1_1, ... and 73 more [open: tool: ...]
+    PASS  electrical   13 of 13 items passed, 221 s
+    PASS  slack        36 of 36 items passed, 228 s
+    OPEN  goals        7 of 8 items passed, 0 s
+    figures: ... cell_area_um2=11806 wire_length_um=8.9811e+05 power_mw=135.6
+             setup_slack_ns=0.019471 hold_slack_ns=0.013458 logic_power_mw=67.904
+    SIGNOFF OPEN ddc_slice (not signed off): 27 passed; open: equiv, goals
+
+The equivalence item was tried again in S10 and S11 with the same result as
+S9: the 78 chained spare flip-flops stay undecided. ``runs/s11_timing_paths.txt``
+is ``make timing-paths`` on S11's reports: the worst setup path at SS is the
+read of a reference SRAM into ``u_reference.row2_t_s3[61]`` (+19.5 ps), the
+worst hold path at FF a scan link from ``spare_g30_SDFHx1_1`` (+13.5 ps).
+
+The project checks that ``make signoff`` runs after S11 passed on its layout,
+except ``check-spares`` (group 22 spans 14.2 x 5.1 um, one lane 2 compare
+register lies 30.1 um from a group): ``scan-check`` (16 chains of 803 and
+804), ``scan-hold`` (worst +14.0 ps), ``xcheck``, ``check-scan-scripts``,
+``vt-mix`` (14.6% SLVT), ``store-slack`` (+45.1 ps on the trim stage's
+OpenROAD extraction), ``clock-skew`` (port registers within 13.8, 11.4 and
+10.1 ps of the mean at SS, TT and FF; clock pins at most 31.3 ps of slew at
+TT), ``power-ss`` (123.85 mW at SS, 136.27 mW at TT), ``sram-factors`` and
+``sram-paths`` (worst +20.1 ps of setup at SS on the router's extraction).
+Sign-off's own ``port_skew_ns`` reads 15.0 ps against the 15 ps that the
+specification's Margins give for ``make clock-skew``; the two do not take
+the same registers and mean, and the difference was not traced.
+
+=========================  ==============  ==============  ==============  ==============
+figure                     S7 (1.3)        S8 (1.4)        S9 (2.0)        S11 (2.0)
+=========================  ==============  ==============  ==============  ==============
+setup at SS                +22.2 ps        +14.9 ps        +6.2 ps         +19.5 ps
+hold                       +14.3 ps        +10.0 ps        +3.1 ps         +13.5 ps
+window store read          +55.7 ps        +55.7 ps        +13.9 ps        +45.1 ps (1)
+port register skew, SS     10.2 ps         10.2 ps         13.4 ps         13.8 ps
+clock pin slew, TT         33.5 ps         33.5 ps         31.2 ps         31.3 ps
+static IR, VSS             1.68%           1.68%           1.68%           1.68%
+SLVT                       10.9%           10.9%           14.3%           14.6%
+power at TT                136.2 mW        136.2 mW        135.6 mW        135.6 mW
+outside the macros         68.5 mW         68.5 mW         67.9 mW         67.9 mW
+power at SS                124.7 mW        not recorded    123.8 mW        123.85 mW
+placed cells               84,775          84,775          79,562          79,433
+cell area                  12,116 um2      12,116 um2      11,816 um2      11,806 um2
+wire length                not recorded    not recorded    899.0 mm        898.1 mm
+hold buffers               14,940          14,940          7,430           7,298
+=========================  ==============  ==============  ==============  ==============
+
+(1) on the trim stage's OpenROAD extraction; S7 to S9 on the router's.
+
+``make hold-buffers`` on run 84 counts 7,298 hold buffers: 448 only to scan
+inputs, 458 on paths to them, 2,271 only to D pins, 282 only to SE pins,
+2,177 only to SRAM pins, 2,022 only to other cells' inputs, 64 only to output
+ports and 34 to several kinds.

@@ -95,6 +95,16 @@ D      chains by the tree   GDS             +13.9     0          +14.0     11.4k
        edges
 79     run D for 2.0        GDS             +13.9     0          +14.0     11.4k     0      11,816    57,527
 S9     sign-off of run 79   full            +6.2      0          +3.1      0         0      11,816    57,527
+81     constraints after    trim            +12.5     0          +13.5               0
+       the wires, trim
+82     SLVT flip-flops in   trim            +19.2     0          +13.5               0
+       the trim
+P82    partial, run 82      slack           +19.4     0          +13.5
+83     trim in two rounds   GDS             +19.2     0          +13.5               0
+S10    sign-off of run 83   full            +19.4     0          +13.5     0         0      11,802    57,527
+84     output ports         GDS             +19.3     0          +13.5               0
+       buffered
+S11    sign-off of run 84   full            +19.5     0          +13.5     0         0      11,806    57,527
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):
@@ -276,6 +286,8 @@ Run 1 is synthesis's own estimate with ideal clocks and fan-out wires. The
 DRC column of the flow runs is the router's count; of the sign-off runs, the
 KLayout deck's markers in rules that stock blocks do not break.
 
-Runs 60 to 79 and S9 are those of release 2.0 (``008_release_2_0.rst``).
+Runs 60 to 83, S9 and S10 are those of release 2.0 (``008_release_2_0.rst``).
 Their overflow column gives global routing's tracks over the adjusted
 capacity, and the DRC column the router's count after detailed routing.
+From run 81 on, the slack of a flow run is the trim stage's, on OpenROAD's
+extraction: setup at SS, hold at FF.
