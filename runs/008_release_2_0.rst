@@ -427,3 +427,12 @@ hold buffers               14,940          14,940          7,430           7,298
 inputs, 458 on paths to them, 2,271 only to D pins, 282 only to SE pins,
 2,177 only to SRAM pins, 2,022 only to other cells' inputs, 64 only to output
 ports and 34 to several kinds.
+
+CI passed from a clean clone of commit b927c99 (``.ci/run`` with an empty
+build folder and an empty ``HOME``, 1,266 s): every step, the check scripts
+on their bad inputs among them (the new ``store_slack_thin`` case too), the
+layout through the trim stage (+19.3 ps of setup at SS, +13.5 ps of hold at
+FF, as in run 84) and the test change, whose ``frozen`` check passed (0
+cells added, removed, resized or moved, 4 nets rerouted) and whose
+equivalence item stays open as ``signoff/pending`` lists. ``check-spares``
+failed twice in it, as listed.

@@ -24,7 +24,9 @@ a 'tool:' row, while the project's own proof passes. Of the project checks,
 the spare group span and reach fail and the hold buffer count misses its
 target; both are in `signoff/pending` too. `runs/008_release_2_0.rst`
 records the attempts. The `--release` run was not made, since items are
-open.
+open. CI (`.ci/run`, which calls `make ci`) passed from a clean clone of
+commit b927c99 with an empty build folder and an empty `HOME`, in 1,266 s;
+its trim stage gave run 84's +19.3 ps of setup and +13.5 ps of hold.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
@@ -262,7 +264,7 @@ against 33.3 ps), so it was not signed off. Release 1.1 replaces it.
 ## Using it
 
 ```
-make synth | floorplan | place | cts | route | finish   # the layout flow, one database a stage
+make synth | floorplan | place | cts | route | repair | trim | finish   # the layout flow, one database a stage
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
 make update-views # copy the LEF, Liberty, spare list and scan chain order into views/
 make check-spares # spare cell census, ties, clocks, reach and span
@@ -286,8 +288,8 @@ fails lets CI go on only where `signoff/pending` lists it.
 
 The project needs the sign-off command `signoff` and the installed synthesis,
 place-and-route, simulation and equivalence tools, which `tools/README.rst`
-names with their versions and the steps they run; OpenROAD, KLayout, Yosys
-and Verilator do the rest. The ASAP7 kit is read from `$FLOW_HOME`.
+names with their versions and the steps they run; OpenROAD (the trim stage's
+extraction and the picture), KLayout, Yosys and Verilator do the rest. The ASAP7 kit is read from `$FLOW_HOME`.
 
 ## Documents
 
