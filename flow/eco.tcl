@@ -158,6 +158,69 @@ if {[llength $short] > 0} {
 }
 run_hook mended
 
+# Take out the hold buffers that the routed layout no longer needs
+# The clock tree stage repairs hold on placement estimates, and the routed
+# repair adds to those buffers without taking any out. On run 84, 2,055 of
+# the 7,298 hold buffers left more than 30 ps of hold at FF without their own
+# delay. A buffer goes when the worst hold through it, less its own delay,
+# keeps hold_thin_floor ps at both corners; the timer is asked again after
+# each removal, since buffers in series share their slack. A buffer whose
+# input or output net reaches a port stays, so that every port keeps a buffer
+# of its own. Only the changed nets are routed again.
+proc hold_left {inst} {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set slack [get_property $output slack_min]
+    if {![string is double -strict $slack]} {
+        return ""
+    }
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    return [expr {$slack - $delay}]
+}
+proc on_port {inst} {
+    foreach pin [get_pins -of_objects $inst] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_ports -quiet -of_objects $net]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set candidates {}
+foreach inst [get_cells -quiet hold*] {
+    if {![get_property [get_lib_cells -of_objects $inst] is_buffer] || [on_port $inst]} {
+        continue
+    }
+    set left [hold_left $inst]
+    if {$left ne "" && $left >= $hold_thin_floor} {
+        lappend candidates [list [get_full_name $inst] $left]
+    }
+}
+set removed 0
+if {[llength $candidates] > 0} {
+    global_route -start_incremental
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set inst [get_cells -quiet [lindex $candidate 0]]
+        if {[llength $inst] != 1} {
+            continue
+        }
+        set left [hold_left $inst]
+        if {$left ne "" && $left >= $hold_thin_floor} {
+            remove_buffers $inst
+            incr removed
+        }
+    }
+    detailed_placement
+    connect_supplies
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
+    extract_wires $stage
+}
+puts "eco: [llength $candidates] hold buffers kept $hold_thin_floor ps of hold without their delay, $removed removed,\
+    [llength [get_cells -quiet hold*]] cells named hold* left, [detailed_route_num_drvs] router violations"
+puts "eco: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps after the removal"
+repair_round $scan_hold_margin
+
 # Give the flops with slack the RVT twin
 # The clock pin of the RVT SDFHx1 draws about 6% less internal power than
 # that of the LVT one, and its footprint and pins are the same, so the swap

@@ -213,6 +213,8 @@ set flop_swap_from SDFHx1_ASAP7_75t_L
 set flop_swap_to SDFHx1_ASAP7_75t_R
 set flop_swap_reserve 15
 set hold_mend_floor 10
+# A hold buffer goes where the hold through it, less its delay, keeps this
+set hold_thin_floor 30
 
 # Vt trim
 # The specification keeps +15 ps of setup at SS, +10 ps of hold and +40 ps
