@@ -307,11 +307,13 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
      - Hold buffers are 17.6% of the placed cells of release 1.4: 14,940
        cells named ``hold*``, 9,445 of them on paths that end at scan
        inputs, in series of up to 10.
-     - The scan chains of F3. ``scripts/hold_buffers.tcl`` counts the hold
+     - The scan chains of F3, and the ECO stage takes out each hold buffer
+       whose paths keep 30 ps of hold without it: 6,447 are left, 458 on
+       paths to scan inputs. ``scripts/hold_buffers.tcl`` counts the hold
        buffers by the pins that they lead to and fails on a load that it
        cannot resolve.
-     - ``make hold-buffers`` on the layouts of release 1.3 and of S9
-       (``runs/008_release_2_0.rst``)
+     - ``make hold-buffers`` on the layouts of release 1.3, of S9 and of run
+       85 (``runs/008_release_2_0.rst``)
    * - F5
      - Outside the SRAMs the power goes to clocking and buffering: at TT on
        the workload 29.5 mW in the flip-flops, nearly all at the clock pin,

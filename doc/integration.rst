@@ -313,12 +313,11 @@ For the chip, release 2.0 changes nothing at the boundary: the LEF equals
 that of release 1.3 byte for byte, with the same outline, pins and layers.
 Its Liberty views at SS and FF carry new arcs and timing checks, since the
 layout is new, and its scan chain order is new (see Scan). Release 2.0 is
-not signed off (``signoff/pending``: the power goal, the spare groups, the
-hold buffer count and a 'tool:' row of the equivalence check). Its sign-off
-S11 reads setup +19.5 ps at SS and hold +13.5 ps at FF; the project checks
-give 13.8 ps of port register spread at SS, 14.6% SLVT (27.3% LVT, 58.1%
-RVT) and +45.1 ps of window store read slack at SS on the trim stage's
-OpenROAD extraction. The table below gives the figures of the signed-off
+not signed off (``signoff/pending``: the power goal, the spare groups and
+a 'tool:' row of the equivalence check). Its sign-off S12 reads setup
++19.2 ps at SS and hold +13.5 ps at FF; the project checks give 13.9 ps of
+port register spread at SS, 14.7% SLVT (27.6% LVT, 57.7% RVT) and +45.1 ps
+of window store read slack at SS on the trim stage's OpenROAD extraction. The table below gives the figures of the signed-off
 releases.
 
 =================================  ===============================================

@@ -328,7 +328,11 @@ link inside one domain has no such gap. At FF an LVT SDFHx1 gives about 29 ps
 from clock to QN, against a scan-input hold of -3 to -7 ps and 8 ps of hold
 uncertainty, so at 20 ps nearly every link drew a buffer. Links inside a
 domain are therefore repaired to 15 ps, 5 ps over the 10 ps hold goal, and
-every other end to 20 ps.
+every other end to 20 ps. After its repair the ECO stage takes out each hold
+buffer whose worst hold, less its own delay, keeps 30 ps, since the clock
+tree stage repairs hold on placement estimates and the routed repair takes
+no buffer out; a buffer on a port's net stays. On run 85 that removed 851
+of 7,298 hold buffers.
 
 Memories
 --------

@@ -403,23 +403,26 @@ specification's Margins give for ``make clock-skew``; the two do not take
 the same registers and mean, and the difference was not traced.
 
 =========================  ==============  ==============  ==============  ==============
-figure                     S7 (1.3)        S8 (1.4)        S9 (2.0)        S11 (2.0)
+figure                     S7 (1.3)        S8 (1.4)        S9 (2.0)        S12 (2.0)
 =========================  ==============  ==============  ==============  ==============
-setup at SS                +22.2 ps        +14.9 ps        +6.2 ps         +19.5 ps
+setup at SS                +22.2 ps        +14.9 ps        +6.2 ps         +19.2 ps
 hold                       +14.3 ps        +10.0 ps        +3.1 ps         +13.5 ps
 window store read          +55.7 ps        +55.7 ps        +13.9 ps        +45.1 ps (1)
-port register skew, SS     10.2 ps         10.2 ps         13.4 ps         13.8 ps
+port register skew, SS     10.2 ps         10.2 ps         13.4 ps         13.9 ps
 clock pin slew, TT         33.5 ps         33.5 ps         31.2 ps         31.3 ps
 static IR, VSS             1.68%           1.68%           1.68%           1.68%
-SLVT                       10.9%           10.9%           14.3%           14.6%
-power at TT                136.2 mW        136.2 mW        135.6 mW        135.6 mW
-outside the macros         68.5 mW         68.5 mW         67.9 mW         67.9 mW
-power at SS                124.7 mW        not recorded    123.8 mW        123.85 mW
-placed cells               84,775          84,775          79,562          79,433
-cell area                  12,116 um2      12,116 um2      11,816 um2      11,806 um2
-wire length                not recorded    not recorded    899.0 mm        898.1 mm
-hold buffers               14,940          14,940          7,430           7,298
+SLVT                       10.9%           10.9%           14.3%           14.7%
+power at TT                136.2 mW        136.2 mW        135.6 mW        135.5 mW
+outside the macros         68.5 mW         68.5 mW         67.9 mW         67.8 mW
+power at SS                124.7 mW        not recorded    123.8 mW        123.74 mW
+placed cells               84,775          84,775          79,562          78,582
+cell area                  12,116 um2      12,116 um2      11,816 um2      11,736 um2
+wire length                not recorded    not recorded    899.0 mm        896.7 mm
+hold buffers               14,940          14,940          7,430           6,447
 =========================  ==============  ==============  ==============  ==============
+
+The S12 column is S12 and the project checks on run 85 (below); S11 read
++19.5 ps of setup, 135.6 mW, 79,433 placed cells and 11,806 um2 on run 84.
 
 (1) on the trim stage's OpenROAD extraction; S7 to S9 on the router's.
 
@@ -436,3 +439,67 @@ FF, as in run 84) and the test change, whose ``frozen`` check passed (0
 cells added, removed, resized or moved, 4 nets rerouted) and whose
 equivalence item stays open as ``signoff/pending`` lists. ``check-spares``
 failed twice in it, as listed.
+
+Hold buffers taken out (run 85)
+-------------------------------
+
+Of run 84's 7,298 hold buffers, 2,055 left more than 30 ps of hold at FF,
+on OpenROAD's extraction, without their own delay: the clock tree stage
+repairs hold on placement estimates, and the routed repair adds buffers
+without taking any out. The ECO stage now removes, after its repair, each
+hold buffer whose worst hold less its delay keeps 30 ps at both corners,
+asking the timer again after each removal; a buffer on a port's net stays
+(commit 7d57ccd). Run 85 found 1,644 such buffers on the router's
+extraction, removed 851 and routed the changed nets with 0 router
+violations; the ECO stage's last repair round found every end above its
+margins. The RVT swap that follows left the router's setup at +5.1 ps, and
+the trim, from -0.9 ps on OpenROAD's extraction, took it to +19.0 ps at SS,
+with +13.5 ps of hold at FF.
+
+=================================  ===========  ===========  ===========
+hold buffers that lead             release 1.3  run 84       run 85
+=================================  ===========  ===========  ===========
+only to scan inputs (SI)           8,818        448          448
+to SI and other pins               627          10           10
+only to D pins                     1,737        2,271        2,269
+only to SE pins                    84           282          117
+only to SRAM pins                  1,960        2,177        1,753
+only to other cells' inputs        1,690        2,022        1,779
+only to output ports               0            64           54
+mixes without SI                   24           24           17
+total                              14,940       7,298        6,447
+on a path to a scan input          9,445        458          458
+=================================  ===========  ===========  ===========
+
+The total is under the target of 7,000 and those on paths to scan inputs
+under 1,000, so the count left ``signoff/pending``.
+
+Sign-off S12
+------------
+
+S12 is ``make signoff SIGNOFF_ARGS=--record`` on the layout of run 85, at
+commit 7d57ccd (22.6 minutes). It ended SIGNOFF OPEN, as S11 did: 27 checks
+passed, and ``equiv`` (the chained spare flip-flops, tried a third time) and
+the power goal are open as ``signoff/pending`` lists.
+
+::
+
+    OPEN  equiv        5 of 6 items passed, 185 s
+    OPEN  goals        7 of 8 items passed, 0 s
+    figures: ... cell_area_um2=11736 wire_length_um=8.9669e+05 power_mw=135.46
+             setup_slack_ns=0.019191 hold_slack_ns=0.013458 logic_power_mw=67.771
+    SIGNOFF OPEN ddc_slice (not signed off): 27 passed; open: equiv, goals
+
+``runs/s12_timing_paths.txt`` is ``make timing-paths`` on S12's reports; the
+worst paths are those of S11 (a reference SRAM read at +19.2 ps at SS, a scan
+link from ``spare_g30_SDFHx1_1`` at +13.5 ps at FF). The project checks after
+it passed as after S11, except ``check-spares`` as listed: ``scan-hold``
++14.0 ps, ``vt-mix`` 14.7% SLVT, ``store-slack`` +45.1 ps, ``clock-skew``
+13.9, 11.4 and 10.1 ps of port register spread at SS, TT and FF and 31.3 ps
+of clock pin slew at TT, ``power-ss`` 123.74 mW at SS and 136.14 mW at TT,
+``sram-paths`` worst +24.2 ps of setup at SS and +24.1 ps of hold at FF on
+the router's extraction. Sign-off's ``port_skew_ns`` reads 15.0 ps, as in
+S11. ``make hold-buffers`` counts 6,447 hold buffers, and ``make
+power-groups`` 68.37 mW outside the macros in the router's session
+(registers 28.83, clock tree 15.98, hold buffers 1.96, other buffers and
+inverters 10.53, logic 11.03 mW), 0.5% over sign-off's total.
