@@ -145,6 +145,16 @@ Attempt 3, RVT flip-flops where slack allows (run D2)
     draws about 6% less internal power, and took 193 back. The registers'
     internal power fell from 26.0 to 25.2 mW.
 
+Estimate, leaf buffers of BUFx8 in place of BUFx12 (clock tree stage only)
+    A clone of commit 6f33f42 with ``clock_buffers`` of BUFx8 and BUFx16f
+    (LVT) was laid out to the clock tree stage and measured there by ``make
+    power-groups POWER_STAGE=cts``, beside the same measure of run 85's clock
+    tree stage. The tree drew 14.26 mW against 15.94 mW (-1.68 mW), and 64.87
+    mW against 67.37 mW outside the macros, but the stage's setup fell from
+    +6.6 to -33.4 ps, so the later repair would spend part of the saving.
+    Even the whole 1.68 mW would leave about 66 mW against 61.6 mW, and it
+    was not laid out further.
+
 Attempts 2 and 3 are measured together on run D2. Together they saved
 2.1 mW in the hold buffers and registers, but the new base's buffers, logic
 and clock tree drew 1.6 mW more than release 1.3's, so the power outside the
@@ -503,3 +513,9 @@ S11. ``make hold-buffers`` counts 6,447 hold buffers, and ``make
 power-groups`` 68.37 mW outside the macros in the router's session
 (registers 28.83, clock tree 15.98, hold buffers 1.96, other buffers and
 inverters 10.53, logic 11.03 mW), 0.5% over sign-off's total.
+
+CI passed again from a clean clone of commit 6f33f42 (empty build folder,
+empty ``HOME``, 1,064 s), with the layout of run 85 through the trim stage
+(+19.0 ps of setup at SS, +13.5 ps of hold at FF) and the test change's
+``frozen`` check passing (4 nets rerouted); ``check-spares`` and the test
+change's equivalence item failed as listed.
