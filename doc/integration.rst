@@ -315,8 +315,10 @@ Its Liberty views at SS and FF carry new arcs and timing checks, since the
 layout is new, and its scan chain order is new (see Scan). Release 2.0 is
 not signed off (``signoff/pending``: the power goal, the spare groups and
 a 'tool:' row of the equivalence check). Its sign-off S12 reads setup
-+19.2 ps at SS and hold +13.5 ps at FF; the project checks give 13.9 ps of
-port register spread at SS, 14.7% SLVT (27.6% LVT, 57.7% RVT) and +45.1 ps
++19.2 ps at SS and hold +13.5 ps at FF, and 15.03 ps of port register
+spread at SS, over the 15 ps margin of the specification; the project
+checks give 13.9 ps of port register spread at SS on the router's
+extraction, 14.7% SLVT (27.6% LVT, 57.7% RVT) and +45.1 ps
 of window store read slack at SS on the trim stage's OpenROAD extraction. The table below gives the figures of the signed-off
 releases.
 

@@ -508,8 +508,12 @@ it passed as after S11, except ``check-spares`` as listed: ``scan-hold``
 13.9, 11.4 and 10.1 ps of port register spread at SS, TT and FF and 31.3 ps
 of clock pin slew at TT, ``power-ss`` 123.74 mW at SS and 136.14 mW at TT,
 ``sram-paths`` worst +24.2 ps of setup at SS and +24.1 ps of hold at FF on
-the router's extraction. Sign-off's ``port_skew_ns`` reads 15.0 ps, as in
-S11. ``make hold-buffers`` counts 6,447 hold buffers, and ``make
+the router's extraction. Sign-off's clocks check reads the port registers'
+spread at SS as 15.03 ps (``lane_slice[0].u_compare.lane_data_s11[14]`` at
+330.3 ps against a mean of 315.3 ps), 12.8 ps at TT and 11.5 ps at FF. That
+is over the 15 ps margin of the specification by 0.03 ps; ``make
+clock-skew`` reads 13.9 ps on the router's extraction and fails only over
+the 33.3 ps limit, so the margin stands in ``signoff/pending``. ``make hold-buffers`` counts 6,447 hold buffers, and ``make
 power-groups`` 68.37 mW outside the macros in the router's session
 (registers 28.83, clock tree 15.98, hold buffers 1.96, other buffers and
 inverters 10.53, logic 11.03 mW), 0.5% over sign-off's total.

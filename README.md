@@ -22,7 +22,8 @@ SIGNOFF OPEN: every check passed but two, and both stand in
 61.6). The equivalence check leaves 78 chained spare flip-flops undecided,
 a 'tool:' row, while the project's own proof passes. Of the project checks,
 only the spare group span and reach fail; that item is in
-`signoff/pending` too. `runs/008_release_2_0.rst`
+`signoff/pending` too, as is the port skew margin of 15 ps, which sign-off
+reads as 15.03 ps at SS. `runs/008_release_2_0.rst`
 records the attempts. The `--release` run was not made, since items are
 open. CI (`.ci/run`, which calls `make ci`) passed from a clean clone of
 commit 6f33f42 with an empty build folder and an empty `HOME`, in 1,064 s;
@@ -48,7 +49,7 @@ rebuild of the same DEF repeated. The source column names the run or check.
 | SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +24.2 ps setup at SS and +24.1 ps hold at FF in the router's extraction (`make sram-paths`, run 85); the sign-off slack check passed, its worst path a reference SRAM read at +19.2 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
 | scan input hold with scan_en free | FF | met (`make scan-hold`) | met: +10.0 ps | +19.7 ps | `make scan-hold` (S8, S7) |
 | clock slew at TT | 60 ps | 31.3 ps at any clock pin, 22.5 ps at the SRAM pins | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
-| port register skew | 5% of the period (33.3 ps) | 13.9 ps at SS, 11.4 at TT, 10.1 at FF (sign-off's `port_skew_ns` 15.0 ps) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
+| port register skew | 5% of the period (33.3 ps) | 13.9 ps at SS, 11.4 at TT, 10.1 at FF; sign-off reads 15.03 ps at SS, over the 15 ps margin (open) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
 | clock insertion at the port registers | | mean 315.3 / 238.9 / 195.5 ps at SS / TT / FF | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | 296.4 / 223.1 / 181.4 | S8, S7 |
 | throughput | 8 pixels per cycle | 8.00 | 8.00 | 8.00 | bench `workload` |
 | latency L | at most 14 cycles | 12 | 12, constant in every run | 12 | bench |
@@ -82,7 +83,9 @@ and the project's scan shift, scan input hold, four-state reset, Vt mix,
 window store read (+40 ps margin), clock skew, SRAM path and power checks,
 and the hold buffer count (6,447, target 7,000). Open, in
 `signoff/pending`: the power goal, the equivalence item (a 'tool:' row,
-with `make equiv` standing in), and the spare group span and reach.
+with `make equiv` standing in), the spare group span and reach, and the
+15 ps port skew margin, which sign-off's clocks check reads as 15.03 ps at
+SS while `make clock-skew` reads 13.9 ps on the router's extraction.
 
 Releases 1.3 and 1.4 (S8):
 
