@@ -742,8 +742,10 @@ from the clock arrivals at that moment. The trim stage then times the ECO
 stage's layout on OpenROAD's extraction, which equals sign-off's, one corner
 a session: each path under 20 ps at SS and each window store read under
 45 ps gets faster Vt twins, flip-flops first (RVT, LVT, SLVT), and a swap
-that leaves hold under 15 ps at FF steps back. A twin has the footprint and
-pins of its cell, so no wire changes. The 5 ps over each goal allow for the
+that leaves hold under 15 ps at FF steps back. Before that, a leaf buffer
+whose port registers arrive more than 13.5 ps after the mean clock arrival
+at SS gets its faster twin, for the 15 ps port register margin. A twin has
+the footprint and pins of its cell, so no wire changes. The 5 ps over each goal allow for the
 gap between a session of both corners and sign-off's sessions of one.
 
 Class order of earlier releases

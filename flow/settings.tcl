@@ -227,6 +227,11 @@ set trim_setup_target 20
 set trim_store_target 45
 set trim_hold_floor 15
 set trim_rounds 4
+# Port registers later than this after the mean clock arrival at SS get a
+# faster leaf buffer; the specification's margin is 15 ps, and the router's
+# timing on OpenROAD's extraction read the latest of run 85 0.12 ps above
+# sign-off
+set trim_port_spread 13.5
 # The scan flip-flop from slow to fast. On run 81 the read of a reference
 # SRAM into u_reference.row2_t_s3[61] had only SLVT cells and +12.5 ps; the
 # SLVT twin of its register took it to +19.2 ps.

@@ -122,6 +122,18 @@ proc path_cells {path} {
 
 # The worst hold slack at FF of the paths through a cell
 proc hold_through {name} {
+    set sinks [clock_sinks $name]
+    if {[llength $sinks] > 0} {
+        # A clock buffer: the hold of its registers' data pins
+        set worst ""
+        foreach sink $sinks {
+            set slack [hold_through $sink]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        return $worst
+    }
     set worst ""
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
         set slack [get_property $pin slack_min]
@@ -139,6 +151,34 @@ proc hold_through {name} {
         }
     }
     return $worst
+}
+
+# The registers that a cell clocks
+proc clock_sinks {name} {
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $load lib_pin_name] eq "CLK"} {
+                lappend sinks [get_full_name [get_cells -of_objects $load]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# A register's clock arrival, midway between early and late
+proc clock_arrival {register} {
+    set pin [get_pins $register/CLK]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        return ""
+    }
+    return [expr {($late + $early) / 2.0}]
 }
 
 # Swap the cells of one path until it meets its target
@@ -245,6 +285,77 @@ if {$step eq "hold"} {
     report_stage_timing trim_hold
     save_stage $stage
     exit 0
+}
+
+# The port registers' spread
+# The specification keeps each port register within 15 ps of the mean clock
+# arrival (Margins). Where port registers arrive more than trim_port_spread
+# ps after the mean at SS, their leaf buffer gets its faster twin; the setup
+# rounds below then mend what that costs, and the hold step checks the
+# leaf's registers. On run 85 sign-off read 15.03 ps at SS, all on one leaf
+# of lane 0's tree.
+if {$from_stage eq "eco"} {
+    set arrivals {}
+    foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+        set arrival [clock_arrival [get_full_name $cell]]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set port_registers [dict create]
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] in {clk scan_en}} {
+            continue
+        }
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match SDF* [get_property $cell ref_name]]} {
+                dict set port_registers [get_full_name $cell] 1
+            }
+        }
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne "" && [string match SDF* [get_property $cell ref_name]]} {
+                dict set port_registers [get_full_name $cell] 1
+            }
+        }
+    }
+    proc worst_spread {registers mean} {
+        set worst 0.0
+        set where ""
+        foreach register $registers {
+            set arrival [clock_arrival $register]
+            if {$arrival ne "" && abs($arrival - $mean) > $worst} {
+                set worst [expr {abs($arrival - $mean)}]
+                set where $register
+            }
+        }
+        return [list $worst $where]
+    }
+    lassign [worst_spread [dict keys $port_registers] $mean] before where
+    set leaves [dict create]
+    foreach register [dict keys $port_registers] {
+        set arrival [clock_arrival $register]
+        if {$arrival ne "" && $arrival - $mean > $trim_port_spread} {
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $register/CLK]] -filter "direction == output"]
+            dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    foreach leaf [dict keys $leaves] {
+        set cell [get_cells $leaf]
+        set master [get_property $cell ref_name]
+        set twin [faster_twin $master]
+        if {$twin ne ""} {
+            replace_cell $cell $twin
+            lappend swapped [list $leaf $master $twin]
+        }
+    }
+    lassign [worst_spread [dict keys $port_registers] $mean] after where_after
+    puts [format "trim: %d port registers, mean clock arrival %.1f ps at SS, worst spread %.2f ps (%s); %d leaf buffers swapped, then %.2f ps (%s)" \
+        [dict size $port_registers] $mean $before $where [dict size $leaves] $after $where_after]
 }
 
 # The window store reads: from the store's selects and rows to the lanes
