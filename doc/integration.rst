@@ -314,11 +314,10 @@ that of release 1.3 byte for byte, with the same outline, pins and layers.
 Its Liberty views at SS and FF carry new arcs and timing checks, since the
 layout is new, and its scan chain order is new (see Scan). Release 2.0 is
 not signed off (``signoff/pending``: the power goal, the spare groups and
-a 'tool:' row of the equivalence check). Its sign-off S12 reads setup
-+19.2 ps at SS and hold +13.5 ps at FF, and 15.03 ps of port register
-spread at SS, over the 15 ps margin of the specification; the project
-checks give 13.9 ps of port register spread at SS on the router's
-extraction, 14.7% SLVT (27.6% LVT, 57.7% RVT) and +45.1 ps
+a 'tool:' row of the equivalence check). Its sign-off S13 reads setup
++19.2 ps at SS and hold +13.5 ps at FF, and 12.0, 8.7 and 8.9 ps of port
+register spread at SS, TT and FF; the project checks give 13.4 ps of port
+register spread at SS on the router's extraction, 14.7% SLVT (27.6% LVT, 57.7% RVT) and +45.1 ps
 of window store read slack at SS on the trim stage's OpenROAD extraction. The table below gives the figures of the signed-off
 releases.
 

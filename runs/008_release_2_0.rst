@@ -1,4 +1,4 @@
-Runs 60 to 84 and sign-offs S9 to S11: the new base of release 2.0
+Runs 60 to 86 and sign-offs S9 to S13: the new base of release 2.0
 ==================================================================
 
 Release 2.0 lays the slice out again with the class order of release 1.4
@@ -413,12 +413,12 @@ specification's Margins give for ``make clock-skew``; the two do not take
 the same registers and mean, and the difference was not traced.
 
 =========================  ==============  ==============  ==============  ==============
-figure                     S7 (1.3)        S8 (1.4)        S9 (2.0)        S12 (2.0)
+figure                     S7 (1.3)        S8 (1.4)        S9 (2.0)        S13 (2.0)
 =========================  ==============  ==============  ==============  ==============
 setup at SS                +22.2 ps        +14.9 ps        +6.2 ps         +19.2 ps
 hold                       +14.3 ps        +10.0 ps        +3.1 ps         +13.5 ps
 window store read          +55.7 ps        +55.7 ps        +13.9 ps        +45.1 ps (1)
-port register skew, SS     10.2 ps         10.2 ps         13.4 ps         13.9 ps
+port register skew, SS     10.2 ps         10.2 ps         13.4 ps         13.4 ps (2)
 clock pin slew, TT         33.5 ps         33.5 ps         31.2 ps         31.3 ps
 static IR, VSS             1.68%           1.68%           1.68%           1.68%
 SLVT                       10.9%           10.9%           14.3%           14.7%
@@ -431,8 +431,12 @@ wire length                not recorded    not recorded    899.0 mm        896.7
 hold buffers               14,940          14,940          7,430           6,447
 =========================  ==============  ==============  ==============  ==============
 
-The S12 column is S12 and the project checks on run 85 (below); S11 read
-+19.5 ps of setup, 135.6 mW, 79,433 placed cells and 11,806 um2 on run 84.
+(2) ``make clock-skew`` on the router's extraction; sign-off's clocks check
+reads 12.0 ps in S13.
+
+The S13 column is S13 and the project checks on run 86 (below); S11 read
++19.5 ps of setup, 135.6 mW, 79,433 placed cells and 11,806 um2 on run 84,
+and S12 the S13 figures but for the port register spread.
 
 (1) on the trim stage's OpenROAD extraction; S7 to S9 on the router's.
 
@@ -523,3 +527,34 @@ empty ``HOME``, 1,064 s), with the layout of run 85 through the trim stage
 (+19.0 ps of setup at SS, +13.5 ps of hold at FF) and the test change's
 ``frozen`` check passing (4 nets rerouted); ``check-spares`` and the test
 change's equivalence item failed as listed.
+
+Port register spread and sign-off S13 (run 86)
+----------------------------------------------
+
+S12's 15.03 ps of port register spread at SS came from one leaf of lane 0's
+gated tree, whose 18 ``lane_data_s11`` registers arrived 13.6 to 15.15 ps
+after the mean in the router's timing on OpenROAD's extraction. The trim's
+first setup round now gives a leaf buffer its faster twin where its port
+registers arrive more than 13.5 ps after the mean at SS, and the hold step
+checks the registers of that leaf (commit c555332). Run 86 swapped that one
+buffer and read 11.99 ps after it, with setup +19.0 ps at SS and hold
++13.5 ps at FF; its layout is run 85's but for that swap.
+
+S13 is ``make signoff SIGNOFF_ARGS=--record`` on run 86, at commit c555332
+(24.4 minutes). It ended SIGNOFF OPEN: 27 checks passed, and ``equiv`` (a
+fourth try, the same 78 spare flip-flops) and the power goal are open as
+``signoff/pending`` lists. Sign-off's clocks check reads 12.0, 8.7 and 8.9 ps
+of port register spread at SS, TT and FF, and ``make clock-skew`` 13.4, 9.8
+and 8.9 ps.
+
+::
+
+    OPEN  equiv        5 of 6 items passed, 178 s
+    OPEN  goals        7 of 8 items passed, 0 s
+    figures: ... cell_area_um2=11736 wire_length_um=8.9669e+05 power_mw=135.47
+             setup_slack_ns=0.019191 hold_slack_ns=0.013458 logic_power_mw=67.774
+    SIGNOFF OPEN ddc_slice (not signed off): 27 passed; open: equiv, goals
+
+The project checks after it gave S12's figures but for the spread and
+passed, except ``check-spares`` as listed. ``runs/s13_timing_paths.txt`` is
+``make timing-paths`` on S13's reports.

@@ -108,6 +108,9 @@ S11    sign-off of run 84   full            +19.5     0          +13.5     0    
 85     hold buffers taken   GDS             +19.0     0          +13.5               0
        out
 S12    sign-off of run 85   full            +19.2     0          +13.5     0         0      11,736    57,527
+86     port register        GDS             +19.0     0          +13.5               0
+       spread trimmed
+S13    sign-off of run 86   full            +19.2     0          +13.5     0         0      11,736    57,527
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):
@@ -289,7 +292,7 @@ Run 1 is synthesis's own estimate with ideal clocks and fan-out wires. The
 DRC column of the flow runs is the router's count; of the sign-off runs, the
 KLayout deck's markers in rules that stock blocks do not break.
 
-Runs 60 to 85 and S9 to S12 are those of release 2.0 (``008_release_2_0.rst``).
+Runs 60 to 86 and S9 to S13 are those of release 2.0 (``008_release_2_0.rst``).
 Their overflow column gives global routing's tracks over the adjusted
 capacity, and the DRC column the router's count after detailed routing.
 From run 81 on, the slack of a flow run is the trim stage's, on OpenROAD's

@@ -7,9 +7,9 @@ ddc_slice,die_area_um2,43374.2
 ddc_slice,excepted_endpoints,0
 ddc_slice,exceptions,2
 ddc_slice,hold_slack_ns,0.013458
-ddc_slice,logic_power_mw,67.7709
+ddc_slice,logic_power_mw,67.7744
 ddc_slice,period_ns,0.6667
-ddc_slice,power_mw,135.465
+ddc_slice,power_mw,135.468
 ddc_slice,setup_slack_ns,0.019191
 ddc_slice,synth_cells,57527
 ddc_slice,timed_endpoints,55214
