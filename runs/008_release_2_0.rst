@@ -558,3 +558,6 @@ and 8.9 ps.
 The project checks after it gave S12's figures but for the spread and
 passed, except ``check-spares`` as listed. ``runs/s13_timing_paths.txt`` is
 ``make timing-paths`` on S13's reports.
+
+CI passed from a clean clone of commit c555332 as well (empty build folder,
+empty ``HOME``, 1,213 s), its trim stage giving run 86's figures.
