@@ -100,6 +100,27 @@ proc read_wires {spef {corners {}}} {
     set_propagated_clock [all_clocks]
 }
 
+# The ends of the window store's one-cycle read
+# The read starts at the registered shift (the per-lane select copies) and at
+# the store rows, whose data pass the same multiplexers, and ends at the D
+# pins of the lanes' input registers. Returns a dict of selects, rows and
+# lane_inputs.
+proc store_read_ends {} {
+    global store_select_patterns lane_input_pattern
+    set selects {}
+    foreach pattern $store_select_patterns {
+        lappend selects {*}[get_cells -quiet $pattern]
+    }
+    set rows {}
+    foreach cell [all_registers -edge_triggered -cells] {
+        if {[string match u_store.store_row* [get_full_name $cell]]} {
+            lappend rows $cell
+        }
+    }
+    set lane_inputs [get_pins -quiet -of_objects [get_cells -quiet $lane_input_pattern] -filter "lib_pin_name == D"]
+    return [dict create selects $selects rows $rows lane_inputs $lane_inputs]
+}
+
 proc open_stage {stage corners} {
     global build_dir design
     puts "flow: reading $stage"

@@ -11,13 +11,24 @@ file mkdir $build_dir/$stage
 extract_wires $stage
 report_stage_timing ${stage}_extracted
 
+# Legalize the changed cells, route only the nets that changed since
+# global_route -start_incremental, and extract the wires again
+proc route_changes {} {
+    global build_dir stage route_iterations
+    detailed_placement
+    connect_supplies
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
+    extract_wires $stage
+}
+
 # Buffer the output ports that share a net with cell inputs
 # The clock stage joins each chain's last flop to its scan_out port, and the
-# flop's output may also feed logic. The hold buffers that the repair put at
-# such ports took that net apart until the port budgets were read after the
-# wires (run 81), when scan_out[15] was left on its flop's net with two gates,
-# which sign-off's electrical check fails. Each such port gets a buffer of
-# its own, and only the new nets are routed.
+# flop's output may also feed logic. In run 79 hold buffers stood at such
+# ports. Once the port budgets were read after the wires (run 81 on), the
+# repair put none at scan_out[15], which stayed on its flop's net with two
+# gates, and sign-off's electrical check failed on it (S10, run 83). Each
+# such port gets a buffer of its own, and only the new nets are routed.
 proc shared_outputs {} {
     set shared {}
     foreach port [get_ports -filter "direction == output"] {
@@ -37,11 +48,7 @@ if {[llength $shared] > 0} {
     foreach port $shared {
         insert_buffer -buffer_cell $port_buffer_cell -load_pins $port -buffer_name output_eco -net_name output_eco
     }
-    detailed_placement
-    connect_supplies
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
-    extract_wires $stage
+    route_changes
 }
 puts "eco: [llength $shared] output ports buffered[expr {[llength $shared] ? ": [join [lmap port $shared {get_full_name $port}] {, }]" : ""}],\
     [llength [shared_outputs]] still sharing a net"
@@ -99,12 +106,8 @@ proc repair_round {hold_margin} {
     # Liberty at SS on sign-off's extraction, which the hold repair does not
     # look at, so the repair keeps 10% below the limits.
     repair_design -slew_margin 10 -cap_margin 10
-    detailed_placement
-    connect_supplies
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
+    route_changes
     puts "eco: [detailed_route_num_drvs] router violations"
-    extract_wires $stage
 }
 
 # Repair the other ends first, then the links inside domains
@@ -140,11 +143,7 @@ if {[llength $short] > 0} {
     foreach pin $short {
         insert_buffer -buffer_cell $hold_mend_cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend
     }
-    detailed_placement
-    connect_supplies
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
-    extract_wires $stage
+    route_changes
     puts "eco: [llength $short] buffers before scan inputs under $hold_mend_floor ps of hold,\
         [llength [short_scan_inputs $hold_mend_floor]] still under it"
     if {[sta::worst_slack -min] < $scan_hold_margin && [info commands ::flow_hook::repair_routed] ne ""} {
@@ -161,8 +160,8 @@ run_hook mended
 # Take out the hold buffers that the routed layout no longer needs
 # The clock tree stage repairs hold on placement estimates, and the routed
 # repair adds to those buffers without taking any out. On run 84, 2,055 of
-# the 7,298 hold buffers left more than 30 ps of hold at FF without their own
-# delay. A buffer goes when the worst hold through it, less its own delay,
+# the 7,298 hold buffers left more than 30 ps of hold at FF on OpenROAD's
+# extraction without their own delay. A buffer goes when the worst hold through it, less its own delay,
 # keeps hold_thin_floor ps at both corners; the timer is asked again after
 # each removal, since buffers in series share their slack. A buffer whose
 # input or output net reaches a port stays, so that every port keeps a buffer
@@ -210,11 +209,7 @@ if {[llength $candidates] > 0} {
             incr removed
         }
     }
-    detailed_placement
-    connect_supplies
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
-    extract_wires $stage
+    route_changes
 }
 puts "eco: [llength $candidates] hold buffers kept $hold_thin_floor ps of hold without their delay, $removed removed,\
     [llength [get_cells -quiet hold*]] cells named hold* left, [detailed_route_num_drvs] router violations"

@@ -194,9 +194,9 @@ set route_setup_margin 5
 # paths from the store's gated tree into a lane's, so the ECO repairs hold
 # to 20 ps. Scan inputs that it leaves under 10 ps get buffers of their own.
 # Setup is repaired to the specification's 15 ps and 5 ps more: the router's
-# extraction read the SRAM read paths of run 79 up to 5 ps better than
-# OpenROAD's, and the Vt trim can do nothing on those whose cells are SLVT
-# already.
+# extraction read SRAM read paths 5 ps (run 79, into u_capture.row3_s3[12])
+# to 8 ps (run 81, into u_reference.row2_t_s3[61]) better than OpenROAD's,
+# and the Vt trim can do little on those whose cells are SLVT already.
 set eco_setup_margin 20
 set eco_hold_margin 20
 # A scan link inside one gated domain joins flops of one leaf, or of leaves
@@ -218,9 +218,9 @@ set hold_thin_floor 30
 
 # Vt trim
 # The specification keeps +15 ps of setup at SS, +10 ps of hold and +40 ps
-# on the window store's reads (Margins). The trim times on OpenROAD's
-# extraction in one session of both corners, where sign-off takes one corner
-# a session, and keeps 5 ps over each for that difference. On the layout of
+# on the window store's reads (Margins). The trim times one corner a
+# session, as sign-off does, but on OpenROAD's extraction of the ECO stage's
+# layout, before the fill, and keeps 5 ps over each goal. On the layout of
 # run 79 the router's timing read the worst setup path 0.2 ps above sign-off
 # once both read sign-off's wires.
 set trim_setup_target 20

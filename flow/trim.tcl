@@ -3,10 +3,12 @@
 # flow/open_extract.tcl extracted from the ECO stage's layout. A cell and its
 # twin of another Vt have the same footprint and pins in the kit (only the
 # implant layers differ), so a swap needs no new wire and leaves that
-# extraction valid. The stage runs twice, one corner a session as sign-off
+# extraction valid. The stage runs in sessions of one corner, as sign-off
 # times them, since the port budgets take their reference register in each
 # session (read_wires in common.tcl):
-#   DDC_TRIM_STEP=setup, at SS: each path under trim_setup_target ps, and
+#   DDC_TRIM_STEP=setup, at SS: first, from the ECO stage, a leaf buffer of
+#     port registers later than trim_port_spread gets its faster twin; then
+#     each path under trim_setup_target ps, and
 #     each window store read under trim_store_target, gets faster twins:
 #     RVT to LVT first, from the flip-flops at either end, then LVT to SLVT,
 #     cell by cell. Flip-flops climb trim_flop_ladder. The swaps are listed
@@ -135,13 +137,7 @@ proc hold_through {name} {
         return $worst
     }
     set worst ""
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-        set slack [get_property $pin slack_min]
-        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
-        }
-    }
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
         if {[get_property $pin lib_pin_name] eq "CLK"} {
             continue
         }
@@ -359,17 +355,10 @@ if {$from_stage eq "eco"} {
 }
 
 # The window store reads: from the store's selects and rows to the lanes
-set store_from {}
-foreach pattern $store_select_patterns {
-    lappend store_from {*}[get_cells -quiet $pattern]
-}
-foreach cell [all_registers -edge_triggered -cells] {
-    if {[string match u_store.store_row* [get_full_name $cell]]} {
-        lappend store_from $cell
-    }
-}
-set store_to [get_pins -quiet -of_objects [get_cells -quiet $lane_input_pattern] -filter "lib_pin_name == D"]
-if {[llength $store_from] == 0 || [llength $store_to] == 0} {
+set ends [store_read_ends]
+set store_from [concat [dict get $ends selects] [dict get $ends rows]]
+set store_to [dict get $ends lane_inputs]
+if {[llength [dict get $ends selects]] == 0 || [llength $store_to] == 0} {
     error "trim: the window store's registers or the lanes' input registers were not found"
 }
 

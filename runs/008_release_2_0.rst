@@ -561,3 +561,12 @@ passed, except ``check-spares`` as listed. ``runs/s13_timing_paths.txt`` is
 
 CI passed from a clean clone of commit c555332 as well (empty build folder,
 empty ``HOME``, 1,213 s), its trim stage giving run 86's figures.
+
+Run 87 rebuilt every stage after a tidying of the ECO, trim and check scripts
+without a change of function (one procedure for the ECO stage's incremental
+routes, one for the store read's ends, shared by the trim and ``make
+store-slack``, and the constraints of ``make scan-hold`` read once, after the
+wires). Its ECO, trim and finish DEFs and its views equal run 86's byte for
+byte, and ``make store-slack`` (+45.1 ps), ``make scan-hold`` (+14.0 ps) and
+``make hold-buffers`` (6,447, 458 on paths to scan inputs) give run 86's
+figures; the bad inputs of the first two still fail.

@@ -28,11 +28,9 @@ set ::ddc_sdc_mode free
 
 # Take the port budgets from the mean clock arrival of the built tree
 # Without this the scan inputs are launched at the ideal clock edge, which
-# shows the first flop of every chain about 140 ps short of hold.
+# shows the first flop of every chain about 140 ps short of hold. The
+# constraints are read once the wires are in (below).
 set ::clock_tree_built 1
-read_constraints
-create_clock -name clk -period 5000 [get_ports clk]
-set_propagated_clock [all_clocks]
 
 # Find the scan flops
 # The spare flip-flops (spare_g*) are set aside and counted: their scan
@@ -76,8 +74,8 @@ if {[info exists ::env(DDC_SPEF)]} {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $spef_path
 }
-# The port budgets are taken again on the wires (read_wires in
-# flow/common.tcl), and the shift clock again after them
+# The constraints, with the port budgets on the wires (read_wires in
+# flow/common.tcl), then the shift clock
 read_wires $spef_path
 create_clock -name clk -period 5000 [get_ports clk]
 set_propagated_clock [all_clocks]

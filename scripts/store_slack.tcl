@@ -23,19 +23,11 @@ if {[catch {read_routed_func $path ss [file rootname $report].spef} source]} {
 puts "store_slack: $source"
 
 # Find the store registers and the lane input registers
-# The read starts at the registered shift (the per-lane select copies) and at
-# the store rows, whose data pass the same multiplexers.
-set selects {}
-foreach pattern $store_select_patterns {
-    lappend selects {*}[get_cells -quiet $pattern]
-}
-set rows {}
-foreach cell [all_registers -edge_triggered -cells] {
-    if {[string match u_store.store_row* [get_full_name $cell]]} {
-        lappend rows $cell
-    }
-}
-set lane_inputs [get_pins -quiet -of_objects [get_cells -quiet $lane_input_pattern] -filter "lib_pin_name == D"]
+# (store_read_ends in flow/common.tcl)
+set ends [store_read_ends]
+set selects [dict get $ends selects]
+set rows [dict get $ends rows]
+set lane_inputs [dict get $ends lane_inputs]
 puts "store_slack: [llength $selects] select registers, [llength $rows] store row registers,\
     [llength $lane_inputs] lane input registers"
 if {[llength $selects] == 0 || [llength $lane_inputs] == 0} {

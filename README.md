@@ -140,7 +140,7 @@ which equals sign-off's, where the router's extraction read the worst path
 under 45 ps gets faster twins, a leaf buffer of late port registers gets
 its faster twin, and a swap that costs hold at FF steps back.
 Hold buffers fell from 14,940 to 6,447 (target 7,000), and those on paths to
-scan inputs from 9,445 to 458 (runs 85 and 86). The power outside the macros fell only from
+scan inputs from 9,445 to 458 (runs 85 and 87). The power outside the macros fell only from
 68.9 to 67.8 mW. Write gates for the context delay line would have cut
 3.5 mW more, but no layout with them, and none with compact spare groups,
 finished detailed routing. `scripts/power_groups.tcl` and
