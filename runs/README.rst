@@ -111,7 +111,7 @@ S12    sign-off of run 85   full            +19.2     0          +13.5     0    
 86     port register        GDS             +19.0     0          +13.5               0
        spread trimmed
 S13    sign-off of run 86   full            +19.2     0          +13.5     0         0      11,736    57,527
-87     run 86 rebuilt after GDS             +19.0     0          +13.5               0
+87     run 86 again, after  GDS             +19.0     0          +13.5               0
        tidying, same DEF
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
