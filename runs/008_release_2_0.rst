@@ -570,3 +570,7 @@ wires). Its ECO, trim and finish DEFs and its views equal run 86's byte for
 byte, and ``make store-slack`` (+45.1 ps), ``make scan-hold`` (+14.0 ps) and
 ``make hold-buffers`` (6,447, 458 on paths to scan inputs) give run 86's
 figures; the bad inputs of the first two still fail.
+
+CI passed from a clean clone of commit 0def0e7 (empty build folder, empty
+``HOME``, 1,359 s), with the trim stage of run 86 and the new bad input of
+``make store-slack``.

@@ -24,10 +24,11 @@ a 'tool:' row, while the project's own proof passes. Of the project checks,
 only the spare group span and reach fail; that item is in
 `signoff/pending` too. `runs/008_release_2_0.rst`
 records the attempts. The `--release` run was not made, since items are
-open. CI (`.ci/run`, which calls `make ci`) passed from a clean clone of
-commit c555332 with an empty build folder and an empty `HOME`, in 1,213 s;
-its trim stage gave run 86's +19.0 ps of setup, +13.5 ps of hold and
-11.99 ps of port register spread.
+open. CI (`.ci/run`, which calls `make ci`) passed from clean clones of
+commit c555332 (1,213 s) and of commit 0def0e7, which tidies the scripts
+(1,359 s), each with an empty build folder and an empty `HOME`; their trim
+stages gave run 86's +19.0 ps of setup, +13.5 ps of hold and 11.99 ps of
+port register spread.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
