@@ -78,7 +78,7 @@ $(eval $(call stage_rules,spares,$(BUILD)/scan_stitch/$(DESIGN).odb,flow/spare_u
 $(eval $(call stage_rules,detail_place,$(BUILD)/spares/$(DESIGN).odb))
 $(eval $(call stage_rules,cts,$(BUILD)/detail_place/$(DESIGN).odb,flow/spare_units.tcl flow/scan_chains.tcl))
 $(eval $(call stage_rules,route,$(BUILD)/cts/$(DESIGN).odb))
-$(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb))
+$(eval $(call stage_rules,eco,$(BUILD)/route/$(DESIGN).odb,flow/spare_units.tcl flow/spare_gather.tcl))
 
 # Vt trim, on OpenROAD's extraction of the ECO stage's wires
 # OpenROAD reads the layout as DEF and writes trim/$(DESIGN)_open.spef; the
@@ -198,14 +198,15 @@ check-floorplan: place
 	@DDC_INPUT=$(BUILD)/floorplan/$(DESIGN).def $(CHECK_RUN) scripts/utilization.tcl | grep "^utilization: "
 	@DDC_INPUT=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl | grep "^check_floorplan: "
 
-# Spare cell groups: census, ties, open outputs, clocks, reach and span
+# Spare cell groups: census, ties, open outputs, clocks, reach and span, and
+# no spare used, since the base's groups are all unused
 # CI runs it on the routed and repaired layout (SPARE_STAGE=eco), make
 # signoff on the finished one.
 SPARE_STAGE ?= finish
 
 check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
 	@mkdir -p $(BUILD)/checks
-	@DDC_INPUT=$(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb DDC_REPORT=$(abspath $(BUILD))/checks/spares_$(SPARE_STAGE).txt \
+	@DDC_SPARES_FREE=1 DDC_INPUT=$(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb DDC_REPORT=$(abspath $(BUILD))/checks/spares_$(SPARE_STAGE).txt \
 	    $(CHECK_RUN) scripts/check_spares.tcl > $(BUILD)/checks/spares_$(SPARE_STAGE).log 2>&1; status=$$?; \
 	    grep -h "^check_spares: " $(BUILD)/checks/spares_$(SPARE_STAGE).log; \
 	    grep -q "^check_spares: \(PASS\|FAIL\)" $(BUILD)/checks/spares_$(SPARE_STAGE).log \
@@ -375,6 +376,9 @@ check-eco-scripts: $(BUILD)/finish/$(DESIGN).odb $(ECO_ODB)
 	@spare=$$(sed -n 's/^open_used_spare: output of \([^ ]*\) disconnected.*/\1/p' $(BUILD)/checks/open_used_spare.log); \
 	    grep -q "FAIL, 1 connections wrong, first: $$spare/Y of a used spare is open" $(BUILD)/checks/check_spares_opened.log \
 	    || (echo "check-eco-scripts: check_spares_opened failed for another reason than the open spare $$spare"; exit 1)
+	$(call expect_failure,check_spares_used,DDC_SPARES_FREE=1 DDC_INPUT=$(ECO_ODB) DDC_REPORT=$(BUILD)/checks/spares_used.txt $(CHECK_RUN) scripts/check_spares.tcl)
+	@grep -q "^check_spares: FAIL, \(.*; \)\?[1-9][0-9]* spares used where the base allows none, first: spare_g" $(BUILD)/checks/check_spares_used.log \
+	    || (echo "check-eco-scripts: check_spares_used failed for another reason than the used spares"; exit 1)
 	@$${PYTHON_EXE:-python3} tests/gds_layer_case.py $(BUILD)/checks/layers_base.gds $(BUILD)/checks/layers_changed.gds > /dev/null
 	$(call expect_failure,gds_layers_base,$${PYTHON_EXE:-python3} scripts/gds_layers.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/checks/layers_base.gds $(BUILD)/checks/layers_changed.gds $(BUILD)/checks/layers_case.txt)
 	@grep -q "^gds_layers: FAIL, base layers differ: \[(11, 0)\]$$" $(BUILD)/checks/gds_layers_base.log \

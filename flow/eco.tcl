@@ -1,6 +1,8 @@
 # Timing ECO of ddc_slice
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join [file dirname [file normalize [info script]]] spare_units.tcl]
+source [file join [file dirname [file normalize [info script]]] spare_gather.tcl]
 set stage eco
 set ::clock_tree_built 1
 open_stage route {ss ff}
@@ -21,6 +23,28 @@ proc route_changes {} {
     detailed_route -output_drc $build_dir/$stage/drc.rpt -droute_end_iter $route_iterations -verbose 1
     extract_wires $stage
 }
+
+# Gather the spare groups that break their bounds (flow/spare_gather.tcl)
+# The moved cells' nets lose their wires and are routed again.
+global_route -start_incremental
+set block [ord::get_db_block]
+set gathered [gather_spares $block]
+set rewired 0
+foreach inst [$block getInsts] {
+    set spare [spare_of $inst]
+    if {$spare eq "" || [lindex $spare 0] ni $gathered} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rewired
+        }
+    }
+}
+route_changes
+puts "eco: [llength $gathered] spare groups gathered, $rewired nets routed again, [detailed_route_num_drvs] router violations"
 
 # Buffer the output ports that share a net with cell inputs
 # The clock stage joins each chain's last flop to its scan_out port, and the

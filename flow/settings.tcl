@@ -150,6 +150,12 @@ set spare_reach 25.0
 # outlines); make check-spares holds them to it.
 set spare_group_width 10.0
 set spare_group_height 5.0
+# The ECO stage packs again each group that the legalizations spread beyond
+# that box, and moves a group to each register that lies farther than
+# spare_reach less spare_gather_reserve um from every group, onto free sites
+# within spare_gather_search um of the target (flow/spare_gather.tcl).
+set spare_gather_reserve 3.0
+set spare_gather_search 12.0
 # unit name, then the patterns of its register instances
 set spare_units {}
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -9,7 +9,9 @@
 #     inputs only, every free spare gate output open;
 #   - every free spare flop on a scan chain: scan enable on scan_en, scan
 #     input driven by the chain, output leading to scan inputs alone;
-#   - every input of a used spare driven, and its output loaded;
+#   - every input of a used spare driven, and its output loaded, and with
+#     DDC_SPARES_FREE set to 1 (the base layout, whose groups are all
+#     unused) no spare used at all;
 #   - every spare flip-flop clocked from a buffer that also clocks the
 #     design's registers, that is from a register leaf of the tree;
 #   - every register of the units in spare_units within spare_reach um of the
@@ -242,6 +244,9 @@ puts "check_spares: $tied inputs tied, $open outputs open, $clocked flip-flops o
 puts "check_spares: [llength $used] spares used[expr {[llength $used] ? ": [join [lsort $used]]" : ""}]"
 if {[llength $bad_connections] > 0} {
     lappend failures "[llength $bad_connections] connections wrong, first: [lindex $bad_connections 0]"
+}
+if {[info exists ::env(DDC_SPARES_FREE)] && $::env(DDC_SPARES_FREE) eq "1" && [llength $used] > 0} {
+    lappend failures "[llength $used] spares used where the base allows none, first: [lindex [lsort $used] 0]"
 }
 
 # Span of each group: the bounding box of its cells' outlines, ties included

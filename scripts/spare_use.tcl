@@ -1,7 +1,9 @@
 # Use of a spare cell
 
 # Tell whether a net leads only to scan inputs and scan outputs
-# Hold buffers may stand between a flop and the next scan input.
+# Hold buffers may stand between a flop and the next scan input, and the
+# repairs put buffers and pairs of inverters ahead of scan_out ports (run 86:
+# three chain ends, whose spare flip-flops were taken for used).
 proc scan_only {net} {
     if {$net eq "NULL"} {
         return 0
@@ -21,7 +23,7 @@ proc scan_only {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             incr loads
-        } elseif {[string match BUF* $master] && [scan_only [[$inst findITerm Y] getNet]]} {
+        } elseif {[regexp {^(BUF|HB|INV)} $master] && [scan_only [[$inst findITerm Y] getNet]]} {
             incr loads
         } else {
             return 0
