@@ -140,7 +140,7 @@ Closure review
 --------------
 
 The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
-(C8), S5 (C9), S6 (C10 to C12), S7 (F1 to F3) and S9 (F2 to F5). Each row gives the finding, the change and the run that shows it
+(C8), S5 (C9), S6 (C10 to C12), S7 (F1 to F3), S9 (F2 to F5) and S14 (F2). Each row gives the finding, the change and the run that shows it
 (``runs/``).
 
 .. list-table::
@@ -290,10 +290,13 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
        members of a spread group are.
      - ``make check-spares`` fails on a group wider or taller than 10 x 5 um
        (``tests/move_spare_cell.tcl`` shows it). Groups held on compact boxes
-       met the bound, but no layout of release 2.0 with them routed, so the
-       release keeps the placement of release 1.3, and the item stays open in
-       ``signoff/pending``.
-     - ``make check-spares`` on the layout of S9, and runs 73 to 78
+       from the spare stage on met the bound, but no layout of release 2.0
+       with them routed (runs 73 to 78). The ECO stage now packs again, on
+       the routed layout, each group that the legalizations spread, and
+       moves a group to each register that lies too far from every group
+       (``flow/spare_gather.tcl``). Closed: every group lies within
+       10 x 5 um and every listed register within 19.1 um of a group.
+     - ``make check-spares`` after S14, on run 88
        (``runs/008_release_2_0.rst``)
    * - F3
      - The post-route repair buffers scan inputs for hold, because the scan
@@ -308,12 +311,12 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
        cells named ``hold*``, 9,445 of them on paths that end at scan
        inputs, in series of up to 10.
      - The scan chains of F3, and the ECO stage takes out each hold buffer
-       whose paths keep 30 ps of hold without it: 6,447 are left, 458 on
+       whose paths keep 30 ps of hold without it: 6,440 are left, 453 on
        paths to scan inputs. ``scripts/hold_buffers.tcl`` counts the hold
        buffers by the pins that they lead to and fails on a load that it
        cannot resolve.
-     - ``make hold-buffers`` on the layouts of release 1.3, of S9 and of run
-       85 (``runs/008_release_2_0.rst``)
+     - ``make hold-buffers`` on the layouts of release 1.3, of S9 and of runs
+       85 and 88 (``runs/008_release_2_0.rst``)
    * - F5
      - Outside the SRAMs the power goes to clocking and buffering: at TT on
        the workload 29.5 mW in the flip-flops, nearly all at the clock pin,

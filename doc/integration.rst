@@ -313,12 +313,15 @@ For the chip, release 2.0 changes nothing at the boundary: the LEF equals
 that of release 1.3 byte for byte, with the same outline, pins and layers.
 Its Liberty views at SS and FF carry new arcs and timing checks, since the
 layout is new, and its scan chain order is new (see Scan). Release 2.0 is
-not signed off (``signoff/pending``: the power goal, the spare groups and
-a 'tool:' row of the equivalence check). Its sign-off S13 reads setup
-+19.2 ps at SS and hold +13.5 ps at FF, and 12.0, 8.7 and 8.9 ps of port
-register spread at SS, TT and FF; the project checks give 13.4 ps of port
-register spread at SS on the router's extraction, 14.7% SLVT (27.6% LVT, 57.7% RVT) and +45.1 ps
-of window store read slack at SS on the trim stage's OpenROAD extraction. The table below gives the figures of the signed-off
+not signed off (``signoff/pending``: the power goal and a 'tool:' row of
+the equivalence check). Its sign-off S14 reads setup +18.8 ps at SS and
+hold +13.5 ps at FF, and 12.0, 10.1 and 9.1 ps of port register spread at
+SS, TT and FF; the project checks give 13.4 ps of port register spread at
+SS on the router's extraction, 14.7% SLVT (27.7% LVT, 57.6% RVT) and
++45.0 ps of window store read slack at SS on the trim stage's OpenROAD
+extraction. Four spare groups stand where the ECO stage gathered them
+(groups 03, 11, 22 and 43), and ``views/ddc_slice_spares.txt`` gives every
+spare's place. The table below gives the figures of the signed-off
 releases.
 
 =================================  ===============================================

@@ -542,7 +542,7 @@ leaf, gated or free: most of the logic lies behind the lanes' clock gates,
 and a register added to a lane's pipeline should be gated as its neighbours
 are. With free leaves only, one spare flip-flop hung 64.9 um from its leaf's
 buffer; with all leaves the farthest is about 10 um away. A used flip-flop
-needs no clock edit, but it is on no scan chain.
+needs no clock edit, and it is already on a scan chain (Scan above).
 
 **Where.** The groups go next to the logic whose function is most likely to
 change, found by query from the units' registers after global placement,
@@ -612,13 +612,24 @@ most 7.7 x 3.5 um (``views/ddc_slice_spares.txt`` of release 1.3). **Each
 group's cells, tie cells included, should lie within a box of 10 x 5 um**
 (``spare_group_width`` and ``spare_group_height``, the bounding box of their
 outlines), and ``make check-spares`` fails on a wider or taller group.
-Release 2.0 does not meet that bound. Placed on free sites of a compact box
-next to its place and held there, every group fitted (the widest 9.2 x
-0.5 um), but no layout of the new base with such groups finished detailed
-routing (``runs/008_release_2_0.rst``). Release 2.0 therefore places the
-groups as release 1.3 did: group 22 spans 14.2 x 5.1 um, one more group
-exceeds the bound, and one register of the lane 2 compare stage lies 30.1 um
-from a group, over the reach of 25 um. ``signoff/pending`` lists both.
+Placed on free sites of a compact box next to its place and held there
+from the spare stage on, every group fitted (the widest 9.2 x 0.5 um), but
+no layout of the new base with such groups finished detailed routing (runs 73
+to 78, ``runs/008_release_2_0.rst``). Release 2.0 therefore places the groups
+as release 1.3 did and mends only the groups that break a bound, on the
+routed layout: the ECO stage (``flow/spare_gather.tcl``) packs each group
+wider or taller than the box again on free sites round its centre, and moves
+to each listed register that lies more than 22 um (the reach less
+``spare_gather_reserve``, 3 um) from every group the nearest group whose move
+leaves every other register within 20 um of a group, onto free sites within
+12 um of a point on the way from the group to the register, half of 22 um
+from the register. The moved cells keep their nets, their clock leaves and
+their places on the chains, are held there (FIRM), and their nets are routed
+again. On run 88 this packed group 22 (14.2 x 5.1 um to 3.9 x 0.5 um) and
+group 03 (3.6 x 5.4 um to 3.5 x 0.8 um), and moved group 43 by 13.3 um and
+group 11 by 9.0 um towards lane 2's compare registers, of which one had lain
+30.1 um from every group; 40 nets were routed again with no router
+violation, and every listed register lies within 19.1 um of a group.
 
 **Area and utilization.** The 56 groups take 116.8 um2, 0.98% of the cell
 area of S6 (11,907 um2), and 896 cells. The outline and the starting

@@ -1,4 +1,4 @@
-Runs 60 to 86 and sign-offs S9 to S13: the new base of release 2.0
+Runs 60 to 88 and sign-offs S9 to S14: the new base of release 2.0
 ==================================================================
 
 Release 2.0 lays the slice out again with the class order of release 1.4
@@ -10,12 +10,13 @@ measured by ``scripts/power_groups.tcl`` at TT on the workload, from each
 layout's own timing session, and the hold buffers by
 ``scripts/hold_buffers.tcl``.
 
-The release goes out without two of its targets. The power outside the
-macros stays at about 68.5 mW against the goal of 61.6 mW, and the spare
-groups keep the placement of release 1.3, with two groups wider than
-10 x 5 um and one register 30.1 um from a group. Both stand in
-``signoff/pending``. Every layout with compact spare groups, and every layout
-with write gates in the context delay line, failed detailed routing.
+The release goes out without one of its targets: the power outside the
+macros stays at about 68 mW against the goal of 61.6 mW, and stands in
+``signoff/pending``. Every layout with write gates in the context delay
+line failed detailed routing. So did every layout whose spare groups were
+held compact from the spare stage on; from run 88 on the ECO stage gathers
+only the groups that break a bound, on the routed layout, and the spare
+groups meet their bounds (S14).
 
 Sums of the cases
 -----------------
@@ -574,3 +575,103 @@ figures; the bad inputs of the first two still fail.
 CI passed from a clean clone of commit 0def0e7 (empty build folder, empty
 ``HOME``, 1,359 s), with the trim stage of run 86 and the new bad input of
 ``make store-slack``.
+
+Spare groups gathered on the routed layout (run 88) and sign-off S14
+--------------------------------------------------------------------
+
+On run 86 the groups' bounds failed only where the legalizations after the
+spare stage had spread a group or moved registers: ``make check-spares`` on
+each stage's database read every group within one row of 7.7 um and every
+listed register within 19.5 um at the spare stage, and group 22 at
+14.4 x 6.8 um and a lane 2 compare register 29.0 um from a group after
+``detail_place``. Holding every group from the spare stage on (runs 73 to
+78) changed the whole placement, and none of those layouts routed. The ECO
+stage now mends only the groups that break a bound, on the routed layout
+(``flow/spare_gather.tcl``, commit da8c265): it packs each group over the
+10 x 5 um box again on free sites round its centre, and moves a group to
+each register farther than 22 um from every group, then removes the moved
+cells' wires, holds the cells and routes their nets again.
+
+Run 88 rebuilt every stage (``flow/settings.tcl`` gained the two settings);
+up to the route stage it equals run 87. The ECO stage then gave:
+
+::
+
+    gather: group 03 packed from 3.56 x 5.40 um to 3.46 x 0.81 um, centre moved 0.3 um
+    gather: group 22 packed from 14.20 x 5.13 um to 3.94 x 0.54 um, centre moved 0.2 um
+    gather: group 43 moved 13.3 um towards lane_slice\[2\].u_compare.lane_data_s11\[24\]$_DFF_P_,
+            30.1 um from the nearest group; now 2.00 x 1.08 um
+    gather: group 11 moved 9.0 um towards lane_slice\[2\].u_compare.lane_data_s11\[4\]$_DFF_P_,
+            22.1 um from the nearest group; now 3.89 x 0.54 um
+    gather: 4 groups moved, every listed register within 19.1 um of a group (limit 25.0 um)
+    eco: 4 spare groups gathered, 40 nets routed again, 0 router violations
+
+The rest of the ECO stage and the trim ran as in run 86 (852 hold buffers
+removed, 6,440 left; trim +18.6 ps of setup at SS and +13.5 ps of hold at FF
+on OpenROAD's extraction). ``make check-spares`` passes on the finished
+layout: the widest group spans 8.96 x 1.62 um (group 44), the tallest
+7.88 x 4.32 um (group 07), and the farthest listed register lies 19.1 um from
+a group.
+
+The same commit corrects the spare check's trace of a chain: the repairs had
+put pairs of inverters between three chain-end spare flip-flops
+(``spare_g26_SDFHx1_1``, ``spare_g33_SDFHx1_1``, ``spare_g54_SDFHx1_0``) and
+their ``scan_out`` ports, and the check, which followed buffers only, took
+them for used; the spare list of runs 79 to 87 marked them so. They are
+free, and all 112 spare flip-flops are on chains. ``make check-spares`` now
+fails on any used spare of the base, and ``make check-eco-scripts`` shows it
+fail on the test change's layout.
+
+S14 is ``make signoff SIGNOFF_ARGS=--record`` on run 88, at commit da8c265
+(22.8 minutes). It ended SIGNOFF OPEN: 27 checks passed, and ``equiv`` (the
+same 78 chained spare flip-flops, tried a fifth time) and the power goal are
+open as ``signoff/pending`` lists.
+
+::
+
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail logic_power_mw: 67.776 (at most 61.6) [open: ...]
+    figures: ... cell_area_um2=11736 wire_length_um=8.9693e+05 power_mw=135.47
+             setup_slack_ns=0.018759 hold_slack_ns=0.013458 logic_power_mw=67.776
+    SIGNOFF OPEN ddc_slice (not signed off): 27 passed; open: equiv, goals
+
+Every project check that ``make signoff`` runs after it passed, now
+``check-spares`` too: ``scan-check`` (16 chains of 803 and 804, 12,853
+flops), ``scan-hold`` (+14.0 ps), ``xcheck``, ``vt-mix`` (14.7% SLVT),
+``store-slack`` (+45.0 ps), ``clock-skew`` (port registers within 13.4, 9.8
+and 8.9 ps of the mean at SS, TT and FF; clock pins at most 31.0 ps of slew
+at TT), ``power-ss`` (123.74 mW at SS, 136.14 mW at TT), ``sram-factors``
+and ``sram-paths``. Sign-off's clocks check reads 11.96 ps of port register
+spread (``port_skew_ns``). ``make hold-buffers`` counts 6,440 hold buffers,
+453 on paths to scan inputs, and ``make power-groups`` 68.37 mW outside the
+macros in the router's session. ``runs/s14_timing_paths.txt`` is ``make
+timing-paths`` on S14's reports: the worst setup path at SS is the reference
+SRAM read into ``u_reference.row2_t_s3[61]`` (+18.8 ps, 0.4 ps under S13's),
+the worst hold path at FF the scan link from ``spare_g30_SDFHx1_1`` (+13.5 ps).
+
+=========================  ==============  ==============  ==============  ==============
+figure                     S7 (1.3)        S8 (1.4)        S13 (2.0)       S14 (2.0)
+=========================  ==============  ==============  ==============  ==============
+setup at SS                +22.2 ps        +14.9 ps        +19.2 ps        +18.8 ps
+hold                       +14.3 ps        +10.0 ps        +13.5 ps        +13.5 ps
+window store read          +55.7 ps        +55.7 ps        +45.1 ps (1)    +45.0 ps (1)
+port register skew, SS     10.2 ps         10.2 ps         13.4 ps (2)     13.4 ps (2)
+clock pin slew, TT         33.5 ps         33.5 ps         31.3 ps         31.0 ps
+static IR, VSS             1.68%           1.68%           1.68%           1.68%
+SLVT                       10.9%           10.9%           14.7%           14.7%
+power at TT                136.2 mW        136.2 mW        135.5 mW        135.5 mW
+outside the macros         68.5 mW         68.5 mW         67.8 mW         67.8 mW
+power at SS                124.7 mW        not recorded    123.74 mW       123.74 mW
+placed cells               84,775          84,775          78,582          78,575
+cell area                  12,116 um2      12,116 um2      11,736 um2      11,736 um2
+wire length                not recorded    not recorded    896.7 mm        896.9 mm
+hold buffers               14,940          14,940          6,447           6,440
+largest spare group        25.5 x 17.0 um  25.5 x 17.0 um  14.2 x 5.1 um   9.0 x 1.6 um,
+                           (3)             (3)                             7.9 x 4.3 um
+farthest listed register   20.8 um         20.8 um         30.1 um         19.1 um
+=========================  ==============  ==============  ==============  ==============
+
+(1) and (2) as in the table of S13 above; sign-off's clocks check reads
+12.0 ps of port register spread in both. (3) group 30, the span of its
+cells' lower-left corners (specification, Spare cells); the other columns
+give the bounding box of the cells' outlines.

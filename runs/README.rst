@@ -113,6 +113,9 @@ S12    sign-off of run 85   full            +19.2     0          +13.5     0    
 S13    sign-off of run 86   full            +19.2     0          +13.5     0         0      11,736    57,527
 87     run 86 again, after  GDS             +19.0     0          +13.5               0
        tidying, same DEF
+88     spare groups         GDS             +18.6     0          +13.5               0
+       gathered
+S14    sign-off of run 88   full            +18.8     0          +13.5     0         0      11,736    57,527
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):

@@ -1,19 +1,19 @@
 name,figure,value
 ddc_slice,bench_latency_cycles,12
 ddc_slice,bench_pixels_per_cycle,8
-ddc_slice,cell_area_um2,11736.4
+ddc_slice,cell_area_um2,11736.1
 ddc_slice,core_area_um2,40974.2
 ddc_slice,die_area_um2,43374.2
 ddc_slice,excepted_endpoints,0
 ddc_slice,exceptions,2
 ddc_slice,hold_slack_ns,0.013458
-ddc_slice,logic_power_mw,67.7744
+ddc_slice,logic_power_mw,67.7759
 ddc_slice,period_ns,0.6667
-ddc_slice,power_mw,135.468
-ddc_slice,setup_slack_ns,0.019191
+ddc_slice,power_mw,135.47
+ddc_slice,setup_slack_ns,0.018759
 ddc_slice,synth_cells,57527
 ddc_slice,timed_endpoints,55214
-ddc_slice,wire_length_um,896685
+ddc_slice,wire_length_um,896926
 ddc_slice_eco,bench_latency_cycles,12
 ddc_slice_eco,bench_pixels_per_cycle,8
 ddc_slice_eco,cell_area_um2,12115.6

@@ -8,27 +8,26 @@ pixel whose difference exceeds the threshold of its class. It takes eight
 pixels a cycle at 1.5 GHz (12 Gpixel/s) and is hardened as one flat ASAP7
 macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
-![Routed slice of release 2.0 (run 86, S13): reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the yellow frames are the 56 spare cell groups, and the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
+![Routed slice of release 2.0 (run 88, S14): reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the yellow frames are the 56 spare cell groups, and the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
 
 **Status: release 2.0, not signed off; release 1.4 stays the signed-off
 release.** Release 2.0 is a new layout of the base with the class order of
 release 1.4 (corner first) in its RTL, scan chains stitched within each gated
 domain after the clock tree, RVT flip-flops where slack allows, and a last
-Vt trim judged on OpenROAD's extraction. Its sign-off S13 (`make signoff
-SIGNOFF_ARGS=--record` on the layout of run 86, commit c555332) ended
+Vt trim judged on OpenROAD's extraction, and the ECO stage gathers the spare
+groups that the legalizations spread. Its sign-off S14 (`make signoff
+SIGNOFF_ARGS=--record` on the layout of run 88, commit da8c265) ended
 SIGNOFF OPEN: every check passed but two, and both stand in
-`signoff/pending`. The goals hold setup at +19.2 ps against +15 and hold at
+`signoff/pending`. The goals hold setup at +18.8 ps against +15 and hold at
 +13.5 ps against +10, but not the power outside the macros (67.8 mW against
 61.6). The equivalence check leaves 78 chained spare flip-flops undecided,
-a 'tool:' row, while the project's own proof passes. Of the project checks,
-only the spare group span and reach fail; that item is in
-`signoff/pending` too. `runs/008_release_2_0.rst`
-records the attempts. The `--release` run was not made, since items are
-open. CI (`.ci/run`, which calls `make ci`) passed from clean clones of
-commit c555332 (1,213 s) and of commit 0def0e7, which tidies the scripts
-(1,359 s), each with an empty build folder and an empty `HOME`; their trim
-stages gave run 86's +19.0 ps of setup, +13.5 ps of hold and 11.99 ps of
-port register spread.
+a 'tool:' row, while the project's own proof passes. Every project check
+passes, the spare groups' span and reach among them.
+`runs/008_release_2_0.rst` records the attempts. The `--release` run was not
+made, since items are open. CI (`.ci/run`, which calls `make ci`) passed
+from clean clones of commit c555332 (1,213 s) and of commit 0def0e7 (1,359
+s) before the spare groups were gathered; see the Release 2.0 section for
+the run of this layout's commit.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
@@ -36,37 +35,37 @@ signed off at commit a3a178a (S8).
 
 ## Targets and results
 
-Figures of release 2.0 come from S13 and the project checks on its layout
-(run 86). Figures of release 1.4 come from S8's sign-off of `ddc_slice_eco` and the
+Figures of release 2.0 come from S14 and the project checks on its layout
+(run 88). Figures of release 1.4 come from S8's sign-off of `ddc_slice_eco` and the
 project checks on its layout; those of release 1.3 from S7, which S8's
 rebuild of the same DEF repeated. The source column names the run or check.
 
 | target | specification | release 2.0 | release 1.4 | release 1.3 | source |
 |---|---|---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | setup +19.2 ps at SS (goal +15) | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | +22.2 ps | S8, S7 |
+| clock | 1.5 GHz (666.7 ps) | setup +18.8 ps at SS (goal +15) | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | +22.2 ps | S8, S7 |
 | hold | SS and FF, 8 ps uncertainty | +13.5 ps at FF (goal +10) | met: +10.0 ps | +14.3 ps | S8, S7 |
 | scan shift mode | 200 MHz | met, both modes in the slack check | met, both modes in the slack check | met | S8, S7 |
 | class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | not run | worst +3.6 ps setup at SS (lane 0) in the router's timing, +14.9 ps in S8's; +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8's layout of 1.4 and on a rebuild of 1.3 with S7's DEF |
-| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +24.2 ps setup at SS and +24.1 ps hold at FF in the router's extraction (`make sram-paths`, run 86); the sign-off slack check passed, its worst path a reference SRAM read at +19.2 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
+| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +24.2 ps setup at SS and +24.1 ps hold at FF in the router's extraction (`make sram-paths`, run 88); the sign-off slack check passed, its worst path a reference SRAM read at +18.8 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
 | scan input hold with scan_en free | FF | met (`make scan-hold`) | met: +10.0 ps | +19.7 ps | `make scan-hold` (S8, S7) |
-| clock slew at TT | 60 ps | 31.3 ps at any clock pin, 22.5 ps at the SRAM pins | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
-| port register skew | 5% of the period (33.3 ps) | 12.0 ps at SS, 8.7 at TT, 8.9 at FF in sign-off's clocks check (margin 15 ps); 13.4, 9.8 and 8.9 ps in `make clock-skew` on the router's extraction | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
+| clock slew at TT | 60 ps | 31.0 ps at any clock pin, 22.5 ps at the SRAM pins (`make clock-skew`; sign-off's clocks check reads 35.1 ps) | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
+| port register skew | 5% of the period (33.3 ps) | 12.0 ps at SS, 10.1 at TT, 9.1 at FF in sign-off's clocks check (margin 15 ps); 13.4, 9.8 and 8.9 ps in `make clock-skew` on the router's extraction | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
 | clock insertion at the port registers | | mean 315.3 / 238.9 / 195.5 ps at SS / TT / FF | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | 296.4 / 223.1 / 181.4 | S8, S7 |
 | throughput | 8 pixels per cycle | 8.00 | 8.00 | 8.00 | bench `workload` |
 | latency L | at most 14 cycles | 12 | 12, constant in every run | 12 | bench |
 | outline | 5:1 strip, 61% starting utilization | the same | die 466.992 x 92.880 um (5.03:1), 61.0% | the same | floorplan |
 | die area | at most 43,375 um2 | 43,374 um2 | 43,374 um2 | 43,374 um2 | S8, S7 goal |
-| cells | about 80,000 planned | 57,527 synthesized, 78,582 placed | 84,775 placed without fillers, 896 of them spares, 13 spares used | 57,443 synthesized, 84,775 placed | S8, S7 |
+| cells | about 80,000 planned | 57,527 synthesized, 78,575 placed | 84,775 placed without fillers, 896 of them spares, 13 spares used | 57,443 synthesized, 84,775 placed | S8, S7 |
 | change in metal only (1.4) | no cell added, removed, resized or moved; base layers of 1.3 | tested on the base in CI (re-tie table) | 0, 0, 0, 0; base layers, ports, pins and outline unchanged; 53 nets rerouted; only M2 to M7 and V1 to V6 differ in the GDS | | S8 `frozen`, goals, `views/eco/ddc_slice_gds_layers.txt` |
-| spare cells | groups by the likely changes, about 1% of the cell area | placement of 1.3; two groups over 10 x 5 um, one register 30.1 um from a group (open) | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | the same | `make check-spares` (S8, S7) |
+| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, all unused; every group within 10 x 5 um (widest 8.96 x 1.62 um, tallest 7.88 x 4.32 um), every listed register within 19.1 um of a group (`make check-spares`, run 88) | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | the same | `make check-spares` (S8, S7) |
 | Vt mix | SLVT on at most 25% of cells | 14.7% SLVT, 27.6% LVT, 57.7% RVT | 10.9% of the final netlist | 10.9% | `make vt-mix` (S8, S7) |
 | flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds (CI's `make check-floorplan`, commit 20d9965) | every lane within its 40 um and 20 um bounds | the same | `make check-floorplan` |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | S8, S7 routing |
 | static IR drop | 2% per rail | 1.68% (11.8 mV) | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | the same | S8, S7 |
-| power | | 135.5 mW at TT, SRAMs 67.7 mW (estimate), 67.8 mW outside them (goal 61.6, open) | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S8, S7 |
-| power at SS | | 123.74 mW with the workload's activity, SRAMs 67.76 mW (estimate) (`make power-ss`, run 86) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
+| power | | 135.5 mW at TT, SRAMs 67.7 mW (estimate), 67.8 mW outside them (goal 61.6, open) (S14) | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S8, S7 |
+| power at SS | | 123.74 mW with the workload's activity, SRAMs 67.76 mW (estimate) (`make power-ss`, run 88) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
 | SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW, estimate | 67.7 mW | S8, S7 goal |
-| window store read | one cycle | +45.1 ps at SS on OpenROAD's extraction (goal +40) | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (S8, S7) |
+| window store read | one cycle | +45.0 ps at SS on OpenROAD's extraction (goal +40) (`make store-slack`, run 88) | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (S8, S7) |
 | DRC | no class beyond a stock block's | 0 | 0 | 0 | S8, S7 |
 | LVS, routing, antennas | clean | pass | pass; the kit has no antenna rules | pass | S8, S7 |
 | scan chains | 16, full scan | 16 chains of 803 and 804 within gated domains, 14 crossings, spare flops chained; all shift | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | the same | `make scan-check` (S8, S7) |
@@ -75,16 +74,17 @@ rebuild of the same DEF repeated. The source column names the run or check.
 
 ## What is closed and what is open
 
-Release 2.0 (S13, run 86, commit c555332): closed are the function, bench,
+Release 2.0 (S14, run 88, commit da8c265): closed are the function, bench,
 gate-level runs, RTL match, coverage, mutants, the slack check in both modes
 at SS, TT and FF, the setup and hold goals, the clock tree, slew and port
 skew, the electrical limits, the static drop, DRC, LVS, routing, placement,
 grid, power, crossings, the SDC checks and the hand-off views (`rebuilt`),
 and the project's scan shift, scan input hold, four-state reset, Vt mix,
-window store read (+40 ps margin), clock skew, SRAM path and power checks,
-and the hold buffer count (6,447, target 7,000). Open, in
-`signoff/pending`: the power goal, the equivalence item (a 'tool:' row,
-with `make equiv` standing in), and the spare group span and reach.
+window store read (+40 ps margin), clock skew, SRAM path, power and spare
+checks (every group within 10 x 5 um, every listed register within 25 um of
+a group, no spare used), and the hold buffer count (6,440, target 7,000).
+Open, in `signoff/pending`: the power goal, and the equivalence item (a
+'tool:' row, with `make equiv` standing in).
 
 Releases 1.3 and 1.4 (S8):
 
@@ -125,8 +125,8 @@ registers free (not paired one to one), with `scan_en` held at 0
 
 ## Release 2.0
 
-Release 2.0 lays the slice out again; run 86 at commit c555332 is its
-layout, signed off as S13. The class order of release 1.4 is in the RTL
+Release 2.0 lays the slice out again; run 88 at commit da8c265 is its
+layout, signed off as S14. The class order of release 1.4 is in the RTL
 (commit bb3a63c), and the cases equal the patched ones byte for byte. After
 the clock tree the flow stitches the 16 chains again within each gated
 domain, leaf by leaf, with 14 crossings and every chain end within 120 um of
@@ -140,11 +140,14 @@ which equals sign-off's, where the router's extraction read the worst path
 17.7 ps better: each path under 20 ps at SS and each window store read
 under 45 ps gets faster twins, a leaf buffer of late port registers gets
 its faster twin, and a swap that costs hold at FF steps back.
-Hold buffers fell from 14,940 to 6,447 (target 7,000), and those on paths to
-scan inputs from 9,445 to 458 (runs 85 and 87). The power outside the macros fell only from
+Hold buffers fell from 14,940 to 6,440 (target 7,000), and those on paths to
+scan inputs from 9,445 to 453 (run 88). The power outside the macros fell only from
 68.9 to 67.8 mW. Write gates for the context delay line would have cut
-3.5 mW more, but no layout with them, and none with compact spare groups,
-finished detailed routing. `scripts/power_groups.tcl` and
+3.5 mW more, but no layout with them finished detailed routing. Nor did any
+layout whose spare groups were held compact from the spare stage on; the
+ECO stage instead packs again the groups that the legalizations spread and
+moves a group to each register that lies too far from every group, on the
+routed layout (run 88: four groups, 40 nets routed again). `scripts/power_groups.tcl` and
 `scripts/hold_buffers.tcl` measure power by group and unit and the hold
 buffers by end pin. The chain order is a hand-off view
 (`views/ddc_slice_chains.txt`); the LEF equals release 1.3's.
