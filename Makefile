@@ -454,6 +454,12 @@ eco-ci: eco check-eco-scripts eco-layers eco-cones
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
 
+# OpenROAD's extraction of the trim stage, which equals sign-off's; the
+# router's own extraction differs (tools/README.rst), so the project's timing
+# checks of the finished layout read this one. The trim swaps only Vt twins
+# and the finish stage adds only fill, so the wires are those of the finish.
+OPEN_SPEF := $(BUILD)/trim/$(DESIGN)_open.spef
+
 # Corner factors of the SRAM macros, measured on the kit's cells over the
 # design's own cells, slews and loads; the constraints' SRAM derates must
 # bound them
@@ -482,7 +488,7 @@ sram-paths: $(FINISH_ODB)
 	    for run in $$1 $$2 $$3; do \
 	        mode=$${run%%:*}; corner=$${run##*:}; runs="$$runs $$run"; \
 	        DDC_MODE=$$mode DDC_CORNER=$$corner DDC_REPORT=$(abspath $(SRAM_PATH_DIR))/sram_paths_$${mode}_$$corner.txt \
-	            $(CHECK_RUN) scripts/sram_paths.tcl > $(SRAM_PATH_DIR)/log_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
+	            DDC_SPEF=$(OPEN_SPEF) $(CHECK_RUN) scripts/sram_paths.tcl > $(SRAM_PATH_DIR)/log_$${mode}_$$corner.txt 2>&1 & pids="$$pids $$!"; \
 	    done; \
 	    for pid in $$pids; do wait $$pid || status=1; done; \
 	    for run in $$runs; do \
@@ -511,7 +517,7 @@ xcheck:
 # Scan input hold at FF with scan_en free
 scan-hold: $(FINISH_ODB)
 	@mkdir -p $(BUILD)/checks
-	@DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(BUILD)/finish/$(DESIGN).spef $(CHECK_RUN) scripts/scan_hold.tcl \
+	@DDC_INPUT=$(FINISH_ODB) DDC_SPEF=$(OPEN_SPEF) $(CHECK_RUN) scripts/scan_hold.tcl \
 	    > $(BUILD)/checks/scan_hold.log 2>&1; status=$$?; grep -h "^scan_hold: " $(BUILD)/checks/scan_hold.log; exit $$status
 
 # Clock insertion, skew, slew and port register skew, one session a corner
@@ -519,7 +525,7 @@ clock-skew: $(FINISH_ODB)
 	@mkdir -p $(BUILD)/checks
 	@status=0; for corner in SS TT FF; do \
 	    log=$(BUILD)/checks/clock_skew_$$corner.log; \
-	    DDC_CORNER=$$corner $(CHECK_RUN) scripts/clock_skew.tcl > $$log 2>&1; result=$$?; \
+	    DDC_CORNER=$$corner DDC_SPEF=$(OPEN_SPEF) $(CHECK_RUN) scripts/clock_skew.tcl > $$log 2>&1; result=$$?; \
 	    grep -h "^clock_skew: " $$log; \
 	    if [ $$result -ne 0 ]; then \
 	        status=1; \
@@ -536,7 +542,7 @@ vt-mix: $(FINISH_ODB)
 # the margin: the router's extraction differs from sign-off's on this path.
 store-slack: $(FINISH_ODB)
 	@mkdir -p $(BUILD)/checks
-	@DDC_SPEF=$(BUILD)/trim/$(DESIGN)_open.spef $(CHECK_RUN) scripts/store_slack.tcl > $(BUILD)/checks/store_slack.log 2>&1; status=$$?; \
+	@DDC_SPEF=$(OPEN_SPEF) $(CHECK_RUN) scripts/store_slack.tcl > $(BUILD)/checks/store_slack.log 2>&1; status=$$?; \
 	    grep -h "^store_slack: " $(BUILD)/checks/store_slack.log; \
 	    if [ $$status -ne 0 ] && ! grep -q "^store_slack: FAIL" $(BUILD)/checks/store_slack.log; then \
 	        echo "store_slack: FAIL, the session stopped (exit $$status), see $(BUILD)/checks/store_slack.log"; \

@@ -135,8 +135,29 @@ SRAM                 corner  check  from output  address  data     controls
 (2 macros)           FF      hold   144.3 ps     28.3 ps  20.4 ps  26.6 ps
 ===================  ======  =====  ===========  =======  =======  ========
 
+Release 2.0 leaves less, on OpenROAD's extraction of run 88, which equals
+sign-off's (``make sram-paths``, the same rows):
+
+===================  ======  =====  ===========  =======  =======  ========
+SRAM                 corner  check  from output  address  data     controls
+===================  ======  =====  ===========  =======  =======  ========
+``fakeram_256x128``  SS      setup  18.6 ps      36.7 ps  55.3 ps  67.3 ps
+(3 + 4 macros)       FF      hold   134.6 ps     16.2 ps  20.0 ps  30.5 ps
+``fakeram7_256x32``  SS      setup  40.5 ps      37.7 ps  60.4 ps  72.6 ps
+(3 + 4 macros)       FF      hold   140.7 ps     21.8 ps  25.6 ps  24.6 ps
+``fakeram7_64x256``  SS      setup  70.3 ps      23.5 ps  32.6 ps  84.1 ps
+(2 macros)           FF      hold   136.6 ps     32.3 ps  26.7 ps  34.8 ps
+===================  ======  =====  ===========  =======  =======  ========
+
+In release 2.0 the read of a ``fakeram_256x128`` keeps 18.6 ps of setup at
+SS, so a real view's later clock to output must stay within that, the
+constraints' 5% OCV derate on it included, and its address hold at FF keeps
+16.2 ps. The
+rest of this section gives the figures of release 1.3 unless it names 2.0.
+
 Setup at FF and hold at SS have far more slack (at least 125.0 ps and
-103.5 ps). Where a real view misses the budget:
+103.5 ps in release 1.3, 108.6 ps and 93.1 ps in 2.0). Where a real view
+misses the budget:
 
 - A later clock to output, or a longer setup time, takes its excess off the
   setup slack of the same column at SS: a ``fakeram_256x128`` whose clock to
@@ -316,8 +337,8 @@ layout is new, and its scan chain order is new (see Scan). Release 2.0 is
 not signed off (``signoff/pending``: the power goal and a 'tool:' row of
 the equivalence check). Its sign-off S14 reads setup +18.8 ps at SS and
 hold +13.5 ps at FF, and 12.0, 10.1 and 9.1 ps of port register spread at
-SS, TT and FF; the project checks give 13.4 ps of port register spread at
-SS on the router's extraction, 14.7% SLVT (27.7% LVT, 57.6% RVT) and
+SS, TT and FF, as ``make clock-skew`` does on OpenROAD's extraction, 14.7%
+SLVT (27.7% LVT, 57.6% RVT) and
 +45.0 ps of window store read slack at SS on the trim stage's OpenROAD
 extraction. Four spare groups stand where the ECO stage gathered them
 (groups 03, 11, 22 and 43), and ``views/ddc_slice_spares.txt`` gives every

@@ -675,3 +675,29 @@ farthest listed register   20.8 um         20.8 um         30.1 um         19.1 
 12.0 ps of port register spread in both. (3) group 30, the span of its
 cells' lower-left corners (specification, Spare cells); the other columns
 give the bounding box of the cells' outlines.
+
+Project checks on OpenROAD's extraction
+---------------------------------------
+
+``make clock-skew``, ``make scan-hold`` and ``make sram-paths`` timed the
+finished layout on the router's extraction, which differs from sign-off's,
+and ``make store-slack`` alone read OpenROAD's. All four now read the trim
+stage's OpenROAD extraction (``OPEN_SPEF`` in the Makefile). Run again on
+run 88 after S14:
+
+=============================  ====================  ====================  ==========
+figure                         router's extraction   OpenROAD's            S14
+=============================  ====================  ====================  ==========
+port register spread, SS       13.4 ps               12.0 ps               12.0 ps
+port register spread, TT       9.8 ps                10.1 ps               10.1 ps
+port register spread, FF       8.9 ps                9.1 ps                9.1 ps
+clock pin slew at TT           31.0 ps               35.2 ps               35.1 ps
+worst scan input hold, FF      +14.0 ps              +13.5 ps              +13.5 ps (1)
+worst SRAM path setup, SS      +24.3 ps              +18.6 ps              +18.8 ps (1)
+worst SRAM path hold, FF       +24.1 ps              +16.2 ps              not given
+=============================  ====================  ====================  ==========
+
+(1) the worst path of the slack check, which is a scan link and an SRAM read
+in S14 (``runs/s14_timing_paths.txt``). Every check passed on both
+extractions. The SRAM budget of the integration notes now gives release
+2.0's slack beside release 1.3's.

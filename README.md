@@ -46,10 +46,10 @@ rebuild of the same DEF repeated. The source column names the run or check.
 | hold | SS and FF, 8 ps uncertainty | +13.5 ps at FF (goal +10) | met: +10.0 ps | +14.3 ps | S8, S7 |
 | scan shift mode | 200 MHz | met, both modes in the slack check | met, both modes in the slack check | met | S8, S7 |
 | class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | not run | worst +3.6 ps setup at SS (lane 0) in the router's timing, +14.9 ps in S8's; +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8's layout of 1.4 and on a rebuild of 1.3 with S7's DEF |
-| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +24.2 ps setup at SS and +24.1 ps hold at FF in the router's extraction (`make sram-paths`, run 88); the sign-off slack check passed, its worst path a reference SRAM read at +18.8 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
+| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +18.6 ps setup at SS and +16.2 ps hold at FF on OpenROAD's extraction (`make sram-paths`, run 88); the sign-off slack check passed, its worst path a reference SRAM read at +18.8 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
 | scan input hold with scan_en free | FF | met (`make scan-hold`) | met: +10.0 ps | +19.7 ps | `make scan-hold` (S8, S7) |
-| clock slew at TT | 60 ps | 31.0 ps at any clock pin, 22.5 ps at the SRAM pins (`make clock-skew`; sign-off's clocks check reads 35.1 ps) | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
-| port register skew | 5% of the period (33.3 ps) | 12.0 ps at SS, 10.1 at TT, 9.1 at FF in sign-off's clocks check (margin 15 ps); 13.4, 9.8 and 8.9 ps in `make clock-skew` on the router's extraction | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
+| clock slew at TT | 60 ps | 35.2 ps at any clock pin, 22.7 ps at the SRAM pins (`make clock-skew` on OpenROAD's extraction, run 88; sign-off's clocks check reads 35.1 ps) | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
+| port register skew | 5% of the period (33.3 ps) | 12.0 ps at SS, 10.1 at TT, 9.1 at FF (margin 15 ps), in sign-off's clocks check and in `make clock-skew` on OpenROAD's extraction (run 88) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
 | clock insertion at the port registers | | mean 315.3 / 238.9 / 195.5 ps at SS / TT / FF | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | 296.4 / 223.1 / 181.4 | S8, S7 |
 | throughput | 8 pixels per cycle | 8.00 | 8.00 | 8.00 | bench `workload` |
 | latency L | at most 14 cycles | 12 | 12, constant in every run | 12 | bench |
