@@ -672,7 +672,16 @@ farthest listed register   20.8 um         20.8 um         30.1 um         19.1 
 =========================  ==============  ==============  ==============  ==============
 
 (1) and (2) as in the table of S13 above; sign-off's clocks check reads
-12.0 ps of port register spread in both. (3) group 30, the span of its
+12.0 ps of port register spread in both.
+
+CI passed from a clean clone of commit cd9c2f7 (``.ci/run`` with an empty
+build folder and an empty ``HOME``, 1,375 s): its ECO stage gathered the
+same four groups with 0 router violations, the trim read +18.6 ps of setup
+at SS and +13.5 ps of hold at FF, ``make check-spares`` passed on the routed
+layout, the new bad input ``check_spares_used`` failed as it must (``1
+spares used where the base allows none``), and the test change's ``frozen``
+check passed (0 cells added, removed, resized or moved, 4 nets rerouted)
+while its equivalence item stays open as listed. (3) group 30, the span of its
 cells' lower-left corners (specification, Spare cells); the other columns
 give the bounding box of the cells' outlines.
 
