@@ -156,6 +156,19 @@ Estimate, leaf buffers of BUFx8 in place of BUFx12 (clock tree stage only)
     Even the whole 1.68 mW would leave about 66 mW against 61.6 mW, and it
     was not laid out further.
 
+Why no other clock gate was tried
+    In the final netlist of run 88, 1,773 of the 12,741 design flip-flops
+    come from registers with a load enable (names ending in
+    ``$_DFFE_PP_``): 1,536 are the context delay line's entries, 128 the
+    configuration staging register's, and 109 belong to small registers of
+    the frame control (indices, positions, row state), the configuration
+    and the context line's held entry. Every other register loads every
+    cycle. So the context delay line is the one bank that a clock gate
+    could stop for most cycles; at the mean of 2.24 uW a flip-flop (28.8 mW
+    over 12,853), the other 237 draw about 0.5 mW in all. This count is a reading of the
+    netlist (``grep`` on the flip-flops' instance names), not a project
+    script.
+
 Attempts 2 and 3 are measured together on run D2. Together they saved
 2.1 mW in the hold buffers and registers, but the new base's buffers, logic
 and clock tree drew 1.6 mW more than release 1.3's, so the power outside the
