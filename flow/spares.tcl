@@ -6,7 +6,9 @@
 # group goes to the register nearest their centroid, and each next one to the
 # register farthest from every group so far, until spare_group_count groups
 # stand. Each group's cells are laid side by side on the nearest row that
-# holds them, and detailed placement legalizes them in the next stage. Gates
+# holds them, and detailed placement legalizes them in the next stage; the
+# ECO stage gathers again the groups that the legalizations spread beyond
+# their bounds (flow/spare_gather.tcl). Gates
 # and tie cells are kept from the optimizer; the spare flip-flops are left
 # free, because the tree builder stops on a flop that may not be touched.
 # They are clocked from the clock pin until the tree stage, so that every
