@@ -275,11 +275,11 @@ against 33.3 ps), so it was not signed off. Release 1.1 replaces it.
 make synth | floorplan | place | cts | route | repair | trim | finish   # the layout flow, one database a stage
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
 make update-views # copy the LEF, Liberty, spare list and scan chain order into views/
-make check-spares # spare cell census, ties, clocks, reach and span
+make check-spares # spare cell census, ties, clocks, reach and span, no spare used
 make eco          # the test of the change tools: a table that re-ties one spare input, on the finished layout
 make power-groups # power at TT on the workload by group and by unit (POWER_STAGE= a stage before routing)
 make hold-buffers # hold buffers by the pins that they lead to
-make signoff      # views, the whole sign-off, then every project check
+make signoff      # views, the whole sign-off, then every project check (the timing ones on OpenROAD's extraction)
 make sram-factors # the SRAM corner factors from the kit's cells, against the constraints
 make sram-paths   # SRAM path slack by kind and pin group, both modes, SS, TT and FF
 make ci           # the test command that CI runs
