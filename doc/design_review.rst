@@ -324,8 +324,8 @@ The routed slice was reviewed against its sign-off runs S3 (C1 to C7), S4
      - ``scripts/power_groups.tcl`` gives the power by group and by unit from
        a layout's own timing session. Release 2.0 cuts the hold buffers and
        gives flip-flops with slack the RVT twin. Write gates for the context
-       delay line cut 3.5 mW more at the clock tree stage, but no layout with
-       them routed. The goal of 61.6 mW is not met and stands in
+       delay line cut 3.5 mW more at the clock tree stage, and leaf buffers of
+       BUFx8 1.7 mW, but no layout with either routed. The goal of 61.6 mW is not met and stands in
        ``signoff/pending``.
      - ``make power-groups`` on the layouts of release 1.3 and of S9
        (``runs/008_release_2_0.rst``)

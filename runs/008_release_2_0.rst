@@ -153,8 +153,19 @@ Estimate, leaf buffers of BUFx8 in place of BUFx12 (clock tree stage only)
     tree stage. The tree drew 14.26 mW against 15.94 mW (-1.68 mW), and 64.87
     mW against 67.37 mW outside the macros, but the stage's setup fell from
     +6.6 to -33.4 ps, so the later repair would spend part of the saving.
-    Even the whole 1.68 mW would leave about 66 mW against 61.6 mW, and it
-    was not laid out further.
+    Even the whole 1.68 mW would leave about 66 mW against 61.6 mW.
+
+Attempt 4, leaf buffers of BUFx8 laid out (run 89)
+    A clone of commit 0c5f3c2 (run 88's flow) with the same ``clock_buffers``
+    was laid out from an empty build folder. Its clock tree stage gave the
+    estimate's figures again: 64.87 mW outside the macros at that stage
+    (registers 29.62, clock tree 14.26, hold buffers 1.64, other buffers and
+    inverters 9.41, logic 9.91 mW) and -33.4 ps of setup. The route stage's
+    repair took setup to -1.2 ps and left hold at -30.0 ps, and detailed
+    routing stopped with 1,558 violations, 1,192 of them on M6 between
+    x = 200 and 220 um: the window store's gap, where every failed layout of
+    this release left its violations. The ECO stage then stopped on the
+    shorts (RCX-0577), so no routed power was measured.
 
 Why no other clock gate was tried
     In the final netlist of run 88, 1,773 of the 12,741 design flip-flops
@@ -173,8 +184,11 @@ Attempts 2 and 3 are measured together on run D2. Together they saved
 2.1 mW in the hold buffers and registers, but the new base's buffers, logic
 and clock tree drew 1.6 mW more than release 1.3's, so the power outside the
 macros is 68.48 mW against 68.94 mW. What limits it is the clock: 44.8 mW of
-the 68.5 mW are the registers and the tree, and the only large cut found,
-the write gates, left the layout unroutable.
+the 68.5 mW are the registers and the tree. The two cuts of the clock that
+were laid out, the write gates (about 3.5 mW) and smaller leaf buffers
+(about 1.7 mW), each moved the placement or the tree enough that detailed
+routing failed in the window store's gap; together they would still leave
+about 63 mW.
 
 Routing on the new base
 -----------------------

@@ -116,6 +116,7 @@ S13    sign-off of run 86   full            +19.2     0          +13.5     0    
 88     spare groups         GDS             +18.6     0          +13.5               0
        gathered
 S14    sign-off of run 88   full            +18.8     0          +13.5     0         0      11,736    57,527
+89     leaf buffers BUFx8   route           -1.2      -1.2       -30.0               1,558
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):

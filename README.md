@@ -144,7 +144,9 @@ its faster twin, and a swap that costs hold at FF steps back.
 Hold buffers fell from 14,940 to 6,440 (target 7,000), and those on paths to
 scan inputs from 9,445 to 453 (run 88). The power outside the macros fell only from
 68.9 to 67.8 mW. Write gates for the context delay line would have cut
-3.5 mW more, but no layout with them finished detailed routing. Nor did any
+3.5 mW more and leaf buffers of BUFx8 1.7 mW (run 89), but no layout with
+either finished detailed routing: each left its violations in the window
+store's gap, on M6. Nor did any
 layout whose spare groups were held compact from the spare stage on; the
 ECO stage instead packs again the groups that the legalizations spread and
 moves a group to each register that lies too far from every group, on the
