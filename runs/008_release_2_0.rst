@@ -164,8 +164,8 @@ Attempt 4, leaf buffers of BUFx8 laid out (run 89)
     repair took setup to -1.2 ps and left hold at -30.0 ps, and detailed
     routing stopped with 1,558 violations, 1,192 of them on M6 between
     x = 200 and 220 um: the window store's gap, where every failed layout of
-    this release left its violations. The ECO stage then stopped on the
-    shorts (RCX-0577), so no routed power was measured.
+    this release left its violations. The ECO stage's extraction then stopped
+    on the shorts, so no routed power was measured.
 
 Why no other clock gate was tried
     In the final netlist of run 88, 1,773 of the 12,741 design flip-flops
