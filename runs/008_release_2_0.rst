@@ -708,7 +708,8 @@ at SS and +13.5 ps of hold at FF, ``make check-spares`` passed on the routed
 layout, the new bad input ``check_spares_used`` failed as it must (``1
 spares used where the base allows none``), and the test change's ``frozen``
 check passed (0 cells added, removed, resized or moved, 4 nets rerouted)
-while its equivalence item stays open as listed. (3) group 30, the span of its
+while its equivalence item stays open as listed. CI passed again from a
+clean clone of commit 8c6d133 (1,498 s), with the same figures. (3) group 30, the span of its
 cells' lower-left corners (specification, Spare cells); the other columns
 give the bounding box of the cells' outlines.
 
