@@ -550,7 +550,7 @@ store-slack: $(FINISH_ODB)
 
 # Workload power at SS and TT from one dump of the workload on the final netlist
 # The two router sessions read the same dump side by side, because reading it
-# takes most of their time. The TT session is compared with the power that the
+# takes most of their time, and the trim stage's OpenROAD extraction. The TT session is compared with the power that the
 # last recorded sign-off measured.
 POWER_DIR := $(BUILD)/power_ss
 POWER_DUMP := $(POWER_DIR)/workload.vcd
@@ -561,7 +561,7 @@ power-ss: $(FINISH_ODB)
 	@DDC_SIM="$(call SIM_NETLIST_WAVE_RUN,$(POWER_DUMP))" tclsh scripts/power_workload.tcl \
 	    $(BUILD)/finish/$(DESIGN).v $(POWER_DIR) $(POWER_DUMP)
 	@pids=""; for corner in SS TT; do \
-	    DDC_CORNER=$$corner DDC_VCD=$(POWER_DUMP) DDC_REPORT=$(POWER_DIR)/power_$$corner.txt \
+	    DDC_CORNER=$$corner DDC_VCD=$(POWER_DUMP) DDC_REPORT=$(POWER_DIR)/power_$$corner.txt DDC_SPEF=$(OPEN_SPEF) \
 	        DDC_SIGNOFF_MW=$(SIGNOFF_POWER_MW) $(CHECK_RUN) scripts/power_ss.tcl > $(POWER_DIR)/power_$$corner.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
@@ -584,13 +584,15 @@ power-ss: $(FINISH_ODB)
 # (detail_place, cts), whose wires the placement estimates. A stage other
 # than finish gets the dump of its own netlist, written from its database;
 # the finished layout takes the dump of power-ss, and simulates it only when
-# it is missing or older than the layout.
+# it is missing or older than the layout, and the trim stage's OpenROAD
+# extraction.
 POWER_STAGE ?= finish
 POWER_TARGET_MW := 61.6
 POWER_GROUPS_DIR = $(BUILD)/power_groups/$(POWER_STAGE)
 POWER_GROUPS_DUMP = $(if $(filter finish,$(POWER_STAGE)),$(POWER_DUMP),$(POWER_GROUPS_DIR)/workload.vcd)
 POWER_GROUPS_NETLIST = $(if $(filter finish,$(POWER_STAGE)),,$(POWER_GROUPS_DIR)/$(DESIGN).v)
 POWER_GROUPS_LOG = $(POWER_GROUPS_DIR)/power_groups.log
+POWER_GROUPS_SPEF = $(if $(filter finish,$(POWER_STAGE)),DDC_SPEF=$(OPEN_SPEF))
 
 .PHONY: power-groups hold-buffers check-measure-scripts
 
@@ -609,7 +611,7 @@ $(BUILD)/power_groups/%/workload.vcd: $(BUILD)/power_groups/%/$(DESIGN).v
 
 power-groups: $(BUILD)/$(POWER_STAGE)/$(DESIGN).odb $(POWER_GROUPS_NETLIST) $(POWER_GROUPS_DUMP)
 	@mkdir -p $(POWER_GROUPS_DIR)
-	@DDC_INPUT=$(BUILD)/$(POWER_STAGE)/$(DESIGN).odb DDC_VCD=$(POWER_GROUPS_DUMP) \
+	@DDC_INPUT=$(BUILD)/$(POWER_STAGE)/$(DESIGN).odb DDC_VCD=$(POWER_GROUPS_DUMP) $(POWER_GROUPS_SPEF) \
 	    DDC_REPORT=$(abspath $(POWER_GROUPS_DIR))/power_groups.txt DDC_SIGNOFF_MW=$(SIGNOFF_POWER_MW) \
 	    DDC_TARGET_MW=$(POWER_TARGET_MW) $(CHECK_RUN) scripts/power_groups.tcl 2>&1 \
 	    | tee $(POWER_GROUPS_LOG) | grep --line-buffered "^power_groups: "; status=$${PIPESTATUS[0]}; \

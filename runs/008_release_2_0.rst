@@ -719,8 +719,9 @@ Project checks on OpenROAD's extraction
 ``make clock-skew``, ``make scan-hold`` and ``make sram-paths`` timed the
 finished layout on the router's extraction, which differs from sign-off's,
 and ``make store-slack`` alone read OpenROAD's. All four now read the trim
-stage's OpenROAD extraction (``OPEN_SPEF`` in the Makefile). Run again on
-run 88 after S14:
+stage's OpenROAD extraction (``OPEN_SPEF`` in the Makefile), and so do
+``make power-ss`` and ``make power-groups`` on the finished layout. Run
+again on run 88 after S14:
 
 =============================  ====================  ====================  ==========
 figure                         router's extraction   OpenROAD's            S14
@@ -732,9 +733,14 @@ clock pin slew at TT           31.0 ps               35.2 ps               35.1 
 worst scan input hold, FF      +14.0 ps              +13.5 ps              +13.5 ps (1)
 worst SRAM path setup, SS      +24.3 ps              +18.6 ps              +18.8 ps (1)
 worst SRAM path hold, FF       +24.1 ps              +16.2 ps              not given
+power at TT                    136.14 mW             135.21 mW             135.47 mW
+power at SS                    123.74 mW             122.97 mW             not given
+outside the macros, TT         68.37 mW              67.50 mW              67.78 mW
 =============================  ====================  ====================  ==========
 
 (1) the worst path of the slack check, which is a scan link and an SRAM read
 in S14 (``runs/s14_timing_paths.txt``). Every check passed on both
-extractions. The SRAM budget of the integration notes now gives release
+extractions. On OpenROAD's, ``make power-groups`` gives registers 28.68,
+clock tree 15.70, hold buffers 1.94, other buffers and inverters 10.26 and
+logic 10.89 mW. The SRAM budget of the integration notes now gives release
 2.0's slack beside release 1.3's.

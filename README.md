@@ -65,7 +65,7 @@ rebuild of the same DEF repeated. The source column names the run or check.
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | S8, S7 routing |
 | static IR drop | 2% per rail | 1.68% (11.8 mV) | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | the same | S8, S7 |
 | power | | 135.5 mW at TT, SRAMs 67.7 mW (estimate), 67.8 mW outside them (goal 61.6, open) (S14) | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S8, S7 |
-| power at SS | | 123.74 mW with the workload's activity, SRAMs 67.76 mW (estimate) (`make power-ss`, run 88) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
+| power at SS | | 122.97 mW with the workload's activity, SRAMs 67.71 mW (estimate) (`make power-ss` on OpenROAD's extraction, run 88) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
 | SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW, estimate | 67.7 mW | S8, S7 goal |
 | window store read | one cycle | +45.0 ps at SS on OpenROAD's extraction (goal +40) (`make store-slack`, run 88) | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (S8, S7) |
 | DRC | no class beyond a stock block's | 0 | 0 | 0 | S8, S7 |
