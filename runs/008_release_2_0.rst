@@ -165,7 +165,13 @@ Attempt 4, leaf buffers of BUFx8 laid out (run 89)
     routing stopped with 1,558 violations, 1,192 of them on M6 between
     x = 200 and 220 um: the window store's gap, where every failed layout of
     this release left its violations. The ECO stage's extraction then stopped
-    on the shorts, so no routed power was measured.
+    on the shorts, so no routed power was measured. The router's congestion
+    report of the route stage shows why: its worst gcells are horizontal, in
+    the row above the core's north edge over the column of the captured
+    group's two stacked 8 um SRAMs (x = 205 to 213 um), with 68 tracks used
+    of 56; over the macros M6 is the only layer that runs east and west. Run
+    88's report has its worst gcells in the same row over the other column
+    of 8 um SRAMs (x = 253 to 261 um, 65 of 56), which the router cleared.
 
 Why no other clock gate was tried
     In the final netlist of run 88, 1,773 of the 12,741 design flip-flops
