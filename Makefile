@@ -550,8 +550,9 @@ store-slack: $(FINISH_ODB)
 
 # Workload power at SS and TT from one dump of the workload on the final netlist
 # The two router sessions read the same dump side by side, because reading it
-# takes most of their time, and the trim stage's OpenROAD extraction. The TT session is compared with the power that the
-# last recorded sign-off measured.
+# takes most of their time, and both read the trim stage's OpenROAD
+# extraction. The TT session is compared with the power that the last
+# recorded sign-off measured.
 POWER_DIR := $(BUILD)/power_ss
 POWER_DUMP := $(POWER_DIR)/workload.vcd
 SIGNOFF_POWER_MW = $(shell awk -F, '$$1 == "$(DESIGN)" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)

@@ -190,26 +190,6 @@ proc gather_place {block cells x y} {
     return $offset
 }
 
-# Centre (mean of the cells' centres, in um) and span (um) of a list of cells
-proc gather_centre {cells dbu} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $cells {
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    return [list [expr {$sum_x / [llength $cells] / $dbu}] [expr {$sum_y / [llength $cells] / $dbu}]]
-}
-proc gather_span {cells dbu} {
-    set boxes [lmap inst $cells {$inst getBBox}]
-    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    return [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
-}
-
 # Farthest distance (um, Manhattan) from any point to the nearest centre
 proc gather_farthest {points centres} {
     set far 0.0
@@ -268,13 +248,13 @@ proc gather_spares {block} {
     }
     set centres [dict create]
     dict for {group cells} $members {
-        dict set centres $group [gather_centre $cells $dbu]
+        dict set centres $group [spare_group_centre $cells $dbu]
     }
     set moved {}
 
     # Pack the spread groups again round their centres
     dict for {group cells} $members {
-        lassign [gather_span $cells $dbu] span_x span_y
+        lassign [spare_group_span $cells $dbu] span_x span_y
         if {$span_x <= $::spare_group_width + 0.001 && $span_y <= $::spare_group_height + 0.001} {
             continue
         }
@@ -283,8 +263,8 @@ proc gather_spares {block} {
         if {$offset eq ""} {
             error [format "gather: no free box near group %02d" $group]
         }
-        dict set centres $group [gather_centre $cells $dbu]
-        lassign [gather_span $cells $dbu] new_x new_y
+        dict set centres $group [spare_group_centre $cells $dbu]
+        lassign [spare_group_span $cells $dbu] new_x new_y
         puts [format "gather: group %02d packed from %.2f x %.2f um to %.2f x %.2f um, centre moved %.1f um" \
             $group $span_x $span_y $new_x $new_y [expr {abs([lindex [dict get $centres $group] 0] - $cx) \
             + abs([lindex [dict get $centres $group] 1] - $cy)}]]
@@ -330,8 +310,8 @@ proc gather_spares {block} {
         if {$offset eq ""} {
             error [format "gather: no free box near %.1f, %.1f um for group %02d" $tx $ty $group]
         }
-        dict set centres $group [gather_centre $cells $dbu]
-        lassign [gather_span $cells $dbu] new_x new_y
+        dict set centres $group [spare_group_centre $cells $dbu]
+        lassign [spare_group_span $cells $dbu] new_x new_y
         puts [format "gather: group %02d moved %.1f um towards %s, %.1f um from the nearest group; now %.2f x %.2f um" \
             $group [expr {abs([lindex [dict get $centres $group] 0] - $cx) + abs([lindex [dict get $centres $group] 1] - $cy)}] \
             [lindex $names $far_index] $far $new_x $new_y]

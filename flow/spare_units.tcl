@@ -67,3 +67,34 @@ proc spare_of {inst} {
     }
     return {}
 }
+
+# Centre of a group, the mean of its cells' centres, as {x y} in um
+proc spare_group_centre {cells dbu} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {$sum_x / [llength $cells] / $dbu}] [expr {$sum_y / [llength $cells] / $dbu}]]
+}
+
+# Span of a group, the bounding box of its placed cells' outlines, as
+# {width height} in um, or an empty list when none is placed
+proc spare_group_span {cells dbu} {
+    set boxes {}
+    foreach inst $cells {
+        if {[$inst isPlaced]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    if {[llength $boxes] == 0} {
+        return {}
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    return [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+}

@@ -626,7 +626,9 @@ each register farther than 22 um from every group, then removes the moved
 cells' wires, holds the cells and routes their nets again.
 
 Run 88 rebuilt every stage (``flow/settings.tcl`` gained the two settings);
-up to the route stage it equals run 87. The ECO stage then gave:
+up to the route stage it gave run 87's slack and hold at every stage and 0
+router violations (its DEFs were not compared byte for byte). The ECO stage
+then gave:
 
 ::
 
@@ -639,9 +641,10 @@ up to the route stage it equals run 87. The ECO stage then gave:
     gather: 4 groups moved, every listed register within 19.1 um of a group (limit 25.0 um)
     eco: 4 spare groups gathered, 40 nets routed again, 0 router violations
 
-The rest of the ECO stage and the trim ran as in run 86 (852 hold buffers
-removed, 6,440 left; trim +18.6 ps of setup at SS and +13.5 ps of hold at FF
-on OpenROAD's extraction). ``make check-spares`` passes on the finished
+The rest of the ECO stage and the trim ran as in run 86: 852 hold buffers
+removed and 6,440 left (run 86: 851 and 6,447), and the trim read +18.6 ps
+of setup at SS (run 86: +19.0 ps) and +13.5 ps of hold at FF on OpenROAD's
+extraction. ``make check-spares`` passes on the finished
 layout: the widest group spans 8.96 x 1.62 um (group 44), the tallest
 7.88 x 4.32 um (group 07), and the farthest listed register lies 19.1 um from
 a group.

@@ -252,22 +252,9 @@ if {[info exists ::env(DDC_SPARES_FREE)] && $::env(DDC_SPARES_FREE) eq "1" && [l
 # Span of each group: the bounding box of its cells' outlines, ties included
 set spans [dict create]
 foreach group $groups {
-    set box_x0 ""
-    foreach inst [dict get $members $group] {
-        if {![$inst isPlaced]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {$box_x0 eq ""} {
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] box_x0 box_y0 box_x1 box_y1
-        }
-        set box_x0 [expr {min($box_x0, [$box xMin])}]
-        set box_y0 [expr {min($box_y0, [$box yMin])}]
-        set box_x1 [expr {max($box_x1, [$box xMax])}]
-        set box_y1 [expr {max($box_y1, [$box yMax])}]
-    }
-    if {$box_x0 ne ""} {
-        dict set spans $group [list [expr {double($box_x1 - $box_x0) / $dbu}] [expr {double($box_y1 - $box_y0) / $dbu}]]
+    set span [spare_group_span [dict get $members $group] $dbu]
+    if {[llength $span] > 0} {
+        dict set spans $group $span
     }
 }
 set spread {}
@@ -304,15 +291,7 @@ if {[llength $spread] > 0} {
 # Centre of each whole group
 set centres {}
 foreach group $whole {
-    set sum_x 0.0
-    set sum_y 0.0
-    set cells [dict get $members $group]
-    foreach inst $cells {
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    lappend centres [list $group [expr {$sum_x / [llength $cells] / $dbu}] [expr {$sum_y / [llength $cells] / $dbu}]]
+    lappend centres [list $group {*}[spare_group_centre [dict get $members $group] $dbu]]
 }
 
 # Distance of each unit's registers to the nearest whole group

@@ -38,42 +38,43 @@ signed off at commit a3a178a (S8).
 
 ## Targets and results
 
-Figures of release 2.0 come from S14 and the project checks on its layout
-(run 88). Figures of release 1.4 come from S8's sign-off of `ddc_slice_eco` and the
+Figures of release 2.0 come from S14 (layout commit da8c265) and the
+project checks on its layout (run 88); the rows that name OpenROAD's
+extraction come from those checks run again on run 88 at commit 13bda28. Figures of release 1.4 come from S8's sign-off of `ddc_slice_eco` and the
 project checks on its layout; those of release 1.3 from S7, which S8's
 rebuild of the same DEF repeated. The source column names the run or check.
 
 | target | specification | release 2.0 | release 1.4 | release 1.3 | source |
 |---|---|---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | setup +18.8 ps at SS (goal +15) | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | +22.2 ps | S8, S7 |
-| hold | SS and FF, 8 ps uncertainty | +13.5 ps at FF (goal +10) | met: +10.0 ps | +14.3 ps | S8, S7 |
-| scan shift mode | 200 MHz | met, both modes in the slack check | met, both modes in the slack check | met | S8, S7 |
+| clock | 1.5 GHz (666.7 ps) | setup +18.8 ps at SS (goal +15) | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | +22.2 ps | S14, S8, S7 |
+| hold | SS and FF, 8 ps uncertainty | +13.5 ps at FF (goal +10) | met: +10.0 ps | +14.3 ps | S14, S8, S7 |
+| scan shift mode | 200 MHz | met, both modes in the slack check | met, both modes in the slack check | met | S14, S8, S7 |
 | class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | not run | worst +3.6 ps setup at SS (lane 0) in the router's timing, +14.9 ps in S8's; +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8's layout of 1.4 and on a rebuild of 1.3 with S7's DEF |
-| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +18.6 ps setup at SS and +16.2 ps hold at FF on OpenROAD's extraction (`make sram-paths`, run 88); the sign-off slack check passed, its worst path a reference SRAM read at +18.8 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (S8, S7) |
-| scan input hold with scan_en free | FF | met (`make scan-hold`) | met: +10.0 ps | +19.7 ps | `make scan-hold` (S8, S7) |
-| clock slew at TT | 60 ps | 35.2 ps at any clock pin, 22.7 ps at the SRAM pins (`make clock-skew` on OpenROAD's extraction, run 88; sign-off's clocks check reads 35.1 ps) | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S8, `make clock-skew` |
-| port register skew | 5% of the period (33.3 ps) | 12.0 ps at SS, 10.1 at TT, 9.1 at FF (margin 15 ps), in sign-off's clocks check and in `make clock-skew` on OpenROAD's extraction (run 88) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (S8, S7) |
-| clock insertion at the port registers | | mean 315.3 / 238.9 / 195.5 ps at SS / TT / FF | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | 296.4 / 223.1 / 181.4 | S8, S7 |
-| throughput | 8 pixels per cycle | 8.00 | 8.00 | 8.00 | bench `workload` |
-| latency L | at most 14 cycles | 12 | 12, constant in every run | 12 | bench |
+| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +18.6 ps setup at SS and +16.2 ps hold at FF on OpenROAD's extraction (`make sram-paths`, run 88); the sign-off slack check passed, its worst path a reference SRAM read at +18.8 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (run 88, S8, S7) |
+| scan input hold with scan_en free | FF | met (`make scan-hold`) | met: +10.0 ps | +19.7 ps | `make scan-hold` (run 88, S8, S7) |
+| clock slew at TT | 60 ps | 35.2 ps at any clock pin, 22.7 ps at the SRAM pins (`make clock-skew` on OpenROAD's extraction, run 88; sign-off's clocks check reads 35.1 ps) | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S14, S8, `make clock-skew` (run 88) |
+| port register skew | 5% of the period (33.3 ps) | 12.0 ps at SS, 10.1 at TT, 9.1 at FF (margin 15 ps), in sign-off's clocks check and in `make clock-skew` on OpenROAD's extraction (run 88) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (run 88, S8, S7) |
+| clock insertion at the port registers | | mean 315.3 / 238.9 / 195.5 ps at SS / TT / FF | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | 296.4 / 223.1 / 181.4 | S14, S8, S7 |
+| throughput | 8 pixels per cycle | 8.00 | 8.00 | 8.00 | bench `workload` (S14, S8, S7) |
+| latency L | at most 14 cycles | 12 | 12, constant in every run | 12 | bench (S14, S8, S7) |
 | outline | 5:1 strip, 61% starting utilization | the same | die 466.992 x 92.880 um (5.03:1), 61.0% | the same | floorplan |
-| die area | at most 43,375 um2 | 43,374 um2 | 43,374 um2 | 43,374 um2 | S8, S7 goal |
-| cells | about 80,000 planned | 57,527 synthesized, 78,575 placed | 84,775 placed without fillers, 896 of them spares, 13 spares used | 57,443 synthesized, 84,775 placed | S8, S7 |
+| die area | at most 43,375 um2 | 43,374 um2 | 43,374 um2 | 43,374 um2 | S14, S8, S7 goal |
+| cells | about 80,000 planned | 57,527 synthesized, 78,575 placed | 84,775 placed without fillers, 896 of them spares, 13 spares used | 57,443 synthesized, 84,775 placed | S14, S8, S7 |
 | change in metal only (1.4) | no cell added, removed, resized or moved; base layers of 1.3 | tested on the base in CI (re-tie table) | 0, 0, 0, 0; base layers, ports, pins and outline unchanged; 53 nets rerouted; only M2 to M7 and V1 to V6 differ in the GDS | | S8 `frozen`, goals, `views/eco/ddc_slice_gds_layers.txt` |
-| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, all unused; every group within 10 x 5 um (widest 8.96 x 1.62 um, tallest 7.88 x 4.32 um), every listed register within 19.1 um of a group (`make check-spares`, run 88) | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | the same | `make check-spares` (S8, S7) |
-| Vt mix | SLVT on at most 25% of cells | 14.7% SLVT, 27.6% LVT, 57.7% RVT | 10.9% of the final netlist | 10.9% | `make vt-mix` (S8, S7) |
-| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds (CI's `make check-floorplan`, commit 20d9965) | every lane within its 40 um and 20 um bounds | the same | `make check-floorplan` |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | S8, S7 routing |
-| static IR drop | 2% per rail | 1.68% (11.8 mV) | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | the same | S8, S7 |
-| power | | 135.5 mW at TT, SRAMs 67.7 mW (estimate), 67.8 mW outside them (goal 61.6, open) (S14) | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S8, S7 |
-| power at SS | | 122.97 mW with the workload's activity, SRAMs 67.71 mW (estimate) (`make power-ss` on OpenROAD's extraction, run 88) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (S7) |
-| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW, estimate | 67.7 mW | S8, S7 goal |
-| window store read | one cycle | +45.0 ps at SS on OpenROAD's extraction (goal +40) (`make store-slack`, run 88) | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (S8, S7) |
-| DRC | no class beyond a stock block's | 0 | 0 | 0 | S8, S7 |
-| LVS, routing, antennas | clean | pass | pass; the kit has no antenna rules | pass | S8, S7 |
-| scan chains | 16, full scan | 16 chains of 803 and 804 within gated domains, 14 crossings, spare flops chained; all shift | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | the same | `make scan-check` (S8, S7) |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | S8, S7 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | S8, S7 |
+| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, all unused; every group within 10 x 5 um (widest 8.96 x 1.62 um, tallest 7.88 x 4.32 um), every listed register within 19.1 um of a group (`make check-spares`, run 88) | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | the same | `make check-spares` (run 88, S8, S7) |
+| Vt mix | SLVT on at most 25% of cells | 14.7% SLVT, 27.6% LVT, 57.7% RVT | 10.9% of the final netlist | 10.9% | `make vt-mix` (run 88, S8, S7) |
+| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds (CI's `make check-floorplan`, commit 8c6d133) | every lane within its 40 um and 20 um bounds | the same | `make check-floorplan` |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | S14, S8, S7 routing |
+| static IR drop | 2% per rail | 1.68% (11.8 mV) | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | the same | S14, S8, S7 |
+| power | | 135.5 mW at TT, SRAMs 67.7 mW (estimate), 67.8 mW outside them (goal 61.6, open) (S14) | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S14, S8, S7 |
+| power at SS | | 122.97 mW with the workload's activity, SRAMs 67.71 mW (estimate) (`make power-ss` on OpenROAD's extraction, run 88) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (run 88, S7) |
+| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW, estimate | 67.7 mW | S14, S8, S7 goal |
+| window store read | one cycle | +45.0 ps at SS on OpenROAD's extraction (goal +40) (`make store-slack`, run 88) | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (run 88, S8, S7) |
+| DRC | no class beyond a stock block's | 0 | 0 | 0 | S14, S8, S7 |
+| LVS, routing, antennas | clean | pass | pass; the kit has no antenna rules | pass | S14, S8, S7 |
+| scan chains | 16, full scan | 16 chains of 803 and 804 within gated domains, 14 crossings, spare flops chained; all shift | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | the same | `make scan-check` (run 88, S8, S7) |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | S14, S8, S7 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | S14, S8, S7 |
 
 ## What is closed and what is open
 
