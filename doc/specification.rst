@@ -620,8 +620,8 @@ as release 1.3 did and mends only the groups that break a bound, on the
 routed layout: the ECO stage (``flow/spare_gather.tcl``) packs each group
 wider or taller than the box again on free sites round its centre, and moves
 to each listed register that lies more than 22 um (the reach less
-``spare_gather_reserve``, 3 um) from every group the nearest group whose move
-leaves every other register within 20 um of a group, onto free sites within
+``spare_gather_reserve``, 3 um) from every group the nearest group, not
+moved yet, whose move leaves every other register within 20 um of a group, onto free sites within
 12 um of a point on the way from the group to the register, half of 22 um
 from the register. The moved cells keep their nets, their clock leaves and
 their places on the chains, are held there (FIRM), and their nets are routed
