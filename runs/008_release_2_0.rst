@@ -718,7 +718,9 @@ layout, the new bad input ``check_spares_used`` failed as it must (``1
 spares used where the base allows none``), and the test change's ``frozen``
 check passed (0 cells added, removed, resized or moved, 4 nets rerouted)
 while its equivalence item stays open as listed. CI passed again from a
-clean clone of commit 8c6d133 (1,498 s), with the same figures. (3) group 30, the span of its
+clean clone of commit 8c6d133 (1,498 s), and from one of commit a916d4d
+(1,281 s), whose spare check and gather share their centre and span
+procedures, with the same figures. (3) group 30, the span of its
 cells' lower-left corners (specification, Spare cells); the other columns
 give the bounding box of the cells' outlines.
 

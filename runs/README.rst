@@ -129,8 +129,9 @@ release  commit    layout and sign-off
                    equivalence check stay in ``signoff/pending``; the
                    commits after it, up to the one tagged ``v2.0``, change
                    run records, documents, a comment of the spare stage
-                   and the parasitics that the project's timing and power
-                   checks read (no change of the layout)
+                   the parasitics that the project's timing and power
+                   checks read, and procedures that the spare gather and
+                   check share (no change of the layout)
 1.4      a3a178a   sign-off S8 (SIGNOFF PASS at ``ddc_slice`` and
                    ``ddc_slice_eco``): the layout of release 1.3, rebuilt
                    from this commit, with the class order change in metal

@@ -26,11 +26,11 @@ passes, the spare groups' span and reach among them.
 `runs/008_release_2_0.rst` records the attempts. The `--release` run was not
 made, since items are open. CI (`.ci/run`, which calls `make ci`) passed
 from clean clones of commit cd9c2f7, which records S14 on run 88's flow
-(1,375 s), and of commit 8c6d133 (1,498 s), each with an empty build folder
-and an empty `HOME`: each layout gathered the same four spare groups, its
-trim gave +18.6 ps of setup and +13.5 ps of hold, and `make check-spares`
-passed. The commits after 8c6d133 change documents and the parasitics that
-`make power-ss` and `make power-groups` read, which CI does not run.
+(1,375 s), of commit 8c6d133 (1,498 s) and of commit a916d4d (1,281 s), each
+with an empty build folder and an empty `HOME`: each layout gathered the
+same four spare groups, its trim gave +18.6 ps of setup and +13.5 ps of
+hold, and `make check-spares` passed. The commits after a916d4d change only
+documents.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
