@@ -187,9 +187,10 @@ first edge that samples ``rst_n`` low. From that edge ``m_flag_tvalid``,
 until traffic after the reset sets them, and beats in flight are lost. No
 beat is accepted while in reset or at the first edge after ``rst_n`` is
 sampled high. The first beat that is accepted is sampled at the second edge.
-Until the reset takes effect the slice still checks its streams, so keep
-their TVALID and TLAST defined while ``rst_n`` goes low. Datapath registers,
-the line buffers and the class tables are not cleared (:doc:`interface`).
+A beat sampled at the edge that first samples ``rst_n`` low, or at the next
+edge, is not carried out, and ``sts_error`` and ``sts_table`` are not
+defined until the reset clears them. Datapath registers, the line buffers
+and the class tables are not cleared (:doc:`interface`, Reset).
 
 Scan
 ----
@@ -245,8 +246,8 @@ OAI22, an XOR2, an XNOR2, a BUFx6f and two scan flip-flops, with three tie
 cells (``spare_gNN_tie_I``) that hold every input low through the nets
 ``spare_gNN_low_I``. Outputs are open. The spare flip-flops are clocked from
 the nearest register leaf, which may be behind a lane's clock gate, and they
-carry no scan: a flip-flop that a change takes into use is on no chain, and
-the chip's test must allow for it. Every register of the compare stages,
+are on the scan chains (see Scan), so a flip-flop that a change takes into
+use keeps its chain position. Every register of the compare stages,
 classifiers and rounding of each lane, the configuration decoder, the frame
 control and the reset fan-out lies within 25 um of a whole group
 (``make check-spares``).

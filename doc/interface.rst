@@ -292,6 +292,8 @@ Errors
 
 ``sts_error`` bits are set by the events below and stay set until a CLEAR
 beat or a reset. An error found in the same cycle as a CLEAR is kept.
+``sts_error`` and ``sts_table`` change at the rising edge after the one that
+samples their cause.
 
 =====  =====================  ====================================================  ===========================================
 bit    name                   set by                                                outcome
@@ -307,6 +309,9 @@ bit    name                   set by                                            
                               beat without TLAST, a first row while a swath is      swath without an internal row; a missing
                               open, or a row of type 0 or 2 with no open swath      TLAST is ignored; a first row starts a new
                                                                                     swath; a row with no open swath is dropped
+                                                                                    up to its TLAST, its 256th beat or a cycle
+                                                                                    without a pixel beat, whichever comes
+                                                                                    first, with no bit 1
 3      configuration          a refused configuration beat                          the beat changes nothing
 =====  =====================  ====================================================  ===========================================
 
@@ -336,7 +341,10 @@ Reset does the following:
   buffers are not cleared. Each swath's first row replaces all history by
   the border rule, so stale contents are never seen.
 - While in reset, and at the first rising edge after ``rst_n`` is sampled
-  high, no beat is accepted. A beat sampled at the second edge after the edge
+  high, no beat is accepted. A beat sampled at the edge that first samples
+  ``rst_n`` low, or at the next edge, is not carried out either, and
+  ``sts_error`` and ``sts_table`` are not defined until the reset clears
+  them. A beat sampled at the second edge after the edge
   at which ``rst_n`` is first sampled high is the first that is accepted.
 - After reset no swath is open. A row interrupted by the reset is not resumed:
   its remaining beats are dropped, without a framing error, up to a cycle
