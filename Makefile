@@ -331,7 +331,9 @@ check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	$(call expect_failure,store_slack_thin,DDC_INPUT=tests/cases/slow_store_read.def DDC_SDC=tests/cases/thin_store_read.sdc DDC_SPEF=tests/cases/slow_store_read.spef DDC_REPORT=$(BUILD)/checks/store_slack_thin.txt $(CHECK_RUN) scripts/store_slack.tcl)
 	@grep -q "under the specification's margin" $(BUILD)/checks/store_slack_thin.log \
 	    || (echo "check-scripts: store_slack_thin failed for another reason than the margin"; exit 1)
-	$(call expect_failure,clock_skew,DDC_CORNER=SS DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/clock_skew_late.txt $(CHECK_RUN) scripts/clock_skew.tcl)
+	$(call expect_failure,clock_skew,DDC_CORNER=SS DDC_PORT_SKEW_LIMIT=$(PORT_SKEW_MARGIN_PS) DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/clock_skew_late.txt $(CHECK_RUN) scripts/clock_skew.tcl)
+	@grep -q "port registers more than $(PORT_SKEW_MARGIN_PS).0 ps from the mean clock arrival" $(BUILD)/checks/clock_skew.log \
+	    || (echo "check-scripts: clock_skew failed for another reason than the port register margin"; exit 1)
 	$(call expect_failure,timing_paths,python3 scripts/timing_paths.py tests/cases/cut_timing_report)
 	$(call expect_failure,feed_points,tclsh scripts/feed_points.tcl tests/cases/tiny_core_figures.tcl)
 	$(call expect_failure,check_route,DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=tests/cases/negative_slack.tcl $(CHECK_RUN) scripts/check_route.tcl)
@@ -521,11 +523,16 @@ scan-hold: $(FINISH_ODB)
 	    > $(BUILD)/checks/scan_hold.log 2>&1; status=$$?; grep -h "^scan_hold: " $(BUILD)/checks/scan_hold.log; exit $$status
 
 # Clock insertion, skew, slew and port register skew, one session a corner
+# The port registers must stay within the specification's margin of 15 ps
+# of their mean clock arrival, under the limit of 5% of the period.
+PORT_SKEW_MARGIN_PS := 15
+
 clock-skew: $(FINISH_ODB)
 	@mkdir -p $(BUILD)/checks
 	@status=0; for corner in SS TT FF; do \
 	    log=$(BUILD)/checks/clock_skew_$$corner.log; \
-	    DDC_CORNER=$$corner DDC_SPEF=$(OPEN_SPEF) $(CHECK_RUN) scripts/clock_skew.tcl > $$log 2>&1; result=$$?; \
+	    DDC_CORNER=$$corner DDC_PORT_SKEW_LIMIT=$(PORT_SKEW_MARGIN_PS) DDC_SPEF=$(OPEN_SPEF) \
+	        $(CHECK_RUN) scripts/clock_skew.tcl > $$log 2>&1; result=$$?; \
 	    grep -h "^clock_skew: " $$log; \
 	    if [ $$result -ne 0 ]; then \
 	        status=1; \
