@@ -16,7 +16,7 @@ export FLOW_HOME
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route repair trim finish views check-floorplan check-spares check-scripts \
-        equiv early signoff picture feed-points ci clean FORCE
+        equiv equiv-undecided early signoff picture feed-points ci clean FORCE
 
 all: place
 
@@ -335,6 +335,9 @@ check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	@grep -q "port registers more than $(PORT_SKEW_MARGIN_PS).0 ps from the mean clock arrival" $(BUILD)/checks/clock_skew.log \
 	    || (echo "check-scripts: clock_skew failed for another reason than the port register margin"; exit 1)
 	$(call expect_failure,timing_paths,python3 scripts/timing_paths.py tests/cases/cut_timing_report)
+	$(call expect_failure,equiv_undecided,python3 scripts/equiv_undecided.py tests/cases/equiv_foreign_register.json tests/cases/equiv_foreign_register.txt views/ddc_slice_spares.txt views/ddc_slice_chains.txt)
+	@grep -q "FAIL, 1 undecided registers are no chained spare flip-flop, first: u_frame.internal_active" $(BUILD)/checks/equiv_undecided.log \
+	    || (echo "check-scripts: equiv_undecided failed for another reason than the foreign register"; exit 1)
 	$(call expect_failure,feed_points,tclsh scripts/feed_points.tcl tests/cases/tiny_core_figures.tcl)
 	$(call expect_failure,check_route,DDC_INPUT=$(BUILD)/eco/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=tests/cases/negative_slack.tcl $(CHECK_RUN) scripts/check_route.tcl)
 	@rm -rf $(BUILD)/checks/lib_without_buffers && mkdir -p $(BUILD)/checks/lib_without_buffers
@@ -421,12 +424,21 @@ check-route: $(BUILD)/trim/$(DESIGN).odb
 
 # Whole sign-off, followed by the project's own checks on the layout
 # Every check runs, whatever the verdict, and the target fails if any did.
+# The project's equivalence proof runs on the finished netlist, and the
+# registers that the sign-off's proof left undecided must all be chained
+# spare flip-flops, the scope of the pending row.
 SIGNOFF_ARGS ?=
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
 signoff: finish views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew \
-	        power-ss sram-factors sram-paths check-spares || status=1; \
+	        power-ss sram-factors sram-paths check-spares equiv equiv-undecided || status=1; \
 	    exit $$status
+
+equiv-undecided: $(VIEW_SPARES) $(VIEW_CHAINS)
+	@python3 scripts/equiv_undecided.py $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/equiv/points.txt \
+	    $(VIEW_SPARES) $(VIEW_CHAINS)
 
 # Bench, mutants and coverage of the sign-off, on the RTL alone
 function-checks:
@@ -652,7 +664,6 @@ check-measure-scripts:
 	    || (echo "check-measure-scripts: hold_buffers_open failed for another reason than the open buffer and the loop"; exit 1)
 
 # Worst setup and hold paths of a sign-off run, for the run records
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 timing-paths:
 	@python3 scripts/timing_paths.py $(SIGNOFF_OUT)
