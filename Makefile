@@ -112,8 +112,18 @@ repair: $(BUILD)/eco/$(DESIGN).odb
 trim: $(BUILD)/trim/$(DESIGN).odb
 finish: $(BUILD)/finish/$(DESIGN).odb
 
+# OpenROAD's extraction of the trim stage, which equals sign-off's; the
+# router's own extraction differs (tools/README.rst), so the project's timing
+# checks of the finished layout and the hand-off views read this one. The
+# trim swaps only Vt twins and the finish stage adds only fill, so the wires
+# are those of the finish.
+OPEN_SPEF := $(BUILD)/trim/$(DESIGN)_open.spef
+
+$(OPEN_SPEF): $(BUILD)/trim/$(DESIGN).odb ;
+
 # Hand-off views, one session a corner
-# The model run of a corner writes its Liberty and SPEF, and at SS also the
+# The model run of a corner writes its Liberty model from OpenROAD's
+# extraction, hands that on as the corner's SPEF, and at SS also writes the
 # LEF, netlist and GDS. The SDC of each mode is resolved at each corner from
 # that corner's SPEF. update-views copies the committed views into views/.
 VIEW_DIR := $(BUILD)/views
@@ -147,7 +157,7 @@ $(VIEW_SPARES): $(BUILD)/finish/$(DESIGN).odb scripts/spare_list.tcl scripts/spa
 	    || (tail -20 $(VIEW_DIR)/log_spares.txt; echo "views: spare list failed, see $(VIEW_DIR)/log_spares.txt"; exit 1)
 	@grep -h "^spare_list: " $(VIEW_DIR)/log_spares.txt
 
-$(VIEW_MODELS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb flow/views.tcl $(FLOW_COMMON)
+$(VIEW_MODELS): $(VIEW_DIR)/$(DESIGN)_%.lib: $(BUILD)/finish/$(DESIGN).odb $(OPEN_SPEF) flow/views.tcl $(FLOW_COMMON)
 	$(call run_view,$*,model)
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_ss.lib
@@ -467,12 +477,6 @@ eco-ci: eco check-eco-scripts eco-layers eco-cones
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv --out $(ECO_DIR)/signoff_ci -v
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
-
-# OpenROAD's extraction of the trim stage, which equals sign-off's; the
-# router's own extraction differs (tools/README.rst), so the project's timing
-# checks of the finished layout read this one. The trim swaps only Vt twins
-# and the finish stage adds only fill, so the wires are those of the finish.
-OPEN_SPEF := $(BUILD)/trim/$(DESIGN)_open.spef
 
 # Corner factors of the SRAM macros, measured on the kit's cells over the
 # design's own cells, slews and loads; the constraints' SRAM derates must
