@@ -429,6 +429,44 @@ def case_swath_end():
     return s
 
 
+def case_early_first():
+    s = Stimulus("early_first", 111)
+    rng = s.rng
+    s.reset(3)
+    s.idle(3)
+    s.load_table(make_table(rng))
+    s.shift(-13, 29)
+    s.swap()
+    s.idle(1)
+
+    # Close a first row early inside the internal row of a two-row swath
+    # A first row inside an internal row must not write a row buffer that the internal row reads.
+    s.swath(Scene(rng, 2, (-13, 29)))
+    last_tlast = s.now() - 1
+    s.idle(last_tlast + 97 - s.now())
+    s.emit(s.early_row(Scene(rng, 1, (-13, 29)), 0, FIRST_ROW, 10))
+
+    # Start a swath right after it, still inside the internal row
+    s.idle(1)
+    s.swath(Scene(rng, 3, (-13, 29)))
+
+    # Close two first rows early inside the internal row of that three-row swath
+    last_tlast = s.now() - 1
+    s.idle(10)
+    s.clear()
+    s.shift(41, 6)
+    s.idle(last_tlast + 40 - s.now())
+    s.emit(s.early_row(Scene(rng, 1, (41, 6)), 0, FIRST_ROW, 37))
+    s.idle(last_tlast + 97 - s.now())
+    s.emit(s.early_row(Scene(rng, 1, (41, 6)), 0, FIRST_ROW, 10))
+
+    # Start the last swath right after the second one
+    s.idle(1)
+    s.swath(Scene(rng, 2, (41, 6)))
+    s.quiet_end()
+    return s
+
+
 def case_config():
     s = Stimulus("config", 106)
     rng = s.rng
@@ -890,7 +928,7 @@ def case_class_order():
 
 CASE_BUILDERS = [
     case_workload, case_row_edges, case_settings, case_gaps, case_swath_end,
-    case_config, case_protocol, case_reset_mid, case_reset_sweep, case_class_order,
+    case_early_first, case_config, case_protocol, case_reset_mid, case_reset_sweep, case_class_order,
 ]
 
 
