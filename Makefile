@@ -50,6 +50,11 @@ define run_synthesis
 	@echo "synthesis: took $$(tail -1 $(1)/time.txt)"
 endef
 
+# A sub-make with ECO_CHECKS set runs the views and checks on the layout of a
+# change in metal only, whose folder BUILD names, so it defines no rule that
+# would build that layout's stages.
+ifndef ECO_CHECKS
+
 # Synthesis
 synth: $(NETLIST)
 
@@ -103,6 +108,7 @@ $(BUILD)/trim/$(DESIGN).odb: $(BUILD)/trim/inputs.sha
 	done
 
 $(eval $(call stage_rules,finish,$(BUILD)/trim/$(DESIGN).odb,flow/merge_gds.py))
+endif
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/detail_place/$(DESIGN).odb
@@ -119,7 +125,9 @@ finish: $(BUILD)/finish/$(DESIGN).odb
 # are those of the finish.
 OPEN_SPEF := $(BUILD)/trim/$(DESIGN)_open.spef
 
+ifndef ECO_CHECKS
 $(OPEN_SPEF): $(BUILD)/trim/$(DESIGN).odb ;
+endif
 
 # Hand-off views, one session a corner
 # The model run of a corner writes its Liberty model from OpenROAD's
@@ -177,7 +185,8 @@ update-views: views
 # The checker refuses paths through links, and build/ is one, so it works in
 # the real folder, with its inputs one folder below.
 EQUIV_STAGE ?= finish
-EQUIV_DIR = $(realpath build)/$(DESIGN)/equiv
+EQUIV_RTL ?= $(RTL)
+EQUIV_DIR = $(realpath build)/$(notdir $(BUILD))/equiv
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
               $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(sram).lib)
@@ -190,9 +199,9 @@ equiv: $(BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb
 	@mkdir -p $(EQUIV_DIR)/golden $(EQUIV_DIR)/candidate
 	@DDC_INPUT=$(BUILD)/$(EQUIV_STAGE)/$(DESIGN).odb DDC_OUTPUT=$(EQUIV_DIR)/candidate/$(DESIGN).v \
 	    $(PNR_RUN) scripts/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
-	@echo "equiv: reference of $(words $(RTL)) RTL files against the $(EQUIV_STAGE) netlist"
+	@echo "equiv: reference of $(words $(EQUIV_RTL)) RTL files against the $(EQUIV_STAGE) netlist"
 	@$(EQUIV_REFERENCE) --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/golden/ref.found -o $(EQUIV_DIR)/golden/ref.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    --findings $(EQUIV_DIR)/golden/ref.found -o $(EQUIV_DIR)/golden/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/hints
 	@sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(EQUIV_LIBS))))|" $(EQUIV_JOB_TEMPLATE) > $(EQUIV_DIR)/job.yaml
@@ -216,39 +225,66 @@ SPARE_STAGE ?= finish
 
 check-spares: $(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb
 	@mkdir -p $(BUILD)/checks
-	@DDC_SPARES_FREE=1 DDC_INPUT=$(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb DDC_REPORT=$(abspath $(BUILD))/checks/spares_$(SPARE_STAGE).txt \
+	@DDC_SPARES_FREE=$(if $(ECO_CHECKS),0,1) DDC_INPUT=$(BUILD)/$(SPARE_STAGE)/$(DESIGN).odb DDC_REPORT=$(abspath $(BUILD))/checks/spares_$(SPARE_STAGE).txt \
 	    $(CHECK_RUN) scripts/check_spares.tcl > $(BUILD)/checks/spares_$(SPARE_STAGE).log 2>&1; status=$$?; \
 	    grep -h "^check_spares: " $(BUILD)/checks/spares_$(SPARE_STAGE).log; \
 	    grep -q "^check_spares: \(PASS\|FAIL\)" $(BUILD)/checks/spares_$(SPARE_STAGE).log \
 	        || { status=1; echo "check_spares: FAIL, the session stopped, see $(BUILD)/checks/spares_$(SPARE_STAGE).log"; }; \
 	    exit $$status
 
-# Change in metal only
-# The change stage rewires the finished layout from a connection table and
-# routes only the touched nets. tests/eco_test_table.tcl writes the test table
-# from the layout, since a change of the flow can rename the cells that it
-# takes. The table re-ties one spare input and puts a spare buffer ahead of one
-# scan input, which leaves the function as it is.
-ECO_DIR := build/$(DESIGN)_eco
+# Change in metal only of release 2.1
+# The sources of release 2.0 stay as they are, so that the flow rebuilds its
+# layout. eco-source applies the change's patch to a copy of the RTL, model,
+# bench and cases, synthesis builds the copy's netlist, and the change stage
+# rewires spare cells of the finished layout from the connection table and
+# routes only the touched nets. signoff/ddc_slice_eco.toml judges the result
+# against that layout.
+ECO := row_restart
+ECO_DIR ?= build/$(DESIGN)_eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/$(ECO).patch
+ECO_CONNECTIONS ?= eco/$(ECO)_connections.txt
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN).synth.v
 ECO_ODB := $(ECO_DIR)/finish/$(DESIGN).odb
-ECO_TEST_TABLE := $(ECO_DIR)/test_connections.txt
-ECO_CONNECTIONS ?= $(ECO_TEST_TABLE)
+ECO_SPEF := $(ECO_DIR)/trim/$(DESIGN)_open.spef
+ECO_SOURCES := $(RTL) $(sort $(shell find tb model tests/cases -type f)) design.json
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_LAYERS := $(ECO_DIR)/$(DESIGN)_gds_layers.txt
+ECO_VIEWS := $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN)_spares.txt
 
-.PHONY: eco eco-table eco-layers eco-spares eco-cones class-paths eco-ci check-eco-scripts
+.PHONY: eco-source eco-synth eco eco-views eco-checks eco-update-views eco-table eco-layers eco-spares eco-cones \
+        class-paths eco-ci check-eco-scripts
 
-$(ECO_TEST_TABLE): $(BUILD)/finish/$(DESIGN).odb tests/eco_test_table.tcl scripts/spare_use.tcl flow/spare_units.tcl
-	@mkdir -p $(@D)
-	@DDC_INPUT=$(BUILD)/finish/$(DESIGN).odb DDC_OUTPUT=$(abspath $@) $(CHECK_RUN) tests/eco_test_table.tcl \
-	    > $(ECO_DIR)/test_table.log 2>&1 || (tail -5 $(ECO_DIR)/test_table.log; exit 1)
-	@grep -h "^eco_test_table: " $(ECO_DIR)/test_table.log
+ifndef ECO_CHECKS
+$(ECO_DIR)/src.sha: $(ECO_SOURCES) $(ECO_PATCH) scripts/relocate_design.py FORCE
+	$(stamp)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb model design.json $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
+	@patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	@python3 scripts/relocate_design.py $(ECO_SRC) $@
+
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+$(ECO_DIR)/synth/inputs.sha: $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_SYNTH): $(ECO_DIR)/synth/inputs.sha
+	$(call run_synthesis,$(ECO_DIR)/synth,$(ECO_RTL))
 
 $(ECO_DIR)/finish/inputs.sha: $(BUILD)/finish/$(DESIGN).odb flow/metal_eco.tcl $(ECO_CONNECTIONS) $(FLOW_COMMON) \
         flow/spare_units.tcl flow/merge_gds.py FORCE
 	$(stamp)
 
+# The chain order is that of the base, and the checks read it here.
 $(ECO_ODB): $(ECO_DIR)/finish/inputs.sha
+	@mkdir -p $(ECO_DIR)/cts
+	@cp $(BUILD)/cts/chains.txt $(ECO_DIR)/cts/
 	@echo "flow: running the change in metal only from $(ECO_CONNECTIONS)"
 	@DDC_BUILD=$(abspath $(ECO_DIR)) DDC_BASE=$(BUILD)/finish/$(DESIGN).odb DDC_CONNECTIONS=$(ECO_CONNECTIONS) \
 	    DDC_FLOW_HOOKS=$(PNR_HOOKS) /usr/bin/time -f "%e s, peak %M kB" -o $(ECO_DIR)/finish/time.txt \
@@ -257,8 +293,49 @@ $(ECO_ODB): $(ECO_DIR)/finish/inputs.sha
 	@grep -h "^flow: \|^metal_eco: " $(ECO_DIR)/finish/log.txt
 	@echo "flow: the change took $$(tail -1 $(ECO_DIR)/finish/time.txt)"
 
+# OpenROAD's extraction of the changed layout, for its views and checks
+$(ECO_SPEF): $(ECO_ODB) flow/open_extract.tcl
+	@DDC_BUILD=$(abspath $(ECO_DIR)) DDC_EXTRACT_DEF=$(ECO_DIR)/finish/$(DESIGN).def DDC_EXTRACT_SPEF=$(abspath $@) \
+	    $(OPEN_PNR_RUN) flow/open_extract.tcl > $(ECO_DIR)/finish/extract_log.txt 2>&1 \
+	    || (tail -30 $(ECO_DIR)/finish/extract_log.txt; echo "flow: extraction failed, see $(ECO_DIR)/finish/extract_log.txt"; exit 1)
+	@grep -h "^open_extract: " $(ECO_DIR)/finish/extract_log.txt
+endif
+
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH)
+eco: $(ECO_ODB) $(ECO_SYNTH)
+
+# Hand-off views and project checks of the change, on its own folder
+# The proof of the changed netlist runs against the copy's RTL, and the spare
+# check allows used spares.
+eco-views: eco $(ECO_SPEF) $(ECO_LAYERS)
+	@$(MAKE) --no-print-directory ECO_CHECKS=1 BUILD=$(ECO_DIR) views
+
+eco-checks: eco $(ECO_SPEF) eco-views
+	@$(MAKE) --no-print-directory -k ECO_CHECKS=1 BUILD=$(ECO_DIR) EQUIV_RTL="$(ECO_RTL)" \
+	    SIGNOFF_OUT=build/signoff/$(DESIGN)_eco scan-check scan-hold vt-mix store-slack clock-skew sram-paths \
+	    check-spares equiv equiv-undecided
+
+eco-update-views: eco-views
+	@mkdir -p views/eco
+	@for file in $(ECO_VIEWS); do cp $(ECO_DIR)/views/$$file views/eco/$$file; echo "views: updated views/eco/$$file"; done
+	@cp $(ECO_LAYERS) views/eco/$(DESIGN)_gds_layers.txt
+	@echo "views: updated views/eco/$(DESIGN)_gds_layers.txt"
+
+# Test table of the change tools
+# tests/eco_test_table.tcl writes, from the finished layout, a table that
+# re-ties one spare input and puts a spare buffer ahead of one scan input,
+# which leaves the function as it is. Run it with
+# make eco ECO_DIR=build/ddc_slice_eco_test ECO_CONNECTIONS=build/ddc_slice_eco_test/test_connections.txt
+ECO_TEST_TABLE := build/$(DESIGN)_eco_test/test_connections.txt
+
+$(ECO_TEST_TABLE): $(BUILD)/finish/$(DESIGN).odb tests/eco_test_table.tcl scripts/spare_use.tcl flow/spare_units.tcl
+	@mkdir -p $(@D)
+	@DDC_INPUT=$(BUILD)/finish/$(DESIGN).odb DDC_OUTPUT=$(abspath $@) $(CHECK_RUN) tests/eco_test_table.tcl \
+	    > $(@D)/test_table.log 2>&1 || (tail -5 $(@D)/test_table.log; exit 1)
+	@grep -h "^eco_test_table: " $(@D)/test_table.log
+
 eco-table: $(ECO_TEST_TABLE)
-eco: $(ECO_ODB)
 
 # GDS layers that differ from the base's
 $(ECO_LAYERS): $(ECO_ODB) $(BUILD)/finish/$(DESIGN).odb scripts/gds_layers.py
@@ -282,13 +359,13 @@ eco-spares: $(ECO_ODB)
 
 # Cone comparison of registers in the final netlist and in ECO_NETLIST, and
 # the arrivals of their nets at SS
-# By default it compares the final netlist with the synthesized one, whose
-# function is the same. For a change, name the new netlist and the changed
-# registers (ECO_REGISTERS) and those that keep their next state (ECO_SAME).
+# By default it compares the final netlist with the change's synthesized
+# netlist, in which the class registers keep their next state (ECO_SAME).
+# For a change, name the changed registers (ECO_REGISTERS) as well.
 ECO_CONE_LIBS := $(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
                  $(foreach sram,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(LIB_DIR)/$(sram).lib)
 ECO_CLASS_BITS := $(foreach lane,0 1 2 3 4 5 6 7,$(foreach bit,0 1,lane_slice[$(lane)].u_filter.class_s9[$(bit)]))
-ECO_NETLIST ?= $(NETLIST)
+ECO_NETLIST ?= $(ECO_SYNTH)
 ECO_REGISTERS ?=
 ECO_SAME ?= $(ECO_CLASS_BITS)
 ECO_CONES_DIR := $(ECO_DIR)/cones
@@ -372,12 +449,16 @@ check-scripts: $(BUILD)/eco/$(DESIGN).odb
 	$(call expect_failure,sram_paths_no_sram,DDC_INPUT=tests/cases/late_port_register.def DDC_SDC=tests/cases/late_port_register.sdc DDC_SPEF=tests/cases/late_port_register.spef DDC_REPORT=$(BUILD)/checks/sram_paths_no_sram.txt $(CHECK_RUN) scripts/sram_paths.tcl)
 
 # Show that the checks of a change in metal only fail on their bad inputs
+# The case early_first must fail on the RTL of release 2.0, without the change.
 # The cone case copies the cone of lane 0's class bit out of the final
 # netlist; the copy must pass and the copy with one gate swapped must fail.
 ECO_CASE_REGISTER := lane_slice[0].u_filter.class_s9[1]
 
 check-eco-scripts: $(BUILD)/finish/$(DESIGN).odb $(ECO_ODB)
 	@mkdir -p $(BUILD)/checks
+	$(call expect_failure,bench_early_first_base,DDC_SIM="$(SIM_RUN)" tclsh scripts/xcheck.tcl $(BUILD)/checks/early_first_base early_first)
+	@grep -q "^xcheck: early_first FAIL, BENCH FAIL" $(BUILD)/checks/bench_early_first_base.log \
+	    || (echo "check-eco-scripts: the run early_first on the RTL of release 2.0 failed for another reason than the bench"; exit 1)
 	$(call expect_failure,metal_eco_two_drivers,DDC_BUILD=$(abspath $(BUILD))/checks/metal_eco_two_drivers DDC_BASE=$(BUILD)/finish/$(DESIGN).odb DDC_CONNECTIONS=tests/cases/eco_two_drivers.txt DDC_FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/metal_eco.tcl)
 	@grep -q "^metal_eco: FAIL, net rst_n has 2 drivers: port rst_n, spare_g00_NAND2x1_0/Y$$" $(BUILD)/checks/metal_eco_two_drivers.log \
 	    || (echo "check-eco-scripts: metal_eco_two_drivers failed for another reason than the second driver"; exit 1)
@@ -432,18 +513,21 @@ check-route: $(BUILD)/trim/$(DESIGN).odb
 	@DDC_INPUT=$(BUILD)/trim/$(DESIGN).odb DDC_DRC=$(BUILD)/route/drc.rpt DDC_SLACK=$(BUILD)/trim/slack.tcl \
 	    $(CHECK_RUN) scripts/check_route.tcl | grep "^check_route: "; exit $${PIPESTATUS[0]}
 
-# Whole sign-off, followed by the project's own checks on the layout
-# Every check runs, whatever the verdict, and the target fails if any did.
-# The project's equivalence proof runs on the finished netlist, and the
-# registers that the sign-off's proof left undecided must all be chained
-# spare flip-flops, the scope of the pending row.
+# Whole sign-off of release 2.0 and of the change of release 2.1, each
+# followed by the project's own checks on its layout
+# Every check runs, whatever the verdicts, and the target fails if any did.
+# The project's equivalence proof runs on each finished netlist, and the
+# registers that a sign-off's proof left undecided must all be chained spare
+# flip-flops, the scope of the pending rows.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-signoff: finish views
+signoff: finish views eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory -k scan-check scan-hold xcheck check-scan-scripts vt-mix store-slack clock-skew \
 	        power-ss sram-factors sram-paths check-spares equiv equiv-undecided || status=1; \
+	    signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory eco-checks || status=1; \
 	    exit $$status
 
 equiv-undecided: $(VIEW_SPARES) $(VIEW_CHAINS)
@@ -469,12 +553,14 @@ ci: function-checks xcheck check-scripts check-floorplan check-route early
 	@$(MAKE) --no-print-directory equiv EQUIV_STAGE=route
 	@$(MAKE) --no-print-directory eco-ci
 
-# Test of the change tools on the finished layout
+# The change of release 2.1 on the finished layout: its bad inputs, base
+# layers, spares and cones, and the bench, frozen layers and equivalence of
+# its sign-off
 # The goals of the sign-off configuration need figures of a whole run, so
 # CI leaves them out.
 eco-ci: eco check-eco-scripts eco-layers eco-cones
 	$(call unless_pending,check_spares,eco-spares)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,equiv --out $(ECO_DIR)/signoff_ci -v
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,frozen,equiv --out $(ECO_DIR)/signoff_ci -v
 
 FINISH_ODB := $(BUILD)/finish/$(DESIGN).odb
 

@@ -147,7 +147,9 @@ on consecutive edges, in different macros or on different cycles.
 The internal row after a swath's last row reads the two (reference) or three
 (captured) newest rows and does not rotate the write row. A next swath's first
 row that starts during the internal row therefore writes the one free row
-buffer, with its own address, while the others are read.
+buffer, with its own address, while the others are read. In release 2.1
+only the first row start inside an internal row rotates the write row (Row
+restart change below).
 
 Rows outside the swath are replaced by the nearest row inside it. For the
 first output row of a swath the rows above it take the data of row 0, and in
@@ -758,6 +760,28 @@ whose port registers arrive more than 13.5 ps after the mean clock arrival
 at SS gets its faster twin, for the 15 ps port register margin. A twin has
 the footprint and pins of its cell, so no wire changes. The 5 ps over each goal allow for the
 gap between a session of both corners and sign-off's sessions of one.
+
+Row restart change
+------------------
+
+A first row that an early TLAST closes inside an internal row takes the free
+row buffer. In release 2.0 a next first row inside the same internal row
+rotates the write row again, onto a buffer that the internal row still
+reads, and writes its beats at the internal row's addresses until that row
+ends, so the first output row of its swath is wrong (:doc:`interface`,
+Errors). Release 2.1 rotates the write row only at the first row start inside
+an internal row. Only first rows start there, and ``row_is_last`` falls at
+the first of them, so the write pointers turn at ``start & ~(internal_active
+& ~row_is_last)``. A later start writes the closed row's buffer again, which
+is never read.
+
+The change is made in metal only on the finished layout of release 2.0
+(``eco/row_restart.patch``, ``eco/row_restart_connections.txt``). The row
+start keeps its path to the write enables. In place of the previous pointer
+bit, each row's write enable takes the bit that its pointer takes,
+``hold ? current : previous``, from a multiplexer of spare cells beside it,
+and the pointer registers take the new turn and select. The case
+``early_first`` tests it, and the margins below hold for it too.
 
 Class order of earlier releases
 -------------------------------

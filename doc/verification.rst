@@ -12,9 +12,11 @@ and ``tb/README.rst`` the checks in detail.
 Runs
 ----
 
-The bench has ten runs, one for each case in ``tests/cases/``. Each starts
-with a reset, loads a class table, swaps it in and ends with an internal row,
-a quiet window and a reset inside that window.
+The bench of release 2.1 has eleven runs, one for each case in
+``tests/cases/``. Release 2.0 runs the first ten, because its RTL writes a
+row at wrong addresses in ``early_first`` (:doc:`specification`, Row restart
+change). Each run starts with a reset, loads a class table, swaps it in and
+ends with an internal row, a quiet window and a reset inside that window.
 
 ================  =====================================================================  ======================
 run               what it exercises                                                      requirement or review
@@ -27,6 +29,9 @@ run               what it exercises                                             
 ``gaps``          0, 1 and 7 idle cycles between rows; a long idle between swaths        R3
 ``swath_end``     internal row followed by idle, by an immediate swath, and by a swath   R5
                   that starts 100 cycles into it
+``early_first``   first rows ended by an early TLAST inside an internal row after a      R5, error outcomes
+                  swath of two and of three rows, each followed by a swath that
+                  starts in the same internal row
 ``config``        every command and table address; refused commands; WRITE at the        R6, R13
                   edges of the release interval, also after an early TLAST during an
                   internal row; a reset inside the interval; WRITE while ``scan_en``

@@ -8,14 +8,23 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 set_thread_count $threads
-set stage trim
 set start [clock milliseconds]
+
+# Pick the layout
+# The trim stage extracts the ECO stage's layout; a change in metal only
+# names its finished layout and its parasitics file.
+set def_path $build_dir/eco/$design.def
+set spef_path $build_dir/trim/${design}_open.spef
+if {[info exists ::env(DDC_EXTRACT_DEF)]} {
+    set def_path $::env(DDC_EXTRACT_DEF)
+    set spef_path $::env(DDC_EXTRACT_SPEF)
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
     read_lef $lef
 }
-read_def $build_dir/eco/$design.def
+read_def $def_path
 
 # The kit's layer and via resistances
 # In OpenROAD, the via resistances of the kit's RC file reach the
@@ -27,7 +36,7 @@ foreach lib $corner_libs(ss) {
 source $rc_file
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
-file mkdir $build_dir/$stage
+file mkdir [file dirname $spef_path]
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/$stage/${design}_open.spef
-puts "open_extract: wrote ${design}_open.spef in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
+write_spef $spef_path
+puts "open_extract: wrote [file tail $spef_path] in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
