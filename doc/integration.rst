@@ -4,15 +4,15 @@ Integration notes
 The slice is delivered as a hard macro, ``ddc_slice``, of 466.992 x 92.880 um.
 ``make views`` builds its GDS, LEF, Liberty timing models at SS and FF in mode
 ``func``, the routed netlist, SPEF at SS and FF, and stand-alone SDC for modes
-``func`` and ``shift`` from the finished layout. The LEF and the two Liberty
-files are also kept in ``views/`` (see ``views/README.rst``). This page tells
-you what the chip top must provide around the macro and what it may assume.
-Figures come from sign-off run S7 (``runs/006_spare_cells.rst``) on the
-layout of commit fdac2f8, unless a row names another source. Release 1.4
-(S8, ``runs/007_class_order.rst``) keeps the pins, the LEF, the clock
-arrival at the port registers, the port register spread, the static drop
-and the power of release 1.3; its setup slack is +14.9 ps and its hold slack
-+10.0 ps, and its Liberty models are in ``views/eco`` of commit eef2357.
+``func`` and ``shift`` from the finished layout, and ``make eco-views`` builds
+the same for the change of release 2.1. The release to integrate is 2.1: its
+Liberty models and spare list are in ``views/eco/``, and it keeps the LEF and
+the scan chain order of release 2.0 in ``views/`` (see ``views/README.rst``).
+This page tells you what the chip top must provide around the macro and what
+it may assume. The clock and scan figures and the hand-off table come from
+sign-off S16 of release 2.1 (``runs/009_row_restart.rst``) and the project
+checks on its layout; other figures name their source, and those of release
+1.3 come from S7 (``runs/006_spare_cells.rst``).
 
 Placement and pins
 ------------------
@@ -84,14 +84,15 @@ Clock
 
 Drive ``clk`` at the north centre, 666.7 ps in mode ``func`` and 5 ns in mode
 ``shift``. The slice's own tree gives the register clock pins these arrivals
-from the pin, with the 5% derate of the sign-off (S7):
+from the pin, with the 5% derate of the sign-off (S16; release 2.0's tree is
+the same):
 
 =======  ==============================  ==================================
 corner   mean arrival at port registers  spread of the port registers
 =======  ==============================  ==================================
-SS       296.4 ps                        10.2 ps from the mean
-TT       223.1 ps                        9.5 ps
-FF       181.4 ps                        9.9 ps
+SS       315.3 ps                        12.0 ps from the mean
+TT       238.9 ps                        10.1 ps
+FF       195.5 ps                        9.1 ps
 =======  ==============================  ==================================
 
 The Liberty models carry the tree as ``min_clock_tree_path`` and
@@ -152,7 +153,9 @@ SRAM                 corner  check  from output  address  data     controls
 In release 2.0 the read of a ``fakeram_256x128`` keeps 18.6 ps of setup at
 SS, so a real view's later clock to output must stay within that, the
 constraints' 5% OCV derate on it included, and its address hold at FF keeps
-16.2 ps. The
+16.2 ps. Release 2.1 keeps these figures but for the controls, whose write
+enables take the change's multiplexers: 38.5, 30.6 and 84.0 ps of setup at
+SS and 35.8, 28.5 and 34.8 ps of hold at FF (``make eco-checks``). The
 rest of this section gives the figures of release 1.3 unless it names 2.0.
 
 Setup at FF and hold at SS have far more slack (at least 125.0 ps and
@@ -196,7 +199,7 @@ Scan
 ----
 
 Full scan has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, of 803
-and 804 flip-flops in release 2.0 (796 and 797 in releases 1.3 and 1.4),
+and 804 flip-flops in releases 2.0 and 2.1 (796 and 797 in releases 1.3 and 1.4),
 shifted with ``scan_en`` at 1 at up to 200 MHz (mode ``shift``). Release 2.0
 stitches each chain within one gated domain after the clock tree, and the
 112 spare flip-flops are on the chains, so the chain order of earlier
@@ -223,12 +226,13 @@ VSS   x = 25.5 + 40 k, y = 24.4, 64.4        330
 
 Sign-off feeds each rail at points every 4 um along the M9 straps under each
 pad, which ``signoff/ddc_slice.power.toml`` lists. The static drop within the
-slice on this map is 1.03% (7.2 mV) on VDD and 1.68% (11.8 mV) on VSS of the
-2% limit (S7), so the top's own drop to the pads must stay within the rest. A top with
-another bump map must check the drop again.
+slice on this map is 1.08% (7.6 mV) on VDD and 1.68% (11.8 mV) on VSS of the
+2% limit (S16), so the top's own drop to the pads must stay within the rest.
+A top with another bump map must check the drop again.
 
-The power of the workload is 136.2 mW at TT (S7) and 124.7 mW at SS
-(``make power-ss``, same activity), of which the 16 SRAMs take 67.7 mW. The SRAM figure comes from the clock energy of their
+The power of the workload is 135.5 mW at TT (S16) and 123.0 mW at SS on the
+layout of release 2.0 (``make power-ss``, same activity), of which the 16
+SRAMs take 67.7 mW. The SRAM figure comes from the clock energy of their
 typical-only Liberty and is an estimate. It lies above the specification's
 model of 44.5 mW, which a sign-off goal holds as the floor.
 
@@ -258,9 +262,8 @@ the flow, which would place everything again:
 1. Build the base (``make finish views``). ``build/ddc_slice/finish`` then
    holds the finished database, and its DEF is the start of the change.
 2. Put the change of the RTL, model, bench and cases into a patch under
-   ``eco/``, apply it to a copy of the sources and synthesize the copy.
-   Commit eef2357 holds the make steps of release 1.4 that do this
-   (``make eco-source``, ``make eco-synth``).
+   ``eco/`` (``ECO`` in the Makefile names it). ``make eco-source`` applies
+   it to a copy of the sources and ``make eco-synth`` synthesizes the copy.
 3. Map the change onto spares. No tool computes the patch. ``make eco-cones
    ECO_NETLIST=NEW.v ECO_REGISTERS="..." ECO_SAME="..."`` compares the cones
    of the named registers in the final netlist and in the new one, fails
@@ -289,33 +292,37 @@ the flow, which would place everything again:
    goals allow no cell to be added, removed, resized or moved.
 
 Release 1.4 was such a change, the class order on the layout of release 1.3
-(``runs/007_class_order.rst``). Release 2.0 has the class order in its RTL,
-so this checkout holds no change, and ``signoff/ddc_slice_eco.toml`` judges
-the test below.
+(``runs/007_class_order.rst``), and release 2.1 is another, the row restart
+on the layout of release 2.0 (``runs/009_row_restart.rst``, and the
+specification, Row restart change). Its patch is ``eco/row_restart.patch``
+and its table ``eco/row_restart_connections.txt``; ``make eco-source``,
+``make eco-synth`` and ``make eco`` make it, ``make eco-views`` and
+``make eco-checks`` write its views and run the project checks on it, and
+``signoff/ddc_slice_eco.toml`` signs it off.
 
-Test of the change tools
-~~~~~~~~~~~~~~~~~~~~~~~~
+Tests of the change tools
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-CI tests these tools on the finished layout of the base with a change that
-leaves the function as it is. ``tests/eco_test_table.tcl`` writes its table
-from the layout into ``build/ddc_slice_eco/test_connections.txt``, because a
-change of the flow can rename the cells that it takes. In the first group
-whose spares are all free, it moves input A of the first NAND2 to another tie
-cell of the group, and puts the group's BUFx6f ahead of the scan input of the
-nearest scan flip-flop, so that the layout holds one used spare.
-``make eco-ci`` makes the change and runs the tests below, and
-``make check-eco-scripts`` feeds each check its bad input.
+CI runs the change of release 2.1 on the finished layout of release 2.0
+(``make eco-ci``) with the tests below, and ``make check-eco-scripts`` feeds
+each check its bad input. ``tests/eco_test_table.tcl`` writes a test table
+that leaves the function as it is (``make eco-table``, outside CI): in the
+first group whose spares are all free, it moves input A of the first NAND2
+to another tie cell of the group, and puts the group's BUFx6f ahead of the
+scan input of the nearest scan flip-flop.
 
 =======================  =================================================  =======================================
 test                     input                                              passes when
 =======================  =================================================  =======================================
-``make eco``             the test table                                     no router violation
+``make eco``             the table of release 2.1                           no router violation
 ``make eco-spares``      the changed layout                                 ``PASS`` with at least one used spare
 ``make eco-layers``      the GDS of the base and of the change              no base layer differs
-``make eco-cones``       the final and the synthesized netlist of the base  every ``class_s9`` bit unchanged
-sign-off ``frozen``,     the changed layout against the finished DEF and    both checks pass, no cell is added,
-``equiv`` and ``goals``  the synthesized netlist of the base                removed, resized or moved, and at most
-                                                                            10 nets are rerouted
+``make eco-cones``       the final netlist of the base and the              every ``class_s9`` bit unchanged
+                         synthesized netlist of the change
+sign-off ``design``,     the patched copy's design, bench and netlist, the  every run of the bench passes, both
+``bench``, ``frozen``    changed layout against the finished DEF            checks pass, no cell is added,
+and ``equiv``                                                               removed, resized or moved, and at most
+                                                                            100 nets are rerouted
 bad table                ``tests/cases/eco_two_drivers.txt``, a spare       ``metal_eco`` fails on the two drivers
                          output on the net of the port ``rst_n``            of ``rst_n``
 class register slack     ``tests/cases/class_paths_margin.sdc``, 100 ps     ``class_paths`` fails on negative slack
@@ -326,50 +333,50 @@ base layer changed       two small layouts whose Active box differs         ``gd
                          (``tests/gds_layer_case.py``)
 changed next state       the cone of lane 0's ``class_s9[1]`` copied        the copy passes, and the copy with the
                          from the final netlist (``tests/cone_case.py``)    register's D driver swapped fails
+RTL without the change   the case ``early_first`` on the RTL of release     the run fails with ``BENCH FAIL``
+                         2.0, in the four-state simulator
 =======================  =================================================  =======================================
 
 Hand-off figures
 ----------------
 
-For the chip, release 2.0 changes nothing at the boundary: the LEF equals
-that of release 1.3 byte for byte, with the same outline, pins and layers.
-Its Liberty views at SS and FF carry new arcs and timing checks, since the
-layout is new, and its scan chain order is new (see Scan). Release 2.0 is
-not signed off (``signoff/pending``: the power goal and a 'tool:' row of
-the equivalence check). Its sign-off S14 reads setup +18.8 ps at SS and
-hold +13.5 ps at FF, and 12.0, 10.1 and 9.1 ps of port register spread at
-SS, TT and FF, as ``make clock-skew`` does on OpenROAD's extraction, 14.7%
-SLVT (27.7% LVT, 57.6% RVT) and
-+45.0 ps of window store read slack at SS on the trim stage's OpenROAD
-extraction. Four spare groups stand where the ECO stage gathered them
-(groups 03, 11, 22 and 43), and ``views/ddc_slice_spares.txt`` gives every
-spare's place. The table below gives the figures of the signed-off
-releases.
+For the chip, release 2.1 changes nothing at the boundary against release
+2.0: the LEF is the same file, and so is the scan chain order, and only
+metal 2 to 7 and vias 1 to 6 differ in the GDS. Its Liberty models differ
+from release 2.0's in the arcs of the write enables' logic inside the
+slice, and both are written from OpenROAD's extraction, which sign-off
+reads. Release 2.1 is not signed off (``signoff/pending``: the power goal
+and a 'tool:' row of the equivalence check). The table gives its figures
+(S16 and ``make eco-checks`` unless named).
 
 =================================  ===============================================
-figure                             value (S7 unless named)
+figure                             value
 =================================  ===============================================
-cells                              57,443 synthesized, 84,775 placed without taps,
-                                   fillers and decaps, 896 of them spares; the rest
-                                   of the difference is the clock tree, the hold
-                                   buffers and the timing repair
+cells                              57,481 synthesized from the patched RTL, 78,575
+                                   placed without taps, fillers and decaps, 896 of
+                                   them spares, 25 spares used; the rest of the
+                                   difference is the clock tree, the hold buffers
+                                   and the timing repair
 SRAM macros                        16
 die, core                          466.992 x 92.880 um (43,374 um2), core
                                    462.672 x 88.560 um (40,974 um2)
-utilization                        61.0% at the floorplan, 67.7% placed
-Vt mix                             10.9% SLVT of the final netlist (``make vt-mix``)
-window store read                  +55.7 ps worst read-port slack at SS, routed and
-                                   extracted by the router (``make store-slack``)
-power at TT                        136.2 mW, of which SRAMs 67.7 mW (estimate)
-power at SS                        124.7 mW with the workload's activity, of which
-                                   SRAMs 67.77 mW (estimate, typical-only views
-                                   that do not scale) (``make power-ss``)
-static drop                        1.03% on VDD, 1.68% on VSS
-clock arrival at port registers    296.4, 223.1 and 181.4 ps at SS, TT and FF
-port register spread               10.2, 9.5 and 9.9 ps at SS, TT and FF
+utilization                        61.0% at the floorplan
+setup and hold                     +17.2 ps at SS, +13.5 ps at FF
+Vt mix                             14.7% SLVT, 27.7% LVT, 57.6% RVT of the final
+                                   netlist (``make vt-mix``)
+window store read                  +45.0 ps worst read-port slack at SS
+                                   (``make store-slack``)
+power at TT                        135.5 mW, of which SRAMs 67.7 mW (estimate)
+power at SS                        122.97 mW with the workload's activity on
+                                   release 2.0, of which SRAMs 67.71 mW (estimate,
+                                   typical-only views that do not scale)
+                                   (``make power-ss``; not run on 2.1)
+static drop                        1.08% on VDD, 1.68% on VSS
+clock arrival at port registers    315.3, 238.9 and 195.5 ps at SS, TT and FF
+port register spread               12.0, 10.1 and 9.1 ps at SS, TT and FF
 latency and throughput             L = 12 cycles, 8 pixels a cycle (bench)
 SRAM timing                        closed against the budget above; worst SRAM
-                                   path +38.7 ps of setup at SS and +20.1 ps of
+                                   path +18.6 ps of setup at SS and +16.2 ps of
                                    hold at FF (``make sram-paths``)
 =================================  ===============================================
 
@@ -381,10 +388,10 @@ figure                             source
 =================================  =========================================
 outline, pins, keep-outs           ``flow/settings.tcl``, ``views/ddc_slice.lef``
 port budgets                       ``signoff/ddc_slice.limits.toml``
-clock arrival and spread           S7 ``clocks``; ``make clock-skew``
-drop per rail, power               S7 ``ir`` and ``power``; ``make power-ss``
-scan chains                        ``make scan-check`` on the layout of S7
-spare cells                        ``views/ddc_slice_spares.txt``; ``make check-spares``
+clock arrival and spread           S16 ``clocks``; ``make clock-skew``
+drop per rail, power               S16 ``ir`` and ``power``; ``make power-ss``
+scan chains                        ``make scan-check`` on the layout of S16
+spare cells                        ``views/eco/ddc_slice_spares.txt``; ``make check-spares``
 SRAM budget and slack              ``constraints/ddc_slice.sdc``;
                                    ``make sram-factors``, ``make sram-paths``
 =================================  =========================================

@@ -87,11 +87,19 @@ transfer between clocks to reset in.
 Sign-off checks of the function
 -------------------------------
 
+The function checks of release 2.1 ran in sign-off S16 at commit 66ae934
+on the patched copy of the RTL, bench and cases (``eco/row_restart.patch``),
+with eleven bench runs, and passed: coverage 100% of 398 lines and 131
+branches, mutants 30 of 30 and 19 of 20, the survivor again the reset of
+``u_frame.slot_valid_s3``, and the gate-level runs on the synthesized and
+the changed netlist (22 items). S15 at the same commit ran them on the RTL
+of release 2.0 with its ten runs and gave S14's results.
+
 The function checks of release 2.0 ran in sign-off S9 on the RTL, bench
 and cases of commit 2ed5458 (the RTL of commit bb3a63c, with the class order
 of release 1.4), and ``make xcheck`` ran after it. Every one of these checks
 passed, although S9 as a whole failed on goals and equivalence
-(``runs/008_release_2_0.rst``). They passed again in S10 to S14
+(``runs/008_release_2_0.rst``). They passed again in S10 to S15
 (S14 at commit da8c265, the same RTL, bench and cases): coverage 100% and 100%, mutants 30
 of 30 and 19 of 20, the survivor again the reset of ``u_frame.slot_valid_s3``.
 The table gives S9's results:

@@ -117,6 +117,18 @@ S13    sign-off of run 86   full            +19.2     0          +13.5     0    
        gathered
 S14    sign-off of run 88   full            +18.8     0          +13.5     0         0      11,736    57,527
 89     leaf buffers BUFx8   route           -1.2      -1.2       -30.0               1,558
+90     row restart in RTL,  route           -50.4     -5,382     -42.9               60
+       new synthesis
+91     90, synthesis at     route           -23.6     -152       -0.0                1,183
+       high effort
+92     row restart in RTL,  ECO, stopped    -14.1     -192       -22.9               0
+       other form
+93     row restart in       change          -81.2     -608       +14.0               0
+       metal only, first
+103    row restart in       change          +13.6     0          +14.0               0
+       metal only, 2.1
+S15    sign-off of run 88   full            +18.8     0          +13.5     0         0      11,736    57,527
+S16    sign-off of run 103  full            +17.2     0          +13.5     0         0      11,736    57,481
 =====  ===================  ==============  ========  =========  ========  ========  =====  ========  ======
 
 Releases and their commits (a checkout may come without tags):
@@ -124,6 +136,12 @@ Releases and their commits (a checkout may come without tags):
 =======  ========  ===========================================================
 release  commit    layout and sign-off
 =======  ========  ===========================================================
+2.1      66ae934   sign-off S16 (SIGNOFF OPEN) of ``ddc_slice_eco``: the
+                   layout of release 2.0, rebuilt from this commit, with the
+                   row restart change in metal only; not signed off: the
+                   power goal and a 'tool:' row of the equivalence check
+                   stay in ``signoff/pending``; the commits after it change
+                   run records and documents
 2.0      da8c265   sign-off S14 (SIGNOFF OPEN) of this commit's layout; not
                    signed off: the power goal and a 'tool:' row of the
                    equivalence check stay in ``signoff/pending``; the
@@ -150,6 +168,14 @@ release  commit    layout and sign-off
 =======  ========  ===========================================================
 
 Each builds from its commit with ``make signoff`` on an empty build folder.
+
+Runs 90 to 104, S15 and S16 are described in ``009_row_restart.rst``.
+Runs 93 to 104 are layouts of the change in metal only, each made by
+``make eco`` on the finished database of release 2.0; their slack is the
+flow's own after the change. S15 and S16 are ``make signoff`` with
+``--record`` at commit 66ae934: S15 signs off release 2.0 again and S16
+the change. The DEF of release 2.0 that the flow rebuilt has SHA-256
+7397eed6...f59caf72.
 
 Runs 51 to 58, E1, E2 and S8 are described in ``007_class_order.rst``. Runs
 51 to 58 are layouts of the change in metal only, each made by ``make eco``

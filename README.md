@@ -8,29 +8,31 @@ pixel whose difference exceeds the threshold of its class. It takes eight
 pixels a cycle at 1.5 GHz (12 Gpixel/s) and is hardened as one flat ASAP7
 macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
-![Routed slice of release 2.0 (run 88, S14): reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the yellow frames are the 56 spare cell groups, and the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
+![Routed slice of release 2.0 (run 88), which release 2.1 keeps with its wiring changed in metal only: reference line buffer (west), captured line buffer around the window store (centre), class tables (east), flag pins under the compare stages on the south edge; the yellow frames are the 56 spare cell groups, and the shaded band over the west macros is the region of the reference row registers](doc/figures/ddc_slice_layout.png)
 
-**Status: release 2.0, not signed off; release 1.4 stays the signed-off
-release.** Release 2.0 is a new layout of the base with the class order of
-release 1.4 (corner first) in its RTL, scan chains stitched within each gated
-domain after the clock tree, RVT flip-flops where slack allows, and a last
-Vt trim judged on OpenROAD's extraction, and the ECO stage gathers the spare
-groups that the legalizations spread. Its sign-off S14 (`make signoff
-SIGNOFF_ARGS=--record` on the layout of run 88, commit da8c265) ended
-SIGNOFF OPEN: every check passed but two, and both stand in
-`signoff/pending`. The goals hold setup at +18.8 ps against +15 and hold at
-+13.5 ps against +10, but not the power outside the macros (67.8 mW against
-61.6). The equivalence check leaves 78 chained spare flip-flops undecided,
-a 'tool:' row, while the project's own proof passes. Every project check
-passes, the spare groups' span and reach among them.
-`runs/008_release_2_0.rst` records the attempts. The `--release` run was not
+**Status: release 2.1, not signed off; release 1.4 stays the signed-off
+release.** Release 2.1 is the layout of release 2.0 with the row restart
+change made in metal only: in release 2.0 a first row that an early TLAST
+closed inside an internal row made the next swath's first row write at the
+internal row's addresses (`doc/specification.rst`, Row restart change).
+`make signoff SIGNOFF_ARGS=--record` at commit 66ae934 rebuilt run 88's
+layout of release 2.0 and signed off both layouts. S16, the sign-off of
+release 2.1 (`ddc_slice_eco`), ended SIGNOFF OPEN: every check passed but
+two, and both stand in `signoff/pending`. The goals hold setup at
++17.2 ps against +15 and hold at +13.5 ps against +10, but not the
+power outside the macros (67.8 mW against 61.6). The equivalence check
+leaves 78 chained spare flip-flops undecided, a 'tool:' row; the project's
+proof of the changed netlist against the patched RTL passes, and
+`scripts/equiv_undecided.py` fails on any other undecided register. S15,
+the sign-off of release 2.0 in the same run, ended SIGNOFF OPEN with S14's
+figures. Every project check passes on both layouts.
+`runs/009_row_restart.rst` records the runs. The `--release` run was not
 made, since items are open. CI (`.ci/run`, which calls `make ci`) passed
-from clean clones of commit cd9c2f7, which records S14 on run 88's flow
-(1,375 s), of commit 8c6d133 (1,498 s) and of commit a916d4d (1,281 s), each
-with an empty build folder and an empty `HOME`: each layout gathered the
-same four spare groups, its trim gave +18.6 ps of setup and +13.5 ps of
-hold, and `make check-spares` passed. The commits after a916d4d change only
-documents.
+from a clean clone of commit 66ae934, with an empty build folder and an
+empty `HOME`, in 2,756 s while the sign-off ran beside it; it made the
+change of release 2.1 on the rebuilt layout and ran its bench, frozen
+layers and equivalence. The commits after 66ae934 change only documents and
+run records.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
@@ -38,57 +40,63 @@ signed off at commit a3a178a (S8).
 
 ## Targets and results
 
-Figures of release 2.0 come from S14 (layout commit da8c265) and the
-project checks on its layout (run 88); the rows that name OpenROAD's
-extraction come from those checks run again on run 88 at commit 13bda28. Figures of release 1.4 come from S8's sign-off of `ddc_slice_eco` and the
-project checks on its layout; those of release 1.3 from S7, which S8's
-rebuild of the same DEF repeated. The source column names the run or check.
+Figures of release 2.1 come from S16 and the project checks on its layout
+(`make eco-checks`), those of release 2.0 from S15 (which equal S14's) and
+the project checks on run 88, all at commit 66ae934, on OpenROAD's
+extraction. Figures of release 1.4 come from S8's sign-off of
+`ddc_slice_eco` and the project checks on its layout. The source column
+names the run or check.
 
-| target | specification | release 2.0 | release 1.4 | release 1.3 | source |
+| target | specification | release 2.1 | release 2.0 | release 1.4 | source |
 |---|---|---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) | setup +18.8 ps at SS (goal +15) | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | +22.2 ps | S14, S8, S7 |
-| hold | SS and FF, 8 ps uncertainty | +13.5 ps at FF (goal +10) | met: +10.0 ps | +14.3 ps | S14, S8, S7 |
-| scan shift mode | 200 MHz | met, both modes in the slack check | met, both modes in the slack check | met | S14, S8, S7 |
-| class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | not run | worst +3.6 ps setup at SS (lane 0) in the router's timing, +14.9 ps in S8's; +18.9 ps hold at FF | +29.3 ps, +20.8 ps | `make class-paths` on S8's layout of 1.4 and on a rebuild of 1.3 with S7's DEF |
-| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +18.6 ps setup at SS and +16.2 ps hold at FF on OpenROAD's extraction (`make sram-paths`, run 88); the sign-off slack check passed, its worst path a reference SRAM read at +18.8 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | the same | `make sram-factors`, `make sram-paths` (run 88, S8, S7) |
-| scan input hold with scan_en free | FF | met (`make scan-hold`) | met: +10.0 ps | +19.7 ps | `make scan-hold` (run 88, S8, S7) |
-| clock slew at TT | 60 ps | 35.2 ps at any clock pin, 22.7 ps at the SRAM pins (`make clock-skew` on OpenROAD's extraction, run 88; sign-off's clocks check reads 35.1 ps) | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | the same | S14, S8, `make clock-skew` (run 88) |
-| port register skew | 5% of the period (33.3 ps) | 12.0 ps at SS, 10.1 at TT, 9.1 at FF (margin 15 ps), in sign-off's clocks check and in `make clock-skew` on OpenROAD's extraction (run 88) | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | the same | `make clock-skew` (run 88, S8, S7) |
-| clock insertion at the port registers | | mean 315.3 / 238.9 / 195.5 ps at SS / TT / FF | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | 296.4 / 223.1 / 181.4 | S14, S8, S7 |
-| throughput | 8 pixels per cycle | 8.00 | 8.00 | 8.00 | bench `workload` (S14, S8, S7) |
-| latency L | at most 14 cycles | 12 | 12, constant in every run | 12 | bench (S14, S8, S7) |
-| outline | 5:1 strip, 61% starting utilization | the same | die 466.992 x 92.880 um (5.03:1), 61.0% | the same | floorplan |
-| die area | at most 43,375 um2 | 43,374 um2 | 43,374 um2 | 43,374 um2 | S14, S8, S7 goal |
-| cells | about 80,000 planned | 57,527 synthesized, 78,575 placed | 84,775 placed without fillers, 896 of them spares, 13 spares used | 57,443 synthesized, 84,775 placed | S14, S8, S7 |
-| change in metal only (1.4) | no cell added, removed, resized or moved; base layers of 1.3 | tested on the base in CI (re-tie table) | 0, 0, 0, 0; base layers, ports, pins and outline unchanged; 53 nets rerouted; only M2 to M7 and V1 to V6 differ in the GDS | | S8 `frozen`, goals, `views/eco/ddc_slice_gds_layers.txt` |
-| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, all unused; every group within 10 x 5 um (widest 8.96 x 1.62 um, tallest 7.88 x 4.32 um), every listed register within 19.1 um of a group (`make check-spares`, run 88) | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | the same | `make check-spares` (run 88, S8, S7) |
-| Vt mix | SLVT on at most 25% of cells | 14.7% SLVT, 27.6% LVT, 57.7% RVT | 10.9% of the final netlist | 10.9% | `make vt-mix` (run 88, S8, S7) |
-| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds (CI's `make check-floorplan`, commit 8c6d133) | every lane within its 40 um and 20 um bounds | the same | `make check-floorplan` |
-| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | S14, S8, S7 routing |
-| static IR drop | 2% per rail | 1.68% (11.8 mV) | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | the same | S14, S8, S7 |
-| power | | 135.5 mW at TT, SRAMs 67.7 mW (estimate), 67.8 mW outside them (goal 61.6, open) (S14) | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | 136.2 mW | S14, S8, S7 |
-| power at SS | | 122.97 mW with the workload's activity, SRAMs 67.71 mW (estimate) (`make power-ss` on OpenROAD's extraction, run 88) | | 124.7 mW with the workload's activity, of which SRAMs 67.77 mW (estimate) | `make power-ss` (run 88, S7) |
-| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW, estimate | 67.7 mW | S14, S8, S7 goal |
-| window store read | one cycle | +45.0 ps at SS on OpenROAD's extraction (goal +40) (`make store-slack`, run 88) | +55.7 ps worst read-port slack, routed, SS | +55.7 ps | `make store-slack` (run 88, S8, S7) |
-| DRC | no class beyond a stock block's | 0 | 0 | 0 | S14, S8, S7 |
-| LVS, routing, antennas | clean | pass | pass; the kit has no antenna rules | pass | S14, S8, S7 |
-| scan chains | 16, full scan | 16 chains of 803 and 804 within gated domains, 14 crossings, spare flops chained; all shift | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | the same | `make scan-check` (run 88, S8, S7) |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | S14, S8, S7 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | S14, S8, S7 |
+| clock | 1.5 GHz (666.7 ps) | setup +17.2 ps at SS (goal +15) | +18.8 ps | met: setup +14.9 ps at SS, 5% OCV, 20 ps uncertainty | S16, S15, S8 |
+| hold | SS and FF, 8 ps uncertainty | +13.5 ps at FF (goal +10) | +13.5 ps | met: +10.0 ps | S16, S15, S8 |
+| scan shift mode | 200 MHz | met, both modes in the slack check | met | met, both modes in the slack check | S16, S15, S8 |
+| row restart (2.1) | a swath after a first row closed early is computed from its own rows | met: `early_first` passes | fails `early_first` (11,042 mismatches) | | bench (S16), `make check-eco-scripts` |
+| class registers (1.4) | setup and hold into and out of every `class_s9` bit at least 0 | not run | not run | worst +3.6 ps setup at SS (lane 0) in the router's timing, +14.9 ps in S8's; +18.9 ps hold at FF | `make class-paths` on S8's layout |
+| SRAM timing | typical-only views scaled as the kit's cells | worst SRAM path +16.2 ps hold at FF and +18.6 ps setup at SS; controls (write and chip enables) +30.6 ps setup at SS | worst +16.2 ps hold, +18.6 ps setup; controls +67.3 ps | cell delays x1.64 late, x0.67 early, setup and hold x1.64; worst SRAM path +38.7 ps setup at SS, +20.1 ps hold at FF | `make sram-paths` (2.1, 2.0, S8) |
+| scan input hold with scan_en free | FF | met: +13.5 ps | met: +13.5 ps | met: +10.0 ps | `make scan-hold` |
+| clock slew at TT | 60 ps | 35.2 ps at any clock pin, 22.7 ps at the SRAM pins (sign-off's clocks check: 35.1 ps) | the same | 33.5 ps at any clock pin, 23.5 ps at the SRAM pins; every pin 5 ps under the limit | `make clock-skew`, S16, S15, S8 |
+| port register skew | 5% of the period (33.3 ps); margin 15 ps | 12.0 ps at SS, 10.1 at TT, 9.1 at FF, in sign-off's clocks check and in `make clock-skew` (limit 15 ps) | the same | 10.2 ps at SS, 9.5 at TT, 9.9 at FF | `make clock-skew`, S16, S15, S8 |
+| clock insertion at the port registers | | mean 315.3 / 238.9 / 195.5 ps at SS / TT / FF | the same | 296.5 / 223.1 / 181.4 ps at SS / TT / FF | S16, S15, S8 |
+| throughput | 8 pixels per cycle | 8.00 | 8.00 | 8.00 | bench `workload` |
+| latency L | at most 14 cycles | 12 | 12 | 12, constant in every run | bench |
+| outline | 5:1 strip, 61% starting utilization | the same | the same | die 466.992 x 92.880 um (5.03:1), 61.0% | floorplan |
+| die area | at most 43,375 um2 | 43,374 um2 | 43,374 um2 | 43,374 um2 | S16, S15, S8 goal |
+| cells | about 80,000 planned | 57,481 synthesized (patched RTL), 78,575 placed, 25 spares used | 57,527 synthesized, 78,575 placed | 84,775 placed without fillers, 896 of them spares, 13 spares used | S16, S15, S8 |
+| change in metal only | no cell added, removed, resized or moved; base layers of the base | 0, 0, 0, 0; base layers, ports, pins and outline of 2.0 unchanged; 95 nets rerouted; only M2 to M7 and V1 to V6 differ in the GDS | | 0, 0, 0, 0; 53 nets rerouted; only M2 to M7 and V1 to V6 differ | S16 `frozen`, goals, `views/eco/ddc_slice_gds_layers.txt`; S8 |
+| spare cells | groups by the likely changes, about 1% of the cell area | 56 groups, 25 spares used in groups 06, 18, 28 and 30; every group within 10 x 5 um, every listed register within 19.1 um of a group | 56 groups, all unused; widest 8.96 x 1.62 um, tallest 7.88 x 4.32 um, every listed register within 19.1 um | 56 groups, 116.8 um2 (0.98% of S6's cell area); every listed register within 20.8 um of a group (limit 25 um) | `make check-spares` |
+| Vt mix | SLVT on at most 25% of cells | 14.7% SLVT, 27.7% LVT, 57.6% RVT | the same | 10.9% of the final netlist | `make vt-mix` |
+| flag registers | one leaf cluster over their pins | every lane within its 40 um and 20 um bounds | the same | every lane within its 40 um and 20 um bounds | `make check-floorplan` (CI) |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | S16, S15, S8 routing |
+| static IR drop | 2% per rail | 1.08% (7.6 mV) VDD, 1.68% (11.8 mV) VSS | the same | 1.03% (7.2 mV) VDD, 1.68% (11.8 mV) VSS; SRAM views are typical only | S16, S15, S8 |
+| power | | 135.5 mW at TT, SRAMs 67.7 mW (estimate), 67.8 mW outside them (goal 61.6, open) | the same | 136.2 mW at TT, of which SRAMs 67.7 mW (estimate) | S16, S15, S8 |
+| power at SS | | not run | 122.97 mW with the workload's activity, SRAMs 67.71 mW (estimate) | | `make power-ss` (2.0) |
+| SRAM power | at least 44.5 mW (model) | 67.7 mW, estimate | 67.7 mW, estimate | 67.7 mW, estimate | S16, S15, S8 goal |
+| window store read | one cycle | +45.0 ps at SS (goal +40) | +45.0 ps | +55.7 ps worst read-port slack, routed, SS | `make store-slack` |
+| DRC | no class beyond a stock block's | 0 | 0 | 0 | S16, S15, S8 |
+| LVS, routing, antennas | clean | pass; the kit has no antenna rules | pass | pass | S16, S15, S8 |
+| scan chains | 16, full scan | 16 chains of 803 and 804 within gated domains, 14 crossings, spare flops chained; all shift | the same | 16 chains of 796 and 797 flip-flops, all shift; the 112 spare flip-flops are on no chain | `make scan-check` |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | S16, S15, S8 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | S16, S15, S8 |
 
 ## What is closed and what is open
 
-Release 2.0 (S14, run 88, commit da8c265): closed are the function, bench,
-gate-level runs, RTL match, coverage, mutants, the slack check in both modes
-at SS, TT and FF, the setup and hold goals, the clock tree, slew and port
-skew, the electrical limits, the static drop, DRC, LVS, routing, placement,
-grid, power, crossings, the SDC checks and the hand-off views (`rebuilt`),
-and the project's scan shift, scan input hold, four-state reset, Vt mix,
-window store read (+40 ps margin), clock skew, SRAM path, power and spare
-checks (every group within 10 x 5 um, every listed register within 25 um of
-a group, no spare used), and the hold buffer count (6,440, target 7,000).
+Release 2.1 (S16, commit 66ae934): closed are the function (eleven bench
+runs, `early_first` included), gate-level runs, RTL match, coverage,
+mutants, the frozen base layers, ports, pins and outline of release 2.0,
+the slack check in both modes at SS, TT and FF, the setup and hold goals,
+the clock tree, slew and port skew, the electrical limits, the static drop,
+DRC, LVS, routing, placement, grid, power, crossings, the SDC checks, the
+change's own goals (no cell added, removed, resized or moved, 95
+nets rerouted) and the hand-off views (`rebuilt`), and the project's scan
+shift, scan input hold, Vt mix, window store read, clock skew (port
+registers within 15 ps), SRAM path, spare (25 used) and equivalence checks.
 Open, in `signoff/pending`: the power goal, and the equivalence item (a
-'tool:' row, with `make equiv` standing in).
+'tool:' row, with `make equiv` and `scripts/equiv_undecided.py` standing
+in). Release 2.0 (S15): closed and open as release 2.1 but for the change's
+own items, with ten bench runs; its RTL fails `early_first`
+(`make check-eco-scripts`).
 
 Releases 1.3 and 1.4 (S8):
 
@@ -102,9 +110,7 @@ of release 1.4 against the base layers of release 1.3, and every project
 check (scan shift, scan input hold, four-state reset, Vt mix, window store
 read, clock skew and slew, SRAM path slack, class register paths and spare
 cells on both layouts; power at SS, SRAM corner factors, floorplan and scan
-targets on release 1.3, whose base layers release 1.4 keeps). The RTL of
-the base is frozen at commit c69ee80, and the outline is fixed as numbers in
-`flow/settings.tcl`.
+targets on release 1.3, whose base layers release 1.4 keeps).
 
 Known limits: the SRAM timing and power views are typical only, so every
 figure that rests on them is an estimate, and the SS power does not scale
@@ -112,20 +118,53 @@ the SRAM share. Their timing is bounded by the kit's own corner factors, and
 `doc/integration.rst` gives the budget that real memory views must meet. One
 derate pair serves every corner, so the SRAM arcs are pessimistic at TT and
 FF on the late side (the hold requirement of 82 ps at FF is the SS value).
-In release 1.4 the class register of lane 0 keeps +3.6 ps of setup and that
-of lane 7 +9.5 ps in the router's timing (lane 0's path is S8's worst, at
-+14.9 ps), and five class registers are clocked 24 to 37 ps late through
-spare buffers (`runs/007_class_order.rst`). The
-mapping of a change onto spares rests on simulation and is proved by the
-sign-off's equivalence check; an earlier, wrong mapping was caught that way.
-Spare group 30 is spread over 25.5 x 17.0 um, and the post-route repair
-buffers scan inputs because the chains cross gated trees; both wait for the
-next change of the base. The spare flip-flops are on no scan chain. One
-mutant, a lost reset of the S3 slot-valid register, changes only an
-undefined cycle of `m_flag_tdata` and survives (`tb/README.rst`). The
-equivalence proof that CI runs on the routed netlist of release 1.3 leaves
-registers free (not paired one to one), with `scan_en` held at 0
-(`runs/README.rst`).
+The window store gap, where M6 is the only layer that runs east and west
+over the captured group's narrow SRAM column, routes only as release 2.0's
+placement has it: three new layouts of the mended RTL failed there or in the
+spare gather (runs 90 to 92), so release 2.1 is a change in metal only.
+Groups 06, 28 and 30, beside the frame control and the write enables, now
+hold few free gates. The change takes 1.6 ps from the worst setup path
+(+17.2 ps, into a context register behind the inverter that also drives the
+change's buffer of `internal_active`), and the captured write enables keep
+30.6 ps of SRAM setup at SS against 67.3 ps in release 2.0. One mutant, a lost reset of the S3 slot-valid register,
+changes only an undefined cycle of `m_flag_tdata` and survives
+(`tb/README.rst`). The equivalence proofs of `make equiv` leave registers
+free (not paired one to one), with `scan_en` held at 0 (`runs/README.rst`).
+
+## Release 2.1
+
+Release 2.1 is the layout of release 2.0 with one change in metal only. In
+release 2.0 the write pointers of both line buffers turned at every row
+start. A first row that an early TLAST closes inside an internal row takes
+the free row buffer, and a next first row inside the same internal row then
+turned the pointers onto a buffer that the internal row still read, so its
+beats were written at the internal row's addresses and its swath's first
+output row was wrong. Release 2.1 turns them only at the first row start
+inside an internal row (`eco/row_restart.patch`). The change:
+
+- rewires 25 spare cells of groups 06, 18, 28 and 30 and 14 cells of the
+  base (`eco/row_restart_connections.txt`): beside each row's write enable a
+  multiplexer gives, in place of the previous pointer bit, the bit that the
+  pointer takes at a row start, and the pointer registers take the new turn
+  and select; the row start keeps its path, whose enables keep about 60 ps;
+- changes only M2 to M7 and V1 to V6 of the GDS (`views/eco/ddc_slice_gds_layers.txt`);
+  the LEF, pins and scan chain order are those of release 2.0;
+- adds the case `early_first`, in which first rows with an early TLAST
+  follow a swath of two rows and one of three inside their internal rows
+  and are followed by a new swath; release 2.0's RTL fails it with 11,042
+  mismatches;
+- signs off with `signoff/ddc_slice_eco.toml`, which keeps the base layers,
+  ports, pins, pin order and outline of release 2.0, proves the netlist
+  equal to the synthesized patched RTL, and keeps the release's margins.
+
+This release also writes the hand-off SPEF and Liberty models from
+OpenROAD's extraction, which sign-off and the project's timing checks read,
+in place of the router's own; holds the port registers to the
+specification's 15 ps margin in `make clock-skew`; and runs the project's
+equivalence proof on each finished netlist in `make signoff`, with
+`scripts/equiv_undecided.py` on the sign-off's report. Views: `views/eco/`
+(Liberty at SS and FF, spare list, changed layers) with `views/ddc_slice.lef`
+and `views/ddc_slice_chains.txt`.
 
 ## Release 2.0
 
@@ -281,10 +320,11 @@ make synth | floorplan | place | cts | route | repair | trim | finish   # the la
 make views        # GDS, LEF, Liberty at SS and FF in mode func, netlist, SPEF, SDC
 make update-views # copy the LEF, Liberty, spare list and scan chain order into views/
 make check-spares # spare cell census, ties, clocks, reach and span, no spare used
-make eco          # the test of the change tools: a table that re-ties one spare input, on the finished layout
+make eco-source eco-synth eco   # the change of release 2.1: patched copy, its netlist, the change in metal only
+make eco-views eco-checks       # its views and project checks; make eco-update-views copies them into views/eco
 make power-groups # power at TT on the workload by group and by unit (POWER_STAGE= a stage before routing)
 make hold-buffers # hold buffers by the pins that they lead to
-make signoff      # views, the whole sign-off, then every project check (the timing ones on OpenROAD's extraction)
+make signoff      # views, the sign-off of releases 2.0 and 2.1, each with every project check (timing on OpenROAD's extraction)
 make sram-factors # the SRAM corner factors from the kit's cells, against the constraints
 make sram-paths   # SRAM path slack by kind and pin group, both modes, SS, TT and FF
 make ci           # the test command that CI runs
@@ -295,9 +335,10 @@ checks, the four-state reset check, the project's check scripts on their bad
 inputs, the floorplan and scan check, the flow through detailed routing, the
 spare cell check, the early sign-off on the placed design and the
 equivalence proof of the routed netlist against the RTL; then the finish
-stage, the test change of the change tools, the bad inputs of their checks,
-and the `frozen` and equivalence checks of that change. A project check that
-fails lets CI go on only where `signoff/pending` lists it.
+stage, the change of release 2.1 in metal only, the bad inputs of the change
+tools' checks, and the `design`, `bench`, `frozen` and equivalence checks of
+that change. A project check that fails lets CI go on only where
+`signoff/pending` lists it.
 
 The project needs the sign-off command `signoff` and the installed synthesis,
 place-and-route, simulation and equivalence tools, which `tools/README.rst`
