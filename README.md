@@ -162,7 +162,10 @@ OpenROAD's extraction, which sign-off and the project's timing checks read,
 in place of the router's own; holds the port registers to the
 specification's 15 ps margin in `make clock-skew`; and runs the project's
 equivalence proof on each finished netlist in `make signoff`, with
-`scripts/equiv_undecided.py` on the sign-off's report. Views: `views/eco/`
+`scripts/equiv_undecided.py` on the sign-off's report. The test table of
+the change tools (`tests/eco_test_table.tcl`, `make eco-table`), which
+leaves the function as it is, stays in the tree but no longer runs in CI,
+where the change of release 2.1 replaces it; CI ran it up to commit 30baaea. Views: `views/eco/`
 (Liberty at SS and FF, spare list, changed layers) with `views/ddc_slice.lef`
 and `views/ddc_slice_chains.txt`.
 
