@@ -779,9 +779,10 @@ The change is made in metal only on the finished layout of release 2.0
 (``eco/row_restart.patch``, ``eco/row_restart_connections.txt``). The row
 start keeps its path to the write enables. In place of the previous pointer
 bit, each row's write enable takes the bit that its pointer takes,
-``hold ? current : previous``, from a multiplexer of spare cells beside it,
-and the pointer registers take the new turn and select. The case
-``early_first`` tests it, and the margins below hold for it too.
+``hold ? current : previous`` with ``hold = internal_active &
+~row_is_last``, from a multiplexer of spare cells beside it, and the
+pointer registers take the new turn and select. The case
+``early_first`` tests it, and the margins above hold for it too.
 
 Class order of earlier releases
 -------------------------------
