@@ -185,8 +185,10 @@ registers of S15 to be chained spare flip-flops too. The proof decides the
 other 34 of the 112 spare flip-flops in both layouts.
 
 CI passed from a clean clone of commit 66ae934 (2,756 s, beside the
-sign-off run; about 21 minutes alone before this change, and the change's
-bench and frozen check now add to it).
+sign-off run) and of commit 0f94241 (2,373 s, alone), against 1,281 s at
+commit a916d4d before this change: the change's synthesis, its GDS layer
+comparison and its partial sign-off (bench, frozen layers, equivalence)
+take CI over its aim of 30 minutes.
 
 What was not done
 -----------------

@@ -28,11 +28,13 @@ the sign-off of release 2.0 in the same run, ended SIGNOFF OPEN with S14's
 figures. Every project check passes on both layouts.
 `runs/009_row_restart.rst` records the runs. The `--release` run was not
 made, since items are open. CI (`.ci/run`, which calls `make ci`) passed
-from a clean clone of commit 66ae934, with an empty build folder and an
-empty `HOME`, in 2,756 s while the sign-off ran beside it; it made the
-change of release 2.1 on the rebuilt layout and ran its bench, frozen
-layers and equivalence. The commits after 66ae934 change only documents and
-run records.
+from clean clones of commit 66ae934 (2,756 s, while the sign-off ran beside
+it) and of commit 0f94241 (2,373 s, alone), each with an empty build folder
+and an empty `HOME`; it made the change of release 2.1 on the rebuilt
+layout and ran its bench, frozen layers and equivalence. That is over the
+30 minutes that CI aims at: the change's synthesis, layer comparison and
+partial sign-off add about 15 minutes to release 2.0's 21. The commits
+after 66ae934 change only documents and run records.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
