@@ -33,7 +33,7 @@ it) and of commit 0f94241 (2,373 s, alone), each with an empty build folder
 and an empty `HOME`; it made the change of release 2.1 on the rebuilt
 layout and ran its bench, frozen layers and equivalence. That is over the
 30 minutes that CI aims at: the change's synthesis, layer comparison and
-partial sign-off add about 15 minutes to release 2.0's 21. The commits
+partial sign-off add about 18 minutes to release 2.0's 21. The commits
 after 66ae934 change only documents and run records.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
