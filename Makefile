@@ -218,7 +218,8 @@ check-floorplan: place
 	@DDC_INPUT=$(PLACED_DEF) $(CHECK_RUN) scripts/check_floorplan.tcl | grep "^check_floorplan: "
 
 # Spare cell groups: census, ties, open outputs, clocks, reach and span, and
-# no spare used, since the base's groups are all unused
+# no spare used, since the base's groups are all unused (the checks of a
+# change in metal only allow used spares)
 # CI runs it on the routed and repaired layout (SPARE_STAGE=eco), make
 # signoff on the finished one.
 SPARE_STAGE ?= finish
@@ -306,12 +307,11 @@ eco-synth: $(ECO_SYNTH)
 eco: $(ECO_ODB) $(ECO_SYNTH)
 
 # Hand-off views and project checks of the change, on its own folder
-# The proof of the changed netlist runs against the copy's RTL, and the spare
-# check allows used spares.
+# The proof of the changed netlist runs against the copy's RTL.
 eco-views: eco $(ECO_SPEF) $(ECO_LAYERS)
 	@$(MAKE) --no-print-directory ECO_CHECKS=1 BUILD=$(ECO_DIR) views
 
-eco-checks: eco $(ECO_SPEF) eco-views
+eco-checks: eco-views
 	@$(MAKE) --no-print-directory -k ECO_CHECKS=1 BUILD=$(ECO_DIR) EQUIV_RTL="$(ECO_RTL)" \
 	    SIGNOFF_OUT=build/signoff/$(DESIGN)_eco scan-check scan-hold vt-mix store-slack clock-skew sram-paths \
 	    check-spares equiv equiv-undecided
@@ -754,7 +754,6 @@ check-measure-scripts:
 	    || (echo "check-measure-scripts: hold_buffers_open failed for another reason than the open buffer and the loop"; exit 1)
 
 # Worst setup and hold paths of a sign-off run, for the run records
-
 timing-paths:
 	@python3 scripts/timing_paths.py $(SIGNOFF_OUT)
 

@@ -765,15 +765,12 @@ Row restart change
 ------------------
 
 A first row that an early TLAST closes inside an internal row takes the free
-row buffer. In release 2.0 a next first row inside the same internal row
-rotates the write row again, onto a buffer that the internal row still
-reads, and writes its beats at the internal row's addresses until that row
-ends, so the first output row of its swath is wrong (:doc:`interface`,
-Errors). Release 2.1 rotates the write row only at the first row start inside
-an internal row. Only first rows start there, and ``row_is_last`` falls at
-the first of them, so the write pointers turn at ``start & ~(internal_active
-& ~row_is_last)``. A later start writes the closed row's buffer again, which
-is never read.
+row buffer, and a next first row may start inside the same internal row.
+Release 2.1 rotates the write row only at the first row start inside an
+internal row, where release 2.0 rotated it at every row start. Only first
+rows start there, and ``row_is_last`` falls at the first of them, so the
+write pointers turn at ``start & ~(internal_active & ~row_is_last)``. A
+later start writes the closed row's buffer again, which is never read.
 
 The change is made in metal only on the finished layout of release 2.0
 (``eco/row_restart.patch``, ``eco/row_restart_connections.txt``). The row

@@ -13,12 +13,13 @@
 #
 # The write enables keep the row start. In place of the previous pointer bit
 # each takes the bit that its pointer takes at a row start, hold ? current :
-# previous, from a multiplexer beside it. One OAI22 or AOI22, or two NOR2
-# and an XOR2, make it from the complemented bits (the QN nets of the pointer
-# registers); two NAND2 and an XOR2 make it from the bits. Reference row 2
-# takes its bits through the released hold buffers (net43651 and net43653).
-# The XOR2 works as an OR, since its two inputs are never both high (or both
-# low, after NAND2). The pointer registers take turn and the select reset |
+# previous, from a multiplexer of a group nearby. One OAI22 or AOI22, or two
+# NOR2 and an XOR2, make it from the complemented bits (the QN nets of the
+# pointer registers); two NAND2 and an XOR2 make it from the bits. Reference
+# row 2 takes its bits through the released hold buffers (net43651 and
+# net43653). The XOR2 of two NOR2 gives their OR, since they are never both
+# high, and that of two NAND2 their NAND, since they are never both low. The
+# pointer registers take turn and the select reset |
 # turn from group 30, built from the buffered row start net9110 and the reset
 # complement net11. Spares that stand in for a simpler gate say so.
 

@@ -74,12 +74,11 @@ set_propagated_clock [all_clocks]
 
 if {$view eq "model"} {
     # Hand off OpenROAD's extraction of the routed wires
-    # It is the extraction that sign-off and the project's timing checks
-    # read. The router's own read 7% more capacitance, and 15% more on the
-    # clock nets, on the layout of run 79. The trim stage swaps only Vt twins
-    # and the finish stage adds only fill, so the trim stage's extraction
-    # holds the finished wires. The kit has one set of extraction rules, so
-    # both corners get the same wires.
+    # It is the extraction that sign-off and the project's timing checks read
+    # (flow/open_extract.tcl says why). The trim stage swaps only Vt twins and
+    # the finish stage adds only fill, so the trim stage's extraction holds
+    # the finished wires. The kit has one set of extraction rules, so both
+    # corners get the same wires.
     file copy -force $build_dir/trim/${design}_open.spef $spef
     read_wires $spef
     puts "views: wrote [file tail $spef] from OpenROAD's extraction"

@@ -51,8 +51,8 @@ x 205 to 213 um, where M6 is the only layer that runs east and west, the
 place where every failed layout of release 2.0 left them. A small change of
 the text draws the netlist anew, and with it the placement, so any new
 layout of this floorplan is a draw on that column. The change is therefore
-made in metal only on the finished layout of release 2.0, whose flow
-rebuilds it byte for byte.
+made in metal only on the finished layout of release 2.0, which the flow
+rebuilds (S15 repeats S14's figures).
 
 The change in metal only
 ------------------------
@@ -80,7 +80,7 @@ run    table                                                           router ps
 96     95, with internal_active and row_is_last on spare buffers       -62.4
 97     captured enables by turn (group 28), reference by multiplexer   -52.8
 98     multiplexers for every enable, pointer logic in group 30        -22.7
-99     98, pointer logic in group 06                                   -44.1
+99     98, pointer logic in group 06, reference row 2 by turn          -44.1
 100    98, multiplexers of two NAND2 and an XOR2                       -11.9
 101    100, captured row 2 from the QN nets                            -0.6        +9.4
 102    101, captured row 1 in group 30                                 -21.9       -11.9
@@ -88,18 +88,20 @@ run    table                                                           router ps
 104    103, internal_active from net33721                              -0.8        +6.9
 =====  ==============================================================  ==========  ==========
 
-Putting new logic on the row start cost two gates on a path that keeps
-about 60 ps (runs 93 to 97). The row start arrives at 566 ps at SS and
+Putting new logic on the row start cost two gates on the write enables,
+whose SRAM setup keeps 67.3 ps at SS in release 2.0 (``make sram-paths``,
+runs 93 to 97). The row start arrives at 566 ps at SS and
 reaches the enables at 611 ps through its buffer; the write enables of the
 captured rows then pass about 110 ps of hold buffers to SRAM pins whose
 setup is 82 ps. Runs 98 on leave the row start alone: each enable takes,
 in place of the previous pointer bit, the bit that its pointer takes at a
 row start, ``hold ? current : previous``, from the pointer registers'
-bits and ``hold``, which all settle long before the row start. A multiplexer
-of one OAI22 or AOI22 reads the complemented bits, the pointer registers'
-QN nets; the others are two NAND2 and an XOR2 on the bits, or two NOR2 and
-an XOR2 on the QN nets, whose two inputs are never both high (both low after
-NAND2), so the XOR2 gives their OR. What remained was load: a QN net that
+bits and ``hold``, which do not wait for the row start. A multiplexer of
+one OAI22 or AOI22 reads the complemented bits, the pointer registers' QN
+nets; the others are two NAND2 and an XOR2 on the bits, whose XOR2 gives
+their NAND since they are never both low, or two NOR2 and an XOR2 on the QN
+nets, whose XOR2 gives their OR since they are never both high. What
+remained was load: a QN net that
 runs 28 um to a far group slows its register's own paths (run 101, +9.4 ps
 through the INV after it), a multiplexer of one x1 gate cannot drive 30 um
 to an enable (run 102), and ``internal_active`` arrives late at the frame
@@ -109,18 +111,23 @@ buffers, and each group builds ``hold`` as a NAND2 and an inverter. Its
 worst path is a context register's, +16.6 ps on OpenROAD's extraction
 (release 2.0: +18.6 ps), through the inverter that now also drives the
 buffer of ``internal_active``; run 104 took ``internal_active`` from a later
-point and lost 10 ps on the captured enables.
+point, and its worst path was a captured enable at +6.9 ps.
 
-The table of run 103 is the release. The change touches 57 nets and
-rewires 39 cells; ``make eco-layers`` lists M2 to M7 and V1 to V6 as the
+The table of run 103 is the release. After later edits of its comments,
+``make eco`` gave S16's DEF byte for byte (SHA-256 82ae941e...4e57e05c).
+The change touches 57 nets and rewires 39 cells; ``make eco-layers`` lists M2 to M7 and V1 to V6 as the
 layers that differ, and no base layer.
 
 Sign-offs S15 and S16
 ---------------------
 
-S15 and S16 are ``make signoff SIGNOFF_ARGS=--record`` at commit 66ae934, on
-the build in which the flow had rebuilt run 88's layout (DEF SHA-256
-7397eed6...f59caf72), in 80 minutes with every project check. Both ended
+S15 and S16 are ``make signoff SIGNOFF_ARGS=--record`` on a tree whose
+sources, connection table, sign-off configurations, pending rows and views
+are those of commit 66ae934 (the commit followed the run's start, and took
+in only edits of documents and of the bad-input and cone targets, which the
+run does not use), on the build in which the flow had rebuilt run 88's
+layout (DEF SHA-256 7397eed6...f59caf72), in 80 minutes with every project
+check. Both ended
 SIGNOFF OPEN, with the same two open items, both in ``signoff/pending``.
 S15 repeats S14's figures to the last digit that ``runs/signoff.csv``
 keeps; its ``rebuilt`` check passes with the Liberty models written from

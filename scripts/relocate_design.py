@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 """Design description of a patched copy of the sources."""
 
-# The sign-off runs from the project's root, so the RTL, bench, cases and
-# model of a copy are named by their paths below the root, and each bench
-# run reads its cases from the copy. The specification and the flow's files
-# stay those of the project.
+# The sign-off runs from the project's root, so the RTL, bench, case folder
+# and model of a copy are named by their paths below the root. The
+# specification and the flow's files stay those of the project.
 
 import json
 import sys

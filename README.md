@@ -12,9 +12,7 @@ macro, `ddc_slice`, with 16 SRAM macros, in a 5:1 strip.
 
 **Status: release 2.1, not signed off; release 1.4 stays the signed-off
 release.** Release 2.1 is the layout of release 2.0 with the row restart
-change made in metal only: in release 2.0 a first row that an early TLAST
-closed inside an internal row made the next swath's first row write at the
-internal row's addresses (`doc/specification.rst`, Row restart change).
+change made in metal only (`doc/specification.rst`, Row restart change).
 `make signoff SIGNOFF_ARGS=--record` at commit 66ae934 rebuilt run 88's
 layout of release 2.0 and signed off both layouts. S16, the sign-off of
 release 2.1 (`ddc_slice_eco`), ended SIGNOFF OPEN: every check passed but
@@ -122,8 +120,8 @@ derate pair serves every corner, so the SRAM arcs are pessimistic at TT and
 FF on the late side (the hold requirement of 82 ps at FF is the SS value).
 The window store gap, where M6 is the only layer that runs east and west
 over the captured group's narrow SRAM column, routes only as release 2.0's
-placement has it: three new layouts of the mended RTL failed there or in the
-spare gather (runs 90 to 92), so release 2.1 is a change in metal only.
+placement has it; no new layout of the mended RTL finished (runs 90 to 92 in
+`runs/009_row_restart.rst`).
 Groups 06, 28 and 30, beside the frame control and the write enables, now
 hold few free gates. The change takes 1.6 ps from the worst setup path
 (+17.2 ps, into a context register behind the inverter that also drives the
@@ -135,20 +133,17 @@ free (not paired one to one), with `scan_en` held at 0 (`runs/README.rst`).
 
 ## Release 2.1
 
-Release 2.1 is the layout of release 2.0 with one change in metal only. In
-release 2.0 the write pointers of both line buffers turned at every row
-start. A first row that an early TLAST closes inside an internal row takes
-the free row buffer, and a next first row inside the same internal row then
-turned the pointers onto a buffer that the internal row still read, so its
-beats were written at the internal row's addresses and its swath's first
-output row was wrong. Release 2.1 turns them only at the first row start
-inside an internal row (`eco/row_restart.patch`). The change:
+Release 2.1 is the layout of release 2.0 with one change in metal only: the
+write pointers of both line buffers turn only at the first row start inside
+an internal row (`eco/row_restart.patch`), so that a swath that starts after
+a first row closed early inside an internal row is computed from its own
+rows. The change:
 
 - rewires 25 spare cells of groups 06, 18, 28 and 30 and 14 cells of the
   base (`eco/row_restart_connections.txt`): beside each row's write enable a
   multiplexer gives, in place of the previous pointer bit, the bit that the
   pointer takes at a row start, and the pointer registers take the new turn
-  and select; the row start keeps its path, whose enables keep about 60 ps;
+  and select; the row start keeps its path;
 - changes only M2 to M7 and V1 to V6 of the GDS (`views/eco/ddc_slice_gds_layers.txt`);
   the LEF, pins and scan chain order are those of release 2.0;
 - adds the case `early_first`, in which first rows with an early TLAST
