@@ -32,7 +32,9 @@ and an empty `HOME`; it made the change of release 2.1 on the rebuilt
 layout and ran its bench, frozen layers and equivalence. That is over the
 30 minutes that CI aims at: the change's synthesis, layer comparison and
 partial sign-off add about 18 minutes to release 2.0's 21. The commits
-after 66ae934 change only documents and run records.
+after 66ae934 change documents, run records and comments, and drop a
+redundant prerequisite of `make eco-checks`; after them `make eco` gives
+S16's DEF and the views rebuild byte for byte.
 
 Releases 1.3 and 1.4 build from commit eef2357 with `make signoff`, because
 this checkout no longer holds the change of release 1.4. Their layouts were
