@@ -141,7 +141,8 @@ release  commit    layout and sign-off
                    row restart change in metal only; not signed off: the
                    power goal and a 'tool:' row of the equivalence check
                    stay in ``signoff/pending``; the commits after it change
-                   run records and documents
+                   run records, documents and comments, and one make
+                   prerequisite (``make eco`` then gives S16's DEF)
 2.0      da8c265   sign-off S14 (SIGNOFF OPEN) of this commit's layout; not
                    signed off: the power goal and a 'tool:' row of the
                    equivalence check stay in ``signoff/pending``; the
